@@ -1,0 +1,115 @@
+# Session set-up shared by every stage
+
+set level    $::env(FLOW_LEVEL)
+set stage    $::env(FLOW_STAGE)
+set results  $::env(FLOW_RESULTS)
+set flow_dir [file normalize [file dirname [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(FLOW_THREADS)
+
+source $flow_dir/settings/$level.tcl
+
+# Kit files
+set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
+set macro_lefs  {}
+set macro_libs  {}
+foreach macro $macros {
+  lappend macro_lefs $platform/lef/$macro.lef
+  lappend macro_libs $platform/lib/NLDM/$macro.lib
+}
+set lib_dir $platform/lib/NLDM
+proc kit_libs {corner_tag} {
+  global lib_dir vt_flavours
+  set files {}
+  foreach vt $vt_flavours {
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc read_libraries {corners} {
+  global macro_libs timing_corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [kit_libs [dict get $timing_corners $corner]] $macro_libs] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_physical {} {
+  global tech_lef platform vt_flavours macro_lefs
+  read_lef $tech_lef
+  foreach vt $vt_flavours {
+    set tag [dict get {RVT R LVT L SLVT SL} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs { read_lef $lef }
+}
+
+# Constraints and wire values
+proc read_constraints {} {
+  global platform dont_use
+  if {[info exists ::env(FLOW_CLOCK_BUILT)]} { set ::clock_tree_built 1 }
+  read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc load_stage {previous} {
+  global results timing_corners
+  read_libraries [dict keys $timing_corners]
+  read_physical
+  read_db $results/$previous.odb
+  read_constraints
+}
+
+# Saved results of a stage
+proc save_stage {name} {
+  global results
+  write_db  $results/$name.odb
+  write_def $results/$name.def
+}
+
+proc report_stage {name} {
+  global results
+  set report $results/reports/$name.rpt
+  file mkdir $results/reports
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match "FILL*" [$master getName]]} { continue }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set out [open $report w]
+  puts $out "stage $name"
+  puts $out [format "cells %d" $cells]
+  puts $out [format "cell_area_um2 %.1f" $area]
+  puts $out [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
+  puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
+  puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
+  puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+  close $out
+  puts [exec cat $report]
+}
+
+proc report_paths {name} {
+  global results
+  set file $results/reports/$name.paths.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+    -digits 1 > $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $file
+}

@@ -1,0 +1,13 @@
+# Global placement, timing-driven, with the scan chains stitched in
+source [file dirname [info script]]/common.tcl
+load_stage 3_pdn
+
+set_routing_layers -signal M2-$floorplan(max_layer) -clock M2-$floorplan(max_layer)
+global_placement -timing_driven -density $place(density)
+
+source $flow_dir/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place(density)
+
+estimate_parasitics -placement
+save_stage 4_global_place
+report_stage 4_global_place

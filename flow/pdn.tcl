@@ -1,0 +1,49 @@
+# Power grid: rails, straps with block pins, and the SRAMs' supply pins
+source [file dirname [info script]]/common.tcl
+load_stage 2_scan
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $pdn(pin_layer)
+foreach layer $pdn(rail_layers) {
+  add_pdn_stripe -grid core_grid -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+foreach strap $pdn(straps) {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach connect $pdn(connects) {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core_grid -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core_grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# SRAM supply pins run along M4 and are crossed by the M5 straps
+if {[llength $macros] > 0} {
+  define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $macros \
+    -halo {1.0 1.0 1.0 1.0}
+  foreach connect $pdn(macro_connects) {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid sram_grid -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid sram_grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+file mkdir $results/reports
+pdngen -failed_via_report $results/reports/3_pdn_failed_vias.rpt
+file mkdir $results/reports
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage 3_pdn
+report_stage 3_pdn

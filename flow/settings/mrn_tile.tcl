@@ -1,0 +1,55 @@
+# Port tile settings by stage
+
+# Libraries
+set vt_flavours {RVT LVT SLVT}
+set timing_corners {slow SS fast FF}
+set macros {fakeregfile_128x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+# The core is sized from the synthesized area at the starting utilization,
+# with the tile's width over height held at the 2x2 grid's 115 to 100.
+set floorplan(utilization) 53
+set floorplan(width_over_height) 1.15
+set floorplan(core_space) 0.54
+set floorplan(max_layer) M6
+
+# SRAM row
+# The nine slices sit flush with the bottom of the core, backs together in
+# pairs, so that each channel serves the pins of two macros.
+set sram(pattern) *u_sram*
+set sram(halo) 2.0
+
+# Pins, in the tile's own R0 frame
+# Each group runs from the first coordinate toward the second along its edge.
+# Ports in one braced pair are interleaved bit by bit.
+set pin_groups {
+  {left  {$die_h - 0.5}  {$die_h - 25.0} {br_valid br_credit br_flit[*]}}
+  {left  {$die_h - 25.5} {$die_h - 50.0} {up_valid up_credit up_ack_valid up_ack_tag[*] up_flit[*]}}
+  {right {$die_h - 0.5}  {$die_h - 50.0} {tq_valid tq_targets[*] grant xb_valid fifo_credit {xb_flit[*] sw_flit[*]}}}
+  {top   {$die_w * 0.2}  {$die_w * 0.8}  {tile_id[*] range_lo[*] rst_n scan_en scan_in[*] core_clk scan_out[*] ack_valid[*] ack_tag[*] err[*] range_hi[*]}}
+}
+set pin_layers(horizontal) {M4 M6}
+set pin_layers(vertical) {M5}
+
+# Power grid
+set pdn(rail_layers) {M1 M2}
+set pdn(straps) {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn(pin_layer) M6
+set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}}}
+set pdn(macro_connects) {{M4 M5 {}}}
+
+# Scan
+set scan(chains) 4
+set scan(flop_pattern) DFFHQN*
+set scan(scan_flop) SDFHx1_ASAP7_75t_R
+
+# Placement
+set place(density) 0.60
+
+# Electrical repair
+set repair(slew_margin) 10
+set repair(cap_margin) 10

@@ -1,0 +1,137 @@
+# Layout flow for the partitions and the top
+#
+# Each stage saves a database (.odb) and a DEF. A stage reruns when the content of
+# its inputs changes: the hash of the inputs is kept in a stamp that is rewritten
+# only when it differs.
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_LEVELS := tile switch node
+FLOW_STAGES := floorplan scan_swap pdn global_place repair_design detail_place \
+	cts global_route detail_route fill
+FLOW_COMMON := flow/common.tcl
+
+flow_level = mrn_$(1)
+
+# Database and predecessor of each stage
+flow_db_floorplan := 1_floorplan
+flow_db_scan_swap := 2_scan
+flow_db_pdn := 3_pdn
+flow_db_global_place := 4_global_place
+flow_db_repair_design := 5_repair_design
+flow_db_detail_place := 6_detail_place
+flow_db_cts := 7_cts
+flow_db_global_route := 8_global_route
+flow_db_detail_route := 9_detail_route
+flow_db_fill := 10_fill
+flow_prev_scan_swap := floorplan
+flow_prev_pdn := scan_swap
+flow_prev_global_place := pdn
+flow_prev_repair_design := global_place
+flow_prev_detail_place := repair_design
+flow_prev_cts := detail_place
+flow_prev_global_route := cts
+flow_prev_detail_route := global_route
+flow_prev_fill := detail_route
+
+# Scripts that a stage sources besides its own
+flow_extra_global_place := flow/scan_stitch.tcl
+
+flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_level,$(1))/synth.v)
+flow_sdc_files = $(sort $(wildcard constraints/$(call flow_level,$(1)).*.sdc)) constraints/mrn_variation.sdc
+
+flow_env = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_STAGE=$(2) \
+	FLOW_RESULTS=$(abspath $(FLOW_BUILD)/$(call flow_level,$(1))) \
+	FLOW_THREADS=$(PNR_THREADS) \
+	FLOW_NETLIST=$(abspath $(call flow_netlist,$(1))) \
+	FLOW_SDC=$(abspath constraints/$(call flow_level,$(1)).func.sdc)
+
+# Inputs of a stage, by content
+flow_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(call flow_level,$(1)).tcl \
+	$(flow_extra_$(2)) $(call flow_sdc_files,$(1)) \
+	$(if $(flow_prev_$(2)),$(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(flow_prev_$(2))).odb,$(call flow_netlist,$(1)))
+
+# Rewrites the stamp only when the hash differs, so make sees a change of content alone
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.tmp
+	@cmp -s $@.tmp $@ || mv $@.tmp $@
+	@rm -f $@.tmp
+endef
+
+define flow_stage_rule
+$(FLOW_BUILD)/$(call flow_level,$(1))/stamps/$(2).sha: FORCE $(call flow_inputs,$(1),$(2))
+	$$(call flow_stamp,$(call flow_inputs,$(1),$(2)))
+
+$(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(2)).odb: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/$(2).sha
+	@mkdir -p $(FLOW_BUILD)/$(call flow_level,$(1))/logs
+	@echo "flow: $(call flow_level,$(1)) $(2)"
+	@rm -f $$@
+	@$(call flow_env,$(1),$(2)) $$(call pnr_session,flow/$(2).tcl,$(FLOW_BUILD)/$(call flow_level,$(1))/logs/$(2).log)
+	@test -f $$@
+	@cat $(FLOW_BUILD)/$(call flow_level,$(1))/reports/$(flow_db_$(2)).rpt
+
+.PHONY: flow-$(1)-$(2)
+flow-$(1)-$(2): $(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(2)).odb
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(level),$(stage)))))
+
+# Timing views of a partition for the top, one session a corner
+FLOW_VIEW_CORNERS := slow typical fast
+FLOW_VIEW_FROM ?= 6_detail_place
+
+define flow_view_rule
+$(FLOW_BUILD)/$(call flow_level,$(1))/stamps/views.sha: FORCE flow/views.tcl $(FLOW_COMMON) \
+		flow/settings/$(call flow_level,$(1)).tcl $(call flow_sdc_files,$(1)) \
+		$(FLOW_BUILD)/$(call flow_level,$(1))/$(FLOW_VIEW_FROM).odb
+	$$(call flow_stamp,flow/views.tcl $(FLOW_COMMON) flow/settings/$(call flow_level,$(1)).tcl \
+		$(call flow_sdc_files,$(1)) $(FLOW_BUILD)/$(call flow_level,$(1))/$(FLOW_VIEW_FROM).odb)
+
+$(FLOW_BUILD)/$(call flow_level,$(1))/views/done: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/views.sha
+	@mkdir -p $(FLOW_BUILD)/$(call flow_level,$(1))/views $(FLOW_BUILD)/$(call flow_level,$(1))/logs
+	@rm -f $$@
+	@for corner in abstract $(FLOW_VIEW_CORNERS); do \
+	  echo "flow: $(call flow_level,$(1)) views $$$$corner"; \
+	  $(call flow_env,$(1),views) FLOW_VIEW_FROM=$(FLOW_VIEW_FROM) FLOW_VIEW_CORNER=$$$$corner \
+	    $$(call pnr_session,flow/views.tcl,$(FLOW_BUILD)/$(call flow_level,$(1))/logs/views_$$$$corner.log); \
+	done
+	@echo $(FLOW_VIEW_FROM) > $$@
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/views/done
+endef
+
+$(foreach level,tile switch,$(eval $(call flow_view_rule,$(level))))
+
+# Layout picture and the floorplan check
+define flow_picture_rule
+.PHONY: picture-$(1) check-floorplan-$(1)
+picture-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/$(or $(PICTURE_FROM),6_detail_place).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/$(call flow_level,$(1))/$(or $(PICTURE_FROM),6_detail_place).def \
+	  PICTURE_PNG=$(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_level,$(1)).png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/$(call flow_level,$(1))/logs/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(call flow_level,$(1))/logs/picture.log; exit 1; }
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/6_detail_place.odb
+	python3 scripts/check_floorplan.py --level $(call flow_level,$(1)) \
+	  --def $(FLOW_BUILD)/$(call flow_level,$(1))/6_detail_place.def \
+	  --settings flow/settings/$(call flow_level,$(1)).tcl --known flow/known_misses.txt
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level))))
+
+# Short names
+.PHONY: floorplan-tile floorplan-switch place-tile place-switch cts-tile cts-switch \
+	route-tile route-switch place
+floorplan-tile: flow-tile-floorplan
+floorplan-switch: flow-switch-floorplan
+place-tile: flow-tile-detail_place
+place-switch: flow-switch-detail_place
+cts-tile: flow-tile-cts
+cts-switch: flow-switch-cts
+route-tile: flow-tile-detail_route
+route-switch: flow-switch-detail_route
+place: place-tile place-switch
+
+.PHONY: FORCE
+FORCE:
