@@ -1,0 +1,208 @@
+Kaolin-MRN design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding below came with a failing case.
+A second review worked the reset and protocol cases again after the first
+fixes, and the change of the allocator to an age-ranked rule was reviewed in
+turn by working the starvation cases through it. Each row gives the case, its
+severity, the fix or the reason for none, and the run that covers it. Runs
+marked planned do not exist yet.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1.1
+     - FIFOs 0 and 1 full, input 0's head to branches 0 and 1 at the
+       pointer, branch 0 frees on even cycles and branch 1 on odd ones.
+       Inputs 1 and 2 take each credit as it comes, and input 0 never moves.
+     - serious
+     - The plan's fix (a later input takes a parked input's branch only with
+       two credits) is now part of the age-ranked allocator. The oldest
+       waiting input keeps one credit of each of its branches and moves in
+       the cycle after the last of them regains one.
+     - ``+test=alloc_starve`` (planned), liveness in the Murphi message
+       model (planned)
+   * - 1.2
+     - Branch 3 stalls with input 0 parked on branches 0 and 3. Inputs 1
+       and 2 stream to branch 1, the walk is always 0, 1, 2, 3, and input 2
+       gets nothing on a free branch.
+     - serious
+     - The plan's second pointer is replaced by the age ranks. A granted
+       input drops below every waiting one, so inputs 1 and 2 alternate.
+     - ``+test=alloc_share`` (planned)
+   * - 1.3
+     - F1 is stored, its read is issued and the FIFO counts as empty. F2
+       arrives with a credit and bypasses on the same edge as F1's read data.
+       One flit is lost or the order breaks.
+     - serious
+     - Bypass only when no entry is stored and no read is in flight.
+     - ``+test=bypass_drain`` (planned)
+   * - 1.4
+     - A core reset alone leaves the core on default ranges while APB reads
+       back programmed ones. A write during core reset is acknowledged but
+       never applied. An APB reset alone can start a spurious transfer.
+     - serious
+     - Configuration registers live in the core domain and are reset by
+       ``core_rst_n`` only. Every APB access crosses as a request and an
+       acknowledgement, and an access while the core is not ready ends with
+       ``apb_pslverr``. The toggle crossing of this fix was later replaced
+       (2.2).
+     - ``+test=reset_core``, ``+test=reset_apb`` (planned)
+   * - 1.5
+     - A core reset drops credits held inside the node, a branch counter
+       reloads 8 while the downstream still holds 8 flits, and the switch
+       leaving reset one cycle after a tile misses a target vector.
+     - serious
+     - Senders start at 0 credits and receivers return their depth after
+       reset. Every partition gets its reset through the same number of
+       stages. Both ends of a link are reset together (integration rule), and
+       a count above the maximum is an error.
+     - ``+test=reset_core`` with equal ``rst_q`` release checked,
+       ``+test=link_rules`` (planned)
+   * - 1.6
+     - Rev B's edge is 0.94 x 260 = 244 um, so pins must stay below 208 um,
+       but link 3's west pins and branch 3's east pins lay up to 221 and
+       224 um.
+     - serious
+     - Every west and east pin stays below 80% of the Rev A height, and the
+       outer link windows lie within 50 um of the tile's inner corner. The
+       highest west pin is now 7 um below that line.
+     - floorplan check in CI for both revisions (planned)
+   * - 1.7
+     - A 12 um channel gives 437 tracks on M4 and M6 for 587 wires, so Rev
+       B's north band cannot carry link 3 and a plain mid channel cannot
+       carry branch 1.
+     - serious
+     - Every channel that carries a link is a top region. Deriving it again
+       at 75% use gives 21.5 um for 589 wires, not the plan's 20 um, so link
+       channels are 22 um and vertical link strips 17 um. The north band
+       keeps 22 um for link 3 in Rev B.
+     - global route of the top with no overflow in both revisions, channel
+       widths in the floorplan check (planned)
+   * - 1.8
+     - Each switch face needs two tile windows across the mid channel and
+       2,304 crossbar wires cross its midline. At 13,000 cells and 48% the
+       outline is far too small, and an 8% cut leaves less than the face
+       span.
+     - serious
+     - The switch outline comes from its faces and crossbar cut, 64 x 122 um
+       in Rev A and 64 x 112 um in Rev B. The utilization at the synthesized
+       cell count is recorded in the plan.
+     - global route and pin access of the switch with no overflow,
+       utilization figure (set after the first synthesis)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 2.1
+     - A sender leaves reset after its receiver has already returned its
+       initial credits, which are lost, so the link runs short or stops.
+     - serious
+     - A receiver waits 32 cycles after its own release before the first
+       credit. The integration rule requires both ends to be released within
+       32 cycles of each other.
+     - ``+test=reset_core`` with the neighbours released up to 32 cycles
+       late, ``+test=link_rules`` beyond 32 (planned), resets in the Murphi
+       message model (planned)
+   * - 2.2
+     - Both resets together. Each side of the toggle crossing takes the
+       other's synchronized toggle as its own, the two swap values, and a
+       transfer starts that nobody asked for.
+     - serious
+     - A four-phase level handshake. Either reset clears its own side, the
+       core is not armed until it has seen the request low, and
+       ``core_ready`` also waits for the 32-cycle holdoff.
+     - ``+test=reset_both``, ``+test=reset_core``, ``+test=reset_apb``
+       (planned), clock-domain crossing check at sign-off
+   * - 2.3
+     - Input 0 is parked on a stopped branch 3 and on branch 0. Input 1's
+       multicast to branches 0 and 1 needs two credits of branch 0 in the
+       cycle branch 1 has one, while the rotating pointer hands branch 0's
+       spare credits to inputs 2 and 3. Input 1 starves.
+     - serious
+     - The age-ranked allocator replaces parking and the second pointer.
+     - ``+test=alloc_starve`` (planned), liveness in the Murphi message
+       model (planned)
+   * - 2.4
+     - A transfer whose flits carry different masks. The count follows the
+       last flit only, so a branch that saw only the last flit acks and the
+       merged ack leaves before the other branches have the transfer.
+     - moderate
+     - A transfer keeps the mask and tag of its first flit. A flit that
+       differs raises ``transfer_mismatch`` and is routed by its own mask,
+       and the merged ack counts the branches of the last flit.
+     - ``+test=errors``, ``+test=ack_races`` (planned)
+
+Review of the allocator change
+------------------------------
+
+The age-ranked rule grants input i when, for each branch b that it targets,
+no higher-ranked input took b in this cycle and b holds more credits than the
+higher-ranked inputs that wait for it. Granted inputs drop to the lowest
+ranks. The starvation cases were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 3.1
+     - Case 1.1 under the new rule. Input 0 ranks highest. When branch 0
+       regains a credit, input 1 would need two, so it stays. One cycle
+       later branch 1 regains one and input 0 is granted.
+     - none
+     - No fault. Input 0 waits at most 3 cycles here (N + 1 with N = 2).
+     - ``+test=alloc_starve`` (planned)
+   * - 3.2
+     - Case 1.2 under the new rule. Input 0 holds one credit of branch 0
+       and none of branch 1. Inputs 1 and 2 compete only for branch 1 and
+       each grant drops the granted one below the other.
+     - none
+     - No fault. Their grant counts differ by at most one over any window.
+     - ``+test=alloc_share`` (planned)
+   * - 3.3
+     - Case 2.3 under the new rule. Inputs 2 and 3 drop below input 1 at
+       their first grants. A lower input then needs three credits of branch
+       0, so branch 0 fills to two while branch 1 drains, and input 1 moves.
+     - none
+     - No fault.
+     - ``+test=alloc_starve`` (planned)
+   * - 3.4
+     - A branch that stops for good keeps one credit of each other branch
+       that the oldest waiting input targets.
+     - none
+     - Accepted. It holds one of 128 FIFO entries per branch, and every
+       other input keeps using the rest.
+     - ``+test=alloc_starve`` (planned)
+   * - 3.5
+     - The rule in one cycle at 943 ps could form a combinational loop or
+       put an 8-bit compare in the loop.
+     - moderate
+     - Queue heads are muxed into rank slots held in registers, evaluated in
+       fixed order, with registered "credits >= 1" to "credits >= 4" flags
+       updated from the next-state.
+     - switch timing after synthesis and placement (set after the first
+       synthesis)
