@@ -7,7 +7,8 @@ A second review worked the reset and protocol cases again after the first
 fixes, and the change of the allocator to an age-ranked rule was reviewed in
 turn by working the starvation cases through it. Each row gives the case, its
 severity, the fix or the reason for none, and the run that covers it. Runs
-marked planned do not exist yet.
+marked planned do not exist yet. The others are existing testbench runs or
+model checks.
 
 First review of the plan
 ------------------------
@@ -30,8 +31,7 @@ First review of the plan
        two credits) is now part of the age-ranked allocator. The oldest
        waiting input keeps one credit of each of its branches and moves in
        the cycle after the last of them regains one.
-     - ``+test=alloc_starve`` (planned), liveness in the Murphi message
-       model (planned)
+     - ``+test=starve``, bounded wait in the Murphi message model
    * - 1.2
      - Branch 3 stalls with input 0 parked on branches 0 and 3. Inputs 1
        and 2 stream to branch 1, the walk is always 0, 1, 2, 3, and input 2
@@ -39,14 +39,14 @@ First review of the plan
      - serious
      - The plan's second pointer is replaced by the age ranks. A granted
        input drops below every waiting one, so inputs 1 and 2 alternate.
-     - ``+test=alloc_share`` (planned)
+     - ``+test=starve`` (stopped branch part)
    * - 1.3
      - F1 is stored, its read is issued and the FIFO counts as empty. F2
        arrives with a credit and bypasses on the same edge as F1's read data.
        One flit is lost or the order breaks.
      - serious
      - Bypass only when no entry is stored and no read is in flight.
-     - ``+test=bypass_drain`` (planned)
+     - ``+test=drain``
    * - 1.4
      - A core reset alone leaves the core on default ranges while APB reads
        back programmed ones. A write during core reset is acknowledged but
@@ -57,7 +57,7 @@ First review of the plan
        acknowledgement, and an access while the core is not ready ends with
        ``apb_pslverr``. The toggle crossing of this fix was later replaced
        (2.2).
-     - ``+test=reset_core``, ``+test=reset_apb`` (planned)
+     - ``+test=reset_traffic``, ``+test=reset_apb``
    * - 1.5
      - A core reset drops credits held inside the node, a branch counter
        reloads 8 while the downstream still holds 8 flits, and the switch
@@ -67,8 +67,8 @@ First review of the plan
        reset. Every partition gets its reset through the same number of
        stages. Both ends of a link are reset together (integration rule), and
        a count above the maximum is an error.
-     - ``+test=reset_core`` with equal ``rst_q`` release checked,
-       ``+test=link_rules`` (planned)
+     - ``+test=reset_traffic``, equal ``rst_q`` release in
+       ``+test=latency`` (planned), ``+test=link_rules`` (planned)
    * - 1.6
      - Rev B's edge is 0.94 x 260 = 244 um, so pins must stay below 208 um,
        but link 3's west pins and branch 3's east pins lay up to 221 and
@@ -120,9 +120,9 @@ Second review
      - A receiver waits 32 cycles after its own release before the first
        credit. The integration rule requires both ends to be released within
        32 cycles of each other.
-     - ``+test=reset_core`` with the neighbours released up to 32 cycles
-       late, ``+test=link_rules`` beyond 32 (planned), resets in the Murphi
-       message model (planned)
+     - ``+test=reset_traffic`` with the neighbours released up to 31
+       cycles late, ``+test=link_rules`` beyond 32 (planned), reset and
+       holdoff in the Murphi message model
    * - 2.2
      - Both resets together. Each side of the toggle crossing takes the
        other's synchronized toggle as its own, the two swap values, and a
@@ -131,8 +131,8 @@ Second review
      - A four-phase level handshake. Either reset clears its own side, the
        core is not armed until it has seen the request low, and
        ``core_ready`` also waits for the 32-cycle holdoff.
-     - ``+test=reset_both``, ``+test=reset_core``, ``+test=reset_apb``
-       (planned), clock-domain crossing check at sign-off
+     - ``+test=reset_apb`` (each reset in each cycle of an access),
+       ``+test=reset_traffic``, clock-domain crossing check at sign-off
    * - 2.3
      - Input 0 is parked on a stopped branch 3 and on branch 0. Input 1's
        multicast to branches 0 and 1 needs two credits of branch 0 in the
@@ -140,8 +140,8 @@ Second review
        spare credits to inputs 2 and 3. Input 1 starves.
      - serious
      - The age-ranked allocator replaces parking and the second pointer.
-     - ``+test=alloc_starve`` (planned), liveness in the Murphi message
-       model (planned)
+     - ``+test=starve`` (multicast part), bounded wait in the Murphi
+       message model
    * - 2.4
      - A transfer whose flits carry different masks. The count follows the
        last flit only, so a branch that saw only the last flit acks and the
@@ -150,7 +150,7 @@ Second review
      - A transfer keeps the mask and tag of its first flit. A flit that
        differs raises ``transfer_mismatch`` and is routed by its own mask,
        and the merged ack counts the branches of the last flit.
-     - ``+test=errors``, ``+test=ack_races`` (planned)
+     - ``+test=errors``
 
 Review of the allocator change
 ------------------------------
@@ -175,28 +175,28 @@ ranks. The starvation cases were worked through it.
        later branch 1 regains one and input 0 is granted.
      - none
      - No fault. Input 0 waits at most 3 cycles here (N + 1 with N = 2).
-     - ``+test=alloc_starve`` (planned)
+     - ``+test=starve``
    * - 3.2
      - Case 1.2 under the new rule. Input 0 holds one credit of branch 0
        and none of branch 1. Inputs 1 and 2 compete only for branch 1 and
        each grant drops the granted one below the other.
      - none
      - No fault. Their grant counts differ by at most one over any window.
-     - ``+test=alloc_share`` (planned)
+     - ``+test=starve``
    * - 3.3
      - Case 2.3 under the new rule. Inputs 2 and 3 drop below input 1 at
        their first grants. A lower input then needs three credits of branch
        0, so branch 0 fills to two while branch 1 drains, and input 1 moves.
      - none
      - No fault.
-     - ``+test=alloc_starve`` (planned)
+     - ``+test=starve``
    * - 3.4
      - A branch that stops for good keeps one credit of each other branch
        that the oldest waiting input targets.
      - none
      - Accepted. It holds one of 128 FIFO entries per branch, and every
        other input keeps using the rest.
-     - ``+test=alloc_starve`` (planned)
+     - ``+test=starve`` (stopped branch part)
    * - 3.5
      - The rule in one cycle at 943 ps could form a combinational loop or
        put an 8-bit compare in the loop.

@@ -807,68 +807,68 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
 
    * - Run
      - What it checks
-   * - ``+test=traffic``
+   * - ``+test=random``
      - Random unicast and multicast on four inputs with random branch credit
-       stalls. Content, mask, ``src``, order per input and branch, counts,
-       merged acks. Latency of 10 and the credit in cycle 7 on an idle node.
+       stalls and ack delays. Content, mask, ``src``, order per input and
+       branch, counts and merged acks. Run with two seeds.
+   * - ``+test=broadcast``
+     - Four-branch broadcast from every input with the same checks.
    * - ``+test=workload``
      - Sustained unicast to four distinct branches and four-branch
        broadcast. Prints ``FIGURE input_flits_per_kcycle`` and
        ``FIGURE branch_writes_per_kcycle`` (3,960 or more each), and gives the
        activity for power.
-   * - ``+test=alloc_starve``
-     - The first review's case 1 and the second review's case 3, with the
-       grant bound of the interface specification checked on every waiting
-       head.
-   * - ``+test=alloc_share``
-     - The first review's case 2. Inputs 1 and 2 alternate on branch 1 within
-       one grant of each other.
-   * - ``+test=bypass_drain``
-     - The first review's case 3. A backlog drains while flits keep
-       arriving, with order and count checked on every branch.
-   * - ``+test=ack_races``
-     - Every tracker meeting of the interface specification, namely several
-       acks for one tag, an ack in the cycle the count is set, an ack for a tag never
-       set, tag reuse, a tag done and picked in one cycle, a last flit with no
-       target.
+   * - ``+test=starve``
+     - The first review's cases 1 and 2 and the second review's case 3
+       (alternating credits against a multicast, a stopped branch with two
+       inputs sharing a free one, a multicast beside a waiting input). Bounds
+       the gap between pops of every input and checks the shares.
+   * - ``+test=drain``
+     - The first review's case 3. Backlogs drain through shallow receivers
+       while flits keep arriving, with order and count checked on every
+       branch.
    * - ``+test=errors``
-     - Each ERR bit raised and cleared, including ``transfer_mismatch``
-       (the second review's case 4), a clearing write in the cycle of an
-       event, and ``err_credit`` by forcing a FIFO credit at the switch.
-   * - ``+test=apb_regs``
-     - Register map, reset values, read-only and unmapped accesses, wait
-       states, RANGE writes with empty and overlapping ranges, RANGE_STATUS,
-       and routing by the new ranges.
-   * - ``+test=reset_core``
+     - Each ERR bit, and the tracker meetings of the interface
+       specification (several acks for one tag, more acks than the count, an
+       ack for a tag never set, tag reuse, a last flit with no target,
+       transfers with differing masks or tags), overlapping and empty ranges,
+       ``up_overflow`` and ``br_credit_overflow``. An ack in the cycle its
+       count is set, a tag done and picked in one cycle, a clearing write in
+       the cycle of an event and ``err_credit`` are planned additions.
+   * - ``+test=registers``
+     - Register map, reset values, read-only and unmapped accesses, RANGE
+       writes and RANGE_STATUS.
+   * - ``+test=reset_traffic``
      - Core reset alone at 8 cycles in mid traffic with the bench's
-       neighbours reset alongside, in each cycle of an APB write and read
-       crossing, and an access in the first cycle after. Holdoff, the initial
-       credits, equal ``rst_q`` release in every partition, full throughput
-       after.
+       neighbours released up to 31 cycles later, APB reset alone in
+       traffic, and both resets with a write under way. Register values,
+       every credit back and full rate after each.
    * - ``+test=reset_apb``
-     - APB reset alone at 4 cycles in mid traffic and in each cycle of a
-       write and read crossing, and an access in the first cycle after.
-       Registers and traffic are untouched.
-   * - ``+test=reset_both``
-     - Both resets at their minimum lengths from a random start state, in
-       either order and with either release first. The crossing is idle
-       after.
-   * - ``+test=link_rules``
+     - Core, APB and both resets in each cycle of a register write and read,
+       and an access in the first cycle after each reset.
+   * - ``+test=latency`` (planned)
+     - The 10-cycle latency and the credit in cycle 7 on an idle node, the
+       first credit after edge 38 following a core reset, and every
+       partition's ``rst_q`` rising in one cycle.
+   * - ``+test=link_rules`` (planned)
      - The integration rule broken, with a sender released more than 32
-       cycles late, the node reset alone (``up_overflow``), a downstream returning
-       its depth twice (``br_credit_overflow``), flits sent without credit.
+       cycles late, the node reset alone while the senders are not, a
+       downstream that returns its depth twice, and flits sent without credit.
+
+The reset runs are also built with a random start state for every register.
 
 The credit and ack protocol with the allocator, and the tracker pipeline, are
 model-checked in Murphi before their RTL (``make model``, outside CI). The
-message model has three inputs and two branches, the smallest size at which a
-blocked older input and two others meet, with the credit links, their reset
-and holdoff, and the branch acks. It checks that no credit count passes its
-depth, that every flit reaches exactly its target branches in order, that
-there is no deadlock, and that every waiting head is granted while its
-branches keep draining. The pipeline model runs the tracker cycle by cycle
-with two tags and up to four acks per cycle and checks the counts and the
-merged acks against the transfers that were sent. Each counterexample becomes
-a testbench case. What the models leave out is recorded with them.
+message model (``model/link_alloc.m``) holds the credit links with their reset
+and holdoff, the input buffers, the allocator, the FIFOs and the branch acks,
+at the smallest size at which a blocked older input and two others meet. It
+checks that credits are conserved on every link, that the switch's copy of
+each buffer order keeps pace, that the tracker's counts match the acks still
+owed, that there is no deadlock, and that every waiting head is granted within
+a bound while its branches keep draining. The pipeline model of the tracker,
+cycle by cycle with two tags and up to four acks per cycle, is planned. Each
+counterexample becomes a testbench case, and what a model leaves out is
+recorded in it.
 
 Sign-off runs with the ``signoff`` command per level (``mrn_tile``,
 ``mrn_switch``, ``mrn_node``) and both revisions. CI runs the lock, design and
