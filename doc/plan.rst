@@ -360,8 +360,8 @@ Equal reset depth
 
 ASAP7's scan flop has no asynchronous reset, so every register is reset
 synchronously. ``core_rst_n`` passes through ``mrn_sync`` in the core domain,
-then a tree of two pipeline stages in the top whose last stage sits beside its
-destination, then each partition's own entry register ``rst_q``. The top's own
+then two pipeline stages in the top shared by every destination, then each
+partition's own entry register ``rst_q``. The top's own
 core logic gets the same two stages and an ``rst_q`` of its own. Every
 register of the core domain is therefore reset and released in the same
 cycle, five stages after the pin. This is the fix of the first review's case 5
