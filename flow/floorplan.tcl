@@ -48,7 +48,7 @@ proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match $sram(pattern) [$inst getName]]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend srams $inst
   }
 }
@@ -86,7 +86,7 @@ if {[llength $srams] > 0} {
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $sram(halo) -halo_width_y $sram(halo)
+  -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
 
 # Pins
 proc port_bits {block pattern} {

@@ -17,8 +17,8 @@ set floorplan(max_layer) M6
 # SRAM row
 # The nine slices sit flush with the bottom of the core, backs together in
 # pairs, so that each channel serves the pins of two macros.
-set sram(pattern) *u_sram*
-set sram(halo) 2.0
+set floorplan(macro_halo) 2.0
+set floorplan(macro_orients) {R0 MY}
 
 # Pins, in the tile's own R0 frame
 # Each group runs from the first coordinate toward the second along its edge.

@@ -1,0 +1,56 @@
+# Switch partition settings by stage
+
+# Libraries
+set vt_flavours {RVT LVT SLVT}
+set timing_corners {slow SS fast FF}
+set macros {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+# The outline comes from the faces and the crossbar, not from the cell count:
+# each side face spans two 50 um tile windows across the 20 um mid channel, and
+# the crossbar's 2,300 wires across the midline need about 60 um of M3 and M5.
+set floorplan(core_size) {58.92 120.96}
+set floorplan(core_space) 0.54
+set floorplan(max_layer) M6
+set floorplan(macro_halo) 2.0
+
+# Pins
+# A tile's pin at a distance d below its inner corner faces the switch at
+# 10 um + d from the die's horizontal midline, in the same order.
+set pin_groups {
+  {left  {$die_h / 2 - 10.5} {$die_h / 2 - 60.0}
+    {tq_valid[0] tq_targets[0] tq_targets[1] tq_targets[2] tq_targets[3] grant[0] out0_valid fifo_credit[0] {out0_flit[*] in0_flit[*]}}}
+  {left  {$die_h / 2 + 10.5} {$die_h / 2 + 60.0}
+    {tq_valid[1] tq_targets[4] tq_targets[5] tq_targets[6] tq_targets[7] grant[1] out1_valid fifo_credit[1] {out1_flit[*] in1_flit[*]}}}
+  {right {$die_h / 2 - 10.5} {$die_h / 2 - 60.0}
+    {tq_valid[2] tq_targets[8] tq_targets[9] tq_targets[10] tq_targets[11] grant[2] out2_valid fifo_credit[2] {out2_flit[*] in2_flit[*]}}}
+  {right {$die_h / 2 + 10.5} {$die_h / 2 + 60.0}
+    {tq_valid[3] tq_targets[12] tq_targets[13] tq_targets[14] tq_targets[15] grant[3] out3_valid fifo_credit[3] {out3_flit[*] in3_flit[*]}}}
+  {top   {$die_w * 0.15} {$die_w * 0.85} {err_credit[*] rst_n scan_en scan_in[*] core_clk scan_out[*]}}
+}
+set pin_layers(horizontal) {M4 M6}
+set pin_layers(vertical) {M5}
+
+# Power grid
+set pdn(rail_layers) {M1 M2}
+set pdn(straps) {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn(pin_layer) M6
+set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}}}
+set pdn(macro_connects) {}
+
+# Scan
+set scan(chains) 4
+set scan(flop_pattern) DFFHQN*
+set scan(scan_flop) SDFHx1_ASAP7_75t_R
+
+# Placement
+# The outline is set by the pins, so the cells are spread for wiring room.
+set place(density) 0.40
+
+# Electrical repair
+set repair(slew_margin) 10
+set repair(cap_margin) 10
