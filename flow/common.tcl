@@ -32,23 +32,35 @@ proc kit_libs {corner_tag} {
 }
 
 proc read_libraries {corners} {
-  global macro_libs timing_corners
+  global macro_libs timing_corners partition_libs
   define_corners {*}$corners
   foreach corner $corners {
-    foreach file [concat [kit_libs [dict get $timing_corners $corner]] $macro_libs] {
+    set views [expr {[info exists partition_libs] ? [dict get $partition_libs $corner] : {}}]
+    foreach file [concat [kit_libs [dict get $timing_corners $corner]] $macro_libs $views] {
       read_liberty -corner $corner $file
     }
   }
 }
 
 proc read_physical {} {
-  global tech_lef platform vt_flavours macro_lefs
+  global tech_lef platform vt_flavours macro_lefs partition_lefs
   read_lef $tech_lef
   foreach vt $vt_flavours {
     set tag [dict get {RVT R LVT L SLVT SL} $vt]
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   foreach lef $macro_lefs { read_lef $lef }
+  if {[info exists partition_lefs]} {
+    foreach lef $partition_lefs { read_lef $lef }
+  }
+}
+
+# Steps of a level's own, named in its settings by the point of a stage where they run
+proc level_step {point} {
+  global level_steps
+  if {[info exists level_steps($point)]} {
+    uplevel #0 [list source $level_steps($point)]
+  }
 }
 
 # Constraints and wire values

@@ -48,7 +48,7 @@ proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $macros} {
     lappend srams $inst
   }
 }
@@ -81,6 +81,8 @@ if {[llength $srams] > 0} {
   }
   puts [format "floorplan: %d SRAMs in one row, channels of %.2f um" $count $channel]
 }
+
+level_step macros
 
 # Taps
 tapcell -distance 25 \

@@ -39,6 +39,8 @@ if {[llength $macros] > 0} {
   }
 }
 
+level_step pdn
+
 file mkdir $results/reports
 pdngen -failed_via_report $results/reports/3_pdn_failed_vias.rpt
 file mkdir $results/reports
