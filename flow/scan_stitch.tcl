@@ -52,6 +52,10 @@ if {[dict size $domains] > $scan(chains)} { error "scan: more clocks than chains
 set shares [dict create]
 set left $scan(chains)
 set roots [lsort [dict keys $domains]]
+if {[info exists scan(clock_order)]} {
+  if {[lsort $scan(clock_order)] ne $roots} { error "scan: clock order $scan(clock_order) against clocks $roots" }
+  set roots $scan(clock_order)
+}
 foreach root $roots {
   set count [expr {max(1, round(double($scan(chains)) * [llength [dict get $domains $root]] / $total))}]
   dict set shares $root $count
@@ -64,7 +68,8 @@ dict incr shares $largest [expr {$scan(chains) - $given}]
 
 # Serpentine order in bands of ten rows, cut into equal runs
 set band [expr {10 * 0.27 * $dbu}]
-set chain 0
+set first_chain [expr {[info exists scan(first_chain)] ? $scan(first_chain) : 0}]
+set chain $first_chain
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach root $roots {
   set keyed {}
@@ -121,4 +126,4 @@ foreach root $roots {
     incr chain
   }
 }
-if {$chain != $scan(chains)} { error "scan: $chain chains made, $scan(chains) asked" }
+if {$chain - $first_chain != $scan(chains)} { error "scan: $chain chains made, $scan(chains) asked" }
