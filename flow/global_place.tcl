@@ -3,6 +3,7 @@ source [file dirname [info script]]/common.tcl
 load_stage 3_pdn
 
 set_routing_layers -signal M2-$floorplan(max_layer) -clock M2-$floorplan(max_layer)
+level_step global_place
 global_placement -timing_driven -density $place(density)
 
 source $flow_dir/scan_stitch.tcl
