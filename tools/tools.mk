@@ -1,0 +1,44 @@
+# Tool bindings
+#
+# gatesyn synthesizes, laypnr places and routes, Poppy simulates and eqcheck
+# proves equivalence. Other makefiles use only the variables and calls below.
+
+SYNTH := gatesyn
+EQUIV := eqcheck
+PNR := laypnr
+SIM := poppy
+SYNTH_SCRIPT := tools/synth.tcl
+EQUIV_JOB := tools/eqcheck/rtl.yaml
+
+# Words that name the tools' own versions, for the rebuild stamps
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -n 1; $(EQUIV) --version 2>&1 | head -n 1)
+
+# Synthesis of one level
+# $(call run_synthesis,TOP,OUT,SDC,BLACKBOXES,FILES) writes OUT/synth.v, cells.rpt,
+# timing.rpt, results.rpt, liberty.txt, the stages for equivalence and synth.log.
+define run_synthesis
+@rm -rf $(2)/synth.v $(2)/stages
+@mkdir -p $(2)
+@echo "synthesis of $(1) into $(2)"
+@$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
+@grep -h 'FLOW-040' $(2)/synth.log
+endef
+
+# Equivalence of a synthesized netlist with its RTL
+# $(call run_equivalence,TOP,SYNTH_DIR,WORK,FILES,CLOCKS) proves SYNTH_DIR/synth.v against
+# a reference written from FILES. eqcheck refuses paths through a link and inputs in its
+# working folder, so it runs in WORK's real path with its inputs one folder below.
+define run_equivalence
+@mkdir -p $(3)
+@echo "equivalence of $(2)/synth.v with the RTL of $(1), in $(3)"
+@set -e; work=$$(cd $(3) && pwd -P); \
+rm -rf "$$work/in" "$$work/job.yaml" "$$work/report.json"; mkdir -p "$$work/in"; \
+$(SYNTH) ref --top $(1) $(addprefix --lib ,$(shell cat $(2)/liberty.txt)) --findings "$$work/in/ref.findings" \
+  -o "$$work/in/ref.v" $(4) > "$$work/ref.log" 2>&1 || { tail -n 30 "$$work/ref.log"; exit 1; }; \
+cp $(2)/synth.v "$$work/in/net.v"; \
+cp -r $(2)/stages "$$work/in/stages"; \
+sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(5),'$(clock)',)|" \
+  -e "s|@LIBERTY@|$(foreach lib,$(shell cat $(2)/liberty.txt),'$(lib)',)|" -e 's|,\]|]|g' $(EQUIV_JOB) > "$$work/job.yaml"; \
+cd "$$work"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+grep -h 'Verdict' run.log | tail -n 1; exit $$status
+endef
