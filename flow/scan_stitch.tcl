@@ -80,6 +80,7 @@ foreach root $roots {
     lappend keyed [list [expr {wide($row) * 1000000000 + $along}] $flop]
   }
   set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  level_step scan_order
   set runs [dict get $shares $root]
   set length [expr {int(ceil(double([llength $ordered]) / $runs))}]
   for {set run 0} {$run < $runs} {incr run} {
