@@ -42,3 +42,28 @@ sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(5),'$(clock)',)|" \
 cd "$$work"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 grep -h 'Verdict' run.log | tail -n 1; exit $$status
 endef
+
+# Equivalence of a placed netlist, with scan, with its RTL
+# $(call run_placed_equivalence,TOP,DEF,LEFS,SYNTH_DIR,WORK,FILES,CLOCKS) writes the netlist of
+# DEF in laypnr, takes scan_out off it and off the reference, and holds scan_en low. The
+# stages of the synthesis run in SYNTH_DIR guide the proof, since registers keep their names.
+EQUIV_SCAN_JOB := tools/eqcheck/scan.yaml
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+define run_placed_equivalence
+@mkdir -p $(5)
+@echo "equivalence of $(2) with the RTL of $(1), scan held off, in $(5)"
+@set -e; work=$$(cd $(5) && pwd -P); \
+rm -rf "$$work/in" "$$work/job.yaml" "$$work/report.json"; mkdir -p "$$work/in"; \
+EQUIV_LEFS="$(KIT_LEFS) $(3)" EQUIV_DEF=$(2) EQUIV_NETLIST="$$work/in/placed.v" \
+  $(PNR) -no_splash -exit tools/eqcheck/def_to_verilog.tcl > "$$work/netlist.log" 2>&1 || { tail -n 30 "$$work/netlist.log"; exit 1; }; \
+python3 tools/eqcheck/drop_port.py "$$work/in/placed.v" "$$work/in/net.v" scan_out; \
+$(SYNTH) ref --top $(1) $(addprefix --lib ,$(shell cat $(4)/liberty.txt)) --remove-port scan_out \
+  --findings "$$work/in/ref.findings" -o "$$work/in/ref.v" $(6) > "$$work/ref.log" 2>&1 || { tail -n 30 "$$work/ref.log"; exit 1; }; \
+cp -r $(4)/stages "$$work/in/stages"; \
+sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(7),'$(clock)',)|" \
+  -e "s|@LIBERTY@|$(foreach lib,$(shell cat $(4)/liberty.txt),'$(lib)',)|" -e 's|,\]|]|g' $(EQUIV_SCAN_JOB) > "$$work/job.yaml"; \
+cd "$$work"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+grep -h 'Verdict' run.log | tail -n 1; exit $$status
+endef

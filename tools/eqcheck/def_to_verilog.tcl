@@ -1,0 +1,6 @@
+# laypnr session: the netlist of a placed DEF, for eqcheck
+foreach lef $::env(EQUIV_LEFS) {
+  read_lef $lef
+}
+read_def $::env(EQUIV_DEF)
+write_verilog $::env(EQUIV_NETLIST)
