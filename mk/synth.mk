@@ -23,7 +23,7 @@ mrn_node_SDC := constraints/mrn_node.func.sdc
 level_constraints = $($(1)_SDC) constraints/$(1).ports.sdc $(SDC_SHARED)
 
 .PRECIOUS: $(SYNTH_OUT)/%/inputs.sha
-.PHONY: synth synth-tile synth-switch synth-node equiv-tile early-tile early-switch early-node synth-force
+.PHONY: synth synth-tile synth-switch synth-node equiv-tile equiv-tile-placed early-tile early-switch early-node synth-force
 
 synth: synth-tile synth-switch synth-node
 synth-tile: $(SYNTH_OUT)/mrn_tile/synth.v
@@ -53,3 +53,8 @@ early-switch: $(call early_input,mrn_switch)
 	signoff run signoff/mrn_switch.toml --early $<
 early-node: $(call early_input,mrn_node)
 	signoff run signoff/mrn_node.toml --early $<
+
+# The same after placement, with the scan chains in place and held off
+equiv-tile-placed: $(SYNTH_OUT)/mrn_tile/synth.v
+	@test -f build/flow/mrn_tile/placed.def || { echo "no placed DEF of the tile yet"; exit 1; }
+	$(call run_placed_equivalence,mrn_tile,$(abspath build/flow/mrn_tile/placed.def),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef,$(SYNTH_OUT)/mrn_tile,build/equiv/mrn_tile_placed,$(mrn_tile_RTL),core_clk)
