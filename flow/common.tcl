@@ -113,6 +113,18 @@ proc report_stage {name} {
   puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
   puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
   puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+  foreach {kind suffix} {overflow_markers congestion drc_markers drc} {
+    set file $results/reports/$name.$suffix.rpt
+    if {[file exists $file]} {
+      set count 0
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        if {[string match "violation type*" $line]} { incr count }
+      }
+      close $channel
+      puts $out "$kind $count"
+    }
+  }
   close $out
   puts [exec cat $report]
 }

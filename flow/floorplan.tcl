@@ -80,6 +80,25 @@ if {[llength $srams] > 0} {
     incr index
   }
   puts [format "floorplan: %d SRAMs in one row, channels of %.2f um" $count $channel]
+
+  # The SRAM pins sit 24 nm from the ends of the macro's own M4 supply rails, so a
+  # via on a pin breaks M4 spacing. A V4 blockage along the pin edge makes the
+  # router leave each pin on M4 and go up in the channel.
+  set tech [ord::get_db_tech]
+  foreach entry $srams {
+    set inst [$block findInst [lindex $entry 0]]
+    set edge_x ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} { continue }
+      set box [$iterm getBBox]
+      set edge_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      break
+    }
+    set box [$inst getBBox]
+    set margin [expr {int(0.1 * $dbu)}]
+    odb::dbObstruction_create $block [$tech findLayer V4] \
+      [expr {$edge_x - $margin}] [$box yMin] [expr {$edge_x + $margin}] [$box yMax]
+  }
 }
 
 level_step macros

@@ -103,6 +103,34 @@ endef
 
 $(foreach level,tile switch,$(eval $(call flow_view_rule,$(level))))
 
+# GDS: the filled DEF streamed with the kit's cell layouts. The register-file
+# macro has no drawn layout and stays an empty cell.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+FLOW_GDS_CELLS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_GDS_ALLOW_EMPTY := fakeregfile_.*
+
+define flow_gds_rule
+$(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha: FORCE flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.odb
+	$$(call flow_stamp,flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.def)
+
+$(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_level,$(1)).gds: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha
+	@echo "flow: $(call flow_level,$(1)) gds"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.def \
+	  -rd gds_out=$$@ -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(FLOW_GDS_LEFS)" -rd gds_files="$(FLOW_GDS_CELLS)" \
+	  -rd allow_empty='$(FLOW_GDS_ALLOW_EMPTY)' > $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log; exit 1; }
+	@tail -2 $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log
+
+.PHONY: gds-$(1)
+gds-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_level,$(1)).gds
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds_rule,$(level))))
+
 # Layout picture and the floorplan check
 define flow_picture_rule
 .PHONY: picture-$(1) check-floorplan-$(1)
@@ -122,7 +150,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level))))
 
 # Short names
 .PHONY: floorplan-tile floorplan-switch place-tile place-switch cts-tile cts-switch \
-	route-tile route-switch place
+	route-tile route-switch fill-tile fill-switch place
 floorplan-tile: flow-tile-floorplan
 floorplan-switch: flow-switch-floorplan
 place-tile: flow-tile-detail_place
@@ -131,6 +159,8 @@ cts-tile: flow-tile-cts
 cts-switch: flow-switch-cts
 route-tile: flow-tile-detail_route
 route-switch: flow-switch-detail_route
+fill-tile: flow-tile-fill
+fill-switch: flow-switch-fill
 place: place-tile place-switch
 
 .PHONY: FORCE

@@ -53,3 +53,23 @@ set place(density) 0.60
 # Electrical repair
 set repair(slew_margin) 10
 set repair(cap_margin) 10
+
+# Clock tree
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx12f_ASAP7_75t_L
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(max_skew) 40
+set cts(cluster_size) 24
+set cts(macro_clock_pins) {rclk wclk}
+set cts(setup_margin) 10
+set cts(hold_margin) 10
+
+# Routing
+set route(clock_min_layer) M4
+set route(adjustments) {{M2-M6 0.25}}
+set route(setup_margin) 0
+set route(hold_margin) 5
+set route(detail_iterations) 64
+
+# Fill
+set fill(cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

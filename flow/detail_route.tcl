@@ -1,0 +1,20 @@
+# Detailed route
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+load_stage 8_global_route
+
+set_routing_layers -signal M2-$floorplan(max_layer) -clock $route(clock_min_layer)-$floorplan(max_layer)
+read_guides $results/8_global_route.guide
+detailed_route -output_drc $results/reports/9_detail_route.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer) \
+  -droute_end_iter $route(detail_iterations)
+
+# Repairs on extracted wires, each round routed again
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
+  -extract_args $extraction -route_args [list -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)]
+
+save_stage 9_detail_route
+extract_parasitics -for_timing {*}$extraction
+report_stage 9_detail_route
+report_paths 9_detail_route

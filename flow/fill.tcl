@@ -1,0 +1,17 @@
+# Filler cells, then the final database, netlist and parasitics
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+load_stage 9_detail_route
+
+# Fillers alone: decap cells placed after routing can break spacing to the wires
+filler_placement $fill(cells)
+global_connect
+check_placement -verbose
+
+save_stage 10_fill
+write_verilog $results/10_fill.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/10_fill.spef
+read_spef $results/10_fill.spef
+report_stage 10_fill
+report_paths 10_fill
