@@ -61,7 +61,7 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 bench-random-start: $(BENCH_DIR)/verilator-x/$(BENCH_TOP)
 	@status=0; \
 	for seed in 11 12 13; do \
-	  for run in test=reset_apb,seed=$$seed test=registers,seed=$$seed; do \
+	  for run in test=reset_apb,seed=$$seed test=reset_traffic,seed=$$seed test=registers,seed=$$seed; do \
 	    log=$(BENCH_DIR)/verilator-x/$${run//[=,]/_}.log; \
 	    timeout 120 $< +$${run//,/ +} +verilator+rand+reset+2 +verilator+seed+$$seed \
 	      +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
