@@ -61,7 +61,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains, and the RTL ties scan_out low"
 
-# Crossings in the functional mode
+# Crossings, in the functional mode; sign-off does not search a mode that only shifts the chains
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
@@ -79,10 +79,3 @@ scheme = "qualified"
 from = ["u_apb.addr_q", "u_apb.wdata_q", "u_apb.write_q", "u_regs.resp_q"]
 modes = ["func"]
 reason = "held while req or ack is high, and copied through clock gates whose enables follow the synchronized req or ack"
-
-# Crossings in scan shift
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n", "u_apb.req_q", "u_regs.ack_q", "u_regs.core_ready_q", "u_apb.addr_q", "u_apb.wdata_q", "u_apb.write_q", "u_regs.resp_q"]
-modes = ["shift"]
-reason = "with scan_en high every flop takes its scan input, each chain keeps to one clock, and no functional value crosses"
