@@ -1,0 +1,162 @@
+# Top level settings by stage
+
+# Libraries
+set vt_flavours {RVT LVT SLVT}
+set timing_corners {slow SS fast FF}
+set macros {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Hardened partitions, read from the views that their own flow writes
+set partitions {mrn_tile mrn_switch}
+set partition_dir [expr {[info exists ::env(FLOW_PARTITION_VIEWS)] ? $::env(FLOW_PARTITION_VIEWS) : "build/flow"}]
+set partition_lefs {}
+set partition_libs {}
+foreach partition $partitions {
+  lappend partition_lefs $partition_dir/$partition/views/$partition.lef
+  foreach corner [dict keys $timing_corners] {
+    dict lappend partition_libs $corner $partition_dir/$partition/views/${partition}_$corner.lib
+  }
+}
+
+# Revision
+# Rev B gives the north neighbour a strip off the north edge and takes a smaller
+# switch. Tiles, west, south and east pins stay where Rev A has them.
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "A"}]
+
+# Partition outlines
+# The floorplan step stops when a view differs from these.
+set partition_size(mrn_tile) {117.828 102.6}
+set partition_size(mrn_switch) {60.048 122.04}
+if {$revision eq "B"} {
+  set partition_size(mrn_switch) {60.048 112.32}
+}
+
+# Regions around the partitions
+# A region that carries a 577-bit link is 74 rows (19.98 um). The gaps beside the
+# switch are plain channels. The north band is a link region plus Rev B's strip,
+# which is 6% of the Rev A height rounded up to an even number of rows.
+set channel(west) 19.98
+set channel(east) 19.98
+set channel(south) 19.98
+set channel(mid) 19.98
+set channel(gap) 6.048
+set channel(rev_b_strip) 17.28
+set channel(north) [expr {$channel(mid) + $channel(rev_b_strip)}]
+if {$revision eq "B"} {
+  set channel(north) $channel(mid)
+}
+
+# Floorplan
+lassign $partition_size(mrn_tile) tile_w tile_h
+lassign $partition_size(mrn_switch) switch_w switch_h
+set node_w [expr {$channel(west) + 2 * $tile_w + 2 * $channel(gap) + $switch_w + $channel(east)}]
+set node_h [expr {$channel(south) + 2 * $tile_h + $channel(mid) + $channel(north)}]
+set floorplan(core_space) 0.54
+set floorplan(core_size) [list [expr {$node_w - 2 * $floorplan(core_space)}] [expr {$node_h - 2 * $floorplan(core_space)}]]
+set floorplan(max_layer) M7
+# The halo is half a plain gap, so the gaps beside the switch hold no rows and
+# carry only the straight wires between the tiles' and the switch's faces.
+set floorplan(macro_halo) [expr {$channel(gap) / 2.0}]
+
+# Partition places: column, row and orientation
+# Tiles sit at the corners of a 2x2 grid with their inner corners toward the
+# switch, which is centred on the mid channel.
+set floorplan(partitions) {
+  u_tile0  west   lower  R0
+  u_tile1  west   upper  MX
+  u_tile2  east   lower  MY
+  u_tile3  east   upper  R180
+  u_switch centre middle R0
+}
+
+# Pins
+# West and east windows face the tiles' own link windows, which lie 0.5 to 25 um
+# (branch) and 25.5 to 50 um (upstream) from each tile's inner corner. Link 3
+# enters just above link 1, and every west and east pin stays under 80% of the
+# Rev A height. North pins keep their x in Rev B.
+set lower_top [expr {$channel(south) + $tile_h}]
+set upper_bottom [expr {$lower_top + $channel(mid)}]
+set centre_x [expr {$node_w / 2.0}]
+set pin_groups [list \
+  [list left 0.6 25.0 {up2_valid up2_credit up2_ack_valid up2_ack_tag[*] up2_flit[*]}] \
+  [list left [expr {$lower_top - 25.5}] [expr {$lower_top - 50.0}] {up0_valid up0_credit up0_ack_valid up0_ack_tag[*] up0_flit[*]}] \
+  [list left [expr {$upper_bottom + 25.5}] [expr {$upper_bottom + 50.0}] {up1_valid up1_credit up1_ack_valid up1_ack_tag[*] up1_flit[*]}] \
+  [list left [expr {$upper_bottom + 50.5}] [expr {$upper_bottom + 75.0}] {up3_valid up3_credit up3_ack_valid up3_ack_tag[*] up3_flit[*]}] \
+  [list bottom [expr {$channel(west) + 0.5}] [expr {$channel(west) + 25.0}] {br0_valid br0_credit br0_ack_valid br0_ack_port[*] br0_ack_tag[*] br0_flit[*]}] \
+  [list bottom [expr {$channel(west) + 45.0}] [expr {$channel(west) + 70.0}] {br1_valid br1_credit br1_ack_valid br1_ack_port[*] br1_ack_tag[*] br1_flit[*]}] \
+  [list right [expr {$lower_top - 0.5}] [expr {$lower_top - 25.0}] {br2_valid br2_credit br2_ack_valid br2_ack_port[*] br2_ack_tag[*] br2_flit[*]}] \
+  [list right [expr {$upper_bottom + 0.5}] [expr {$upper_bottom + 25.0}] {br3_valid br3_credit br3_ack_valid br3_ack_port[*] br3_ack_tag[*] br3_flit[*]}] \
+  [list top [expr {$centre_x - 60.0}] [expr {$centre_x - 8.0}] {scan_en scan_in[*] scan_out[*]}] \
+  [list top [expr {$centre_x - 0.5}] [expr {$centre_x + 2.0}] {core_clk}] \
+  [list top [expr {$centre_x + 8.0}] [expr {$centre_x + 80.0}] {core_rst_n apb_rst_n apb_clk apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}] \
+]
+set pin_layers(horizontal) {M4 M6}
+set pin_layers(vertical) {M5 M7}
+
+# Power grid
+# Over a partition only M7 is free, so the M7 straps cross the partitions and
+# meet their M6 pins. In the top's own regions the rails climb through sparse
+# M5 and M6 straps, which leave most of M5 to the vertical link runs.
+set pdn(rail_layers) {M1 M2}
+set pdn(straps) {
+  {M5 0.12 0.072 10.8 2.0}
+  {M6 0.288 0.096 10.8 2.0}
+  {M7 0.544 0.352 10.8 2.0}
+}
+set pdn(pin_layer) M7
+set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 {0.34 0.08}}}
+set pdn(macro_connects) {}
+set pdn(partition_connects) {{M6 M7 {0.34 0.08}}}
+
+# Scan
+# The top's own chains are 20 to 23, the APB clock's last.
+set scan(chains) 4
+set scan(first_chain) 20
+set scan(clock_order) {core_clk apb_clk}
+set scan(flop_pattern) DFFHQN*
+set scan(scan_flop) SDFHx1_ASAP7_75t_R
+
+# Placement
+# Each port stage is held in a region beside its pins: instance prefix, then the
+# region's corners. Link 2's stage sits above the corner that turns the link into
+# the south strip. The APB block and the reset synchronizers take the part of the
+# north band that Rev B gives away, above link 3's lane.
+set upper_top [expr {$upper_bottom + $tile_h}]
+set lane_top [expr {$upper_top + $channel(mid)}]
+set east_x [expr {$node_w - $channel(east)}]
+set port_regions [list \
+  [list u_up2 0.54 $channel(south) $channel(west) [expr {$lower_top - 60.0}]] \
+  [list u_up0 0.54 [expr {$lower_top - 55.0}] $channel(west) [expr {$lower_top - 20.5}]] \
+  [list u_up1 0.54 [expr {$upper_bottom + 20.5}] $channel(west) [expr {$upper_bottom + 50.25}]] \
+  [list u_up3 0.54 [expr {$upper_bottom + 50.25}] $channel(west) [expr {$upper_bottom + 80.0}]] \
+  [list u_br0 $channel(west) 0.54 [expr {$channel(west) + 34.0}] $channel(south)] \
+  [list u_br1 [expr {$channel(west) + 40.0}] 0.54 [expr {$channel(west) + 75.0}] $channel(south)] \
+  [list u_br2 $east_x [expr {$lower_top - 30.0}] [expr {$node_w - 0.54}] [expr {$lower_top + 4.5}]] \
+  [list u_br3 $east_x [expr {$upper_bottom - 4.5}] [expr {$node_w - 0.54}] [expr {$upper_bottom + 30.0}]] \
+  [list {u_apb u_regs u_reset} [expr {$centre_x - 60.0}] $lane_top [expr {$centre_x + 60.0}] [expr {$node_h - 0.54}]] \
+]
+
+# Repeater banks
+# A link whose channel turns a corner gets a bank of buffers at each corner:
+# partition, its pins, whether repair may add repeaters between the banks, then the
+# banks from the port stage toward it. Link 2 turns
+# at both south corners, link 3 at both ends of its lane in the north band, and
+# branch 1 drops from the mid channel over tile 0 on M7.
+set link_bank_cell BUFx4_ASAP7_75t_R
+set link_banks [list \
+  [list u_tile2 up_* repeated [list 0.54 0.54 $channel(west) $channel(south)] [list $east_x 0.54 [expr {$node_w - 0.54}] $channel(south)]] \
+  [list u_tile3 up_* repeated [list 0.54 $upper_top $channel(west) $lane_top] [list $east_x $upper_top [expr {$node_w - 0.54}] $lane_top]] \
+  [list u_tile1 br_* bare [list [expr {$channel(west) + 36.0}] $lower_top [expr {$channel(west) + 79.0}] $upper_bottom]] \
+]
+set place(density) 0.50
+
+# Electrical repair
+set repair(slew_margin) 10
+set repair(cap_margin) 10
+
+# Steps of the top's own
+set level_steps(macros) [file dirname [info script]]/../node/partitions.tcl
+set level_steps(pdn) [file dirname [info script]]/../node/pdn.tcl
+set level_steps(global_place) [file dirname [info script]]/../node/regions.tcl
+set level_steps(scan_order) [file dirname [info script]]/../node/scan_order.tcl
+set level_steps(repair_design) [file dirname [info script]]/../node/repair_timing.tcl

@@ -1,0 +1,19 @@
+# Top level: the partitions' views and the top's own steps
+#
+# The views come from each partition's flow (make views-tile views-switch). NODE_VIEWS
+# names another folder holding mrn_tile/views and mrn_switch/views, for a top
+# placed ahead of the partitions.
+
+NODE_VIEWS ?= $(FLOW_BUILD)
+NODE_PARTITIONS := mrn_tile mrn_switch
+node_view_files = $(foreach p,$(NODE_PARTITIONS),$(NODE_VIEWS)/$(p)/views/$(p).lef \
+	$(NODE_VIEWS)/$(p)/views/$(p)_slow.lib $(NODE_VIEWS)/$(p)/views/$(p)_fast.lib)
+NODE_DBS := $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/mrn_node/$(flow_db_$(stage)).odb)
+
+$(NODE_DBS): export FLOW_PARTITION_VIEWS = $(abspath $(NODE_VIEWS))
+$(NODE_DBS): $(node_view_files)
+$(FLOW_BUILD)/mrn_node/1_floorplan.odb: flow/node/partitions.tcl
+$(FLOW_BUILD)/mrn_node/3_pdn.odb: flow/node/pdn.tcl
+$(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl
+$(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/scan_order.tcl
+$(FLOW_BUILD)/mrn_node/5_repair_design.odb: flow/node/repair_timing.tcl
