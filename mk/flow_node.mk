@@ -10,10 +10,14 @@ node_view_files = $(foreach p,$(NODE_PARTITIONS),$(NODE_VIEWS)/$(p)/views/$(p).l
 	$(NODE_VIEWS)/$(p)/views/$(p)_slow.lib $(NODE_VIEWS)/$(p)/views/$(p)_fast.lib)
 NODE_DBS := $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/mrn_node/$(flow_db_$(stage)).odb)
 
+# Every stage reads the views, so each runs again when they change, by content or
+# by folder
+$(FLOW_BUILD)/mrn_node/stamps/views.sha: FORCE $(node_view_files)
+	$(call flow_stamp,$(node_view_files))
+
 $(NODE_DBS): export FLOW_PARTITION_VIEWS = $(abspath $(NODE_VIEWS))
-$(NODE_DBS): $(node_view_files)
+$(NODE_DBS): $(FLOW_BUILD)/mrn_node/stamps/views.sha
 $(FLOW_BUILD)/mrn_node/1_floorplan.odb: flow/node/partitions.tcl
 $(FLOW_BUILD)/mrn_node/3_pdn.odb: flow/node/pdn.tcl
-$(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl
-$(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/scan_order.tcl
+$(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl flow/node/scan_order.tcl
 $(FLOW_BUILD)/mrn_node/5_repair_design.odb: flow/node/repair_timing.tcl
