@@ -95,19 +95,23 @@ proc report_stage {name} {
   set block [ord::get_db_block]
   set cells 0
   set area 0.0
+  set macro_area 0.0
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP" || [string match "FILL*" [$master getName]]} { continue }
     incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $cell_area}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $cell_area}] }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set out [open $report w]
   puts $out "stage $name"
   puts $out [format "cells %d" $cells]
-  puts $out [format "cell_area_um2 %.1f" $area]
+  puts $out [format "cell_area_um2 %.1f" [expr {$area - $macro_area}]]
+  puts $out [format "macro_area_um2 %.1f" $macro_area]
   puts $out [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
   puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
   puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]

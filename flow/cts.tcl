@@ -38,8 +38,9 @@ proc ungated_leaf {net} {
   return 0
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from the
-# same net as the nearest ungated leaf, so that it sees the registers' latency.
+# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from a net
+# some levels above the nearest ungated leaf. The SRAMs' inputs come from gated
+# registers, which are clocked early, so an early SRAM clock saves hold buffers.
 if {[llength $macro_clocks] > 0} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -70,6 +71,14 @@ if {[llength $macro_clocks] > 0} {
       if {$distance < $best_distance} { set best_distance $distance; set best $leaf }
     }
     set parent [[$best findITerm A] getNet]
+    for {set level 1} {$level < $cts(macro_clock_levels)} {incr level} {
+      set driver ""
+      foreach term [$parent getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
+      set parent [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK

@@ -114,11 +114,11 @@ FLOW_GDS_ALLOW_EMPTY := fakeregfile_.*
 
 define flow_gds_rule
 $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha: FORCE flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.odb
-	$$(call flow_stamp,flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.def)
+	$$(call flow_stamp,flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/final.def)
 
-$(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_level,$(1)).gds: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha
+$(FLOW_BUILD)/$(call flow_level,$(1))/final.gds: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha
 	@echo "flow: $(call flow_level,$(1)) gds"
-	@klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.def \
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/$(call flow_level,$(1))/final.def \
 	  -rd gds_out=$$@ -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(FLOW_GDS_LEFS)" -rd gds_files="$(FLOW_GDS_CELLS)" \
 	  -rd allow_empty='$(FLOW_GDS_ALLOW_EMPTY)' > $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log 2>&1 \
@@ -126,7 +126,7 @@ $(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_level,$(1)).gds: $(FLOW_BUILD)
 	@tail -2 $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log
 
 .PHONY: gds-$(1)
-gds-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_level,$(1)).gds
+gds-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/final.gds
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds_rule,$(level))))
@@ -143,7 +143,8 @@ picture-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/$(or $(PICTURE_FROM),6_detai
 check-floorplan-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/6_detail_place.odb
 	python3 scripts/check_floorplan.py --level $(call flow_level,$(1)) \
 	  --def $(FLOW_BUILD)/$(call flow_level,$(1))/6_detail_place.def \
-	  --settings flow/settings/$(call flow_level,$(1)).tcl --known flow/known_misses.txt
+	  --settings flow/settings/$(call flow_level,$(1)).tcl --known flow/known_misses.txt \
+	  $(if $(filter node,$(1)),$(foreach p,mrn_tile mrn_switch,--lef $(FLOW_BUILD)/$(p)/views/$(p).lef))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level))))

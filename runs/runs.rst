@@ -38,3 +38,63 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 58516
      - :doc:`node_place`
+   * - tile-place-1
+     - mrn_tile
+     - detail place
+     - 47.7
+     - 0.0
+     - -6.4 (ideal clock)
+     - 
+     - 
+     - 4658 (60.6%)
+     - :doc:`tile-place-1`, 2f0c563
+   * - switch-place-1
+     - mrn_switch
+     - detail place
+     - 41.7
+     - 0.0
+     - -1.7 (ideal clock)
+     - 
+     - 
+     - 2090 (29.3%)
+     - :doc:`switch-place-1`, a51c2da
+   * - tile-cts-1a
+     - mrn_tile
+     - clock tree
+     - 0.2
+     - 0.0
+     - -253.1
+     - 
+     - 
+     - 4822 (62.0%)
+     - :doc:`tile-cts-1`, draft of 535b623
+   * - tile-cts-1b
+     - mrn_tile
+     - clock tree
+     - 3.8
+     - 0.0
+     - 5.0
+     - 
+     - 
+     - 5196 (65.2%)
+     - :doc:`tile-cts-1`, 535b623
+   * - tile-route-1a
+     - mrn_tile
+     - detail route
+     - not read
+     - not read
+     - not read
+     - 77
+     - 1115
+     - 5270 (65.8%)
+     - :doc:`tile-route-1`, draft of 535b623
+   * - tile-route-1b
+     - mrn_tile
+     - fill, GDS
+     - 26.0
+     - 0.0
+     - 7.2
+     - 77
+     - 0
+     - 5318 (66.2%)
+     - :doc:`tile-route-1`, 535b623

@@ -14,6 +14,7 @@ UTILIZATION_TARGET = {"mrn_tile": 53.0, "mrn_switch": 48.0}
 UTILIZATION_GROWTH = 12.0
 TOP_LAYER = {"mrn_tile": "M6", "mrn_switch": "M6", "mrn_node": "M7"}
 SCAN_CHAINS = {"mrn_tile": 4, "mrn_switch": 4, "mrn_node": 24}
+OWN_CHAINS = 4
 SIDE_PIN_SHARE = 0.80
 PLAIN_CHANNEL_MAX = 12.0
 LINK_CHANNEL_MIN = 20.0
@@ -342,6 +343,8 @@ def check(args):
                     master = components.get(inst, ("",))[0]
                     if pin == "SI":
                         reached.append((inst, pin))
+                    elif classes.get(master) == "BLOCK" and re.fullmatch(r"scan_in\[\d+\]", pin):
+                        reached.append((inst, pin))
                     elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
                         output = net_of.get((inst, "Y"))
                         if output:
@@ -355,10 +358,10 @@ def check(args):
     chains, seen = 0, set()
     for port in sorted(p for p in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", p)):
         net = net_of.get(("PIN", port))
-        length, end = 0, None
+        length, blocks, end = 0, 0, None
         while net:
             reached = next_stage(net)
-            flops = [term for term in reached if term[1] == "SI"]
+            flops = [term for term in reached if term[1] == "SI" or term[1].startswith("scan_in")]
             outputs = [term for term in reached if term[0] == "PIN"]
             if len(flops) > 1:
                 failures.append(f"scan: net {net} feeds {len(flops)} scan inputs")
@@ -368,25 +371,36 @@ def check(args):
                 break
             if not flops:
                 break
-            inst = flops[0][0]
+            inst, pin = flops[0]
+            if pin.startswith("scan_in"):
+                # A hardened partition's own chain runs from this input to the output of the same index
+                through = f"{inst}/{pin}"
+                if through in seen:
+                    failures.append(f"scan: {through} is in two chains")
+                    break
+                seen.add(through)
+                blocks += 1
+                net = net_of.get((inst, pin.replace("scan_in", "scan_out")))
+                continue
             if inst in seen:
                 failures.append(f"scan: {inst} is in two chains")
                 break
             seen.add(inst)
             length += 1
             net = net_of.get((inst, "QN"))
-        if length and end:
+        if (length or blocks) and end:
             chains += 1
-            notes.append(f"scan: {port} runs through {length} flops to {end}")
-        elif length:
+            through = f" and {blocks} partition chains" if blocks else ""
+            notes.append(f"scan: {port} runs through {length} flops{through} to {end}")
+        elif length or blocks:
             failures.append(f"scan: the chain from {port} ends after {length} flops without a scan output")
     missing = len(scan_flops - seen)
     if missing:
         failures.append(f"scan: {missing} scan flops are on no chain")
     if chains != SCAN_CHAINS[level]:
         failures.append(f"scan: {chains} chains, the plan has {SCAN_CHAINS[level]}")
-    if settings.get("scan(chains)") != str(SCAN_CHAINS[level]):
-        failures.append(f"scan: the settings ask for {settings.get('scan(chains)')} chains")
+    if settings.get("scan(chains)") != str(OWN_CHAINS):
+        failures.append(f"scan: the settings ask for {settings.get('scan(chains)')} chains of the level's own")
     return failures, notes
 
 
