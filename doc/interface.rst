@@ -721,9 +721,11 @@ Where requests meet
        raise ``ack_unmatched`` and the count stays at 0. The tag becomes done
        if the count reached 0 from a non-zero value.
    * - An ack in the cycle in which the count of its tag is set
-     - The count is set to the number of targets minus the acks of that
-       cycle. If that is 0 the tag is done. Acks beyond the number of targets
-       raise ``ack_unmatched``, the count is 0 and the tag is done.
+     - The ack belongs to the tag's earlier state, because a transfer's own
+       acks can only follow its last flit. It lowers the old count (or raises
+       ``ack_unmatched`` where the old count is lower than the acks), and the
+       count is then set to exactly the number of targets. The tag is done in
+       that cycle only when the last flit has no target.
    * - An ack for a tag whose count was never set
      - ``ack_unmatched``. Nothing else changes.
    * - A tag reused before its merged ack

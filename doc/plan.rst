@@ -307,10 +307,11 @@ Each tile keeps, for every tag below ``ACK_TAGS``, a count (0 to 4, 3 bits)
 and a done bit. The four branch acks that name this input are registered on
 entry (``ack_q``). In one cycle the tracker:
 
-* sets the count of a popped last flit's tag to its number of targets, less
-  the acks for that tag in the same cycle,
 * lowers each count by the acks for its tag, holding at 0 and raising
   ``err[3]`` for any surplus,
+* sets the count of a popped last flit's tag to its number of targets, after
+  the acks of that cycle have been taken from the old count (a transfer's own
+  acks can only follow its last flit, so an ack in the set cycle is stray),
 * sets the done bit of every tag whose count reaches 0 from a non-zero value,
   or is set to 0,
 * picks one done tag in round-robin order (starting after the last one sent),
