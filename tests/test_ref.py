@@ -71,6 +71,12 @@ def test_register_reads():
         assert registers.access(False, int(read["addr"], 16)) == (int(read["data"], 16), False)
 
 
+def test_params_register():
+    expected = ref.ACK_TAGS | ref.IN_CREDITS << 8 | ref.CREDIT_HOLDOFF << 16
+    assert ref.Registers().access(False, 0x004) == (expected, False)
+    assert ref.Registers().access(False, 0x006) == (expected, False)
+
+
 def test_refused_accesses_change_nothing():
     cases = load("registers.json")
     registers = ref.Registers()
