@@ -21,3 +21,11 @@ $(FLOW_BUILD)/mrn_node/1_floorplan.odb: flow/node/partitions.tcl
 $(FLOW_BUILD)/mrn_node/3_pdn.odb: flow/node/pdn.tcl
 $(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl flow/node/scan_order.tcl
 $(FLOW_BUILD)/mrn_node/5_repair_design.odb: flow/node/repair_timing.tcl
+
+# Global route of the placed top, before its clock tree
+.PHONY: route-check-node
+route-check-node: $(FLOW_BUILD)/mrn_node/6_detail_place.odb
+	@echo "flow: mrn_node route check"
+	@$(call flow_env,node,route_check) FLOW_PARTITION_VIEWS=$(abspath $(NODE_VIEWS)) \
+	  $(call pnr_session,flow/node/route_check.tcl,$(FLOW_BUILD)/mrn_node/logs/route_check.log)
+	@cat $(FLOW_BUILD)/mrn_node/reports/route_check.rpt

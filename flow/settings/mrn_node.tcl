@@ -25,7 +25,7 @@ set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) :
 
 # Partition outlines
 # The floorplan step stops when a view differs from these.
-set partition_size(mrn_tile) {117.828 102.6}
+set partition_size(mrn_tile) {115.074 100.44}
 set partition_size(mrn_switch) {60.048 122.04}
 if {$revision eq "B"} {
   set partition_size(mrn_switch) {60.048 112.32}
@@ -37,10 +37,10 @@ if {$revision eq "B"} {
 # which is 6% of the Rev A height rounded up to an even number of rows.
 set channel(west) 19.98
 set channel(east) 19.98
-set channel(south) 19.98
+set channel(south) 27.0
 set channel(mid) 19.98
 set channel(gap) 6.048
-set channel(rev_b_strip) 17.28
+set channel(rev_b_strip) 17.82
 set channel(north) [expr {$channel(mid) + $channel(rev_b_strip)}]
 if {$revision eq "B"} {
   set channel(north) $channel(mid)
@@ -52,7 +52,9 @@ lassign $partition_size(mrn_switch) switch_w switch_h
 set node_w [expr {$channel(west) + 2 * $tile_w + 2 * $channel(gap) + $switch_w + $channel(east)}]
 set node_h [expr {$channel(south) + 2 * $tile_h + $channel(mid) + $channel(north)}]
 set floorplan(core_space) 0.54
-set floorplan(core_size) [list [expr {$node_w - 2 * $floorplan(core_space)}] [expr {$node_h - 2 * $floorplan(core_space)}]]
+# The floorplan rounds the core up to whole sites and rows, so a hair is taken
+# off to keep a sum of exact sizes from gaining a site.
+set floorplan(core_size) [list [expr {$node_w - 2 * $floorplan(core_space) - 0.001}] [expr {$node_h - 2 * $floorplan(core_space) - 0.001}]]
 set floorplan(max_layer) M7
 # The halo is half a plain gap, so the gaps beside the switch hold no rows and
 # carry only the straight wires between the tiles' and the switch's faces.
@@ -82,8 +84,8 @@ set pin_groups [list \
   [list left [expr {$lower_top - 25.5}] [expr {$lower_top - 50.0}] {up0_valid up0_credit up0_ack_valid up0_ack_tag[*] up0_flit[*]}] \
   [list left [expr {$upper_bottom + 25.5}] [expr {$upper_bottom + 50.0}] {up1_valid up1_credit up1_ack_valid up1_ack_tag[*] up1_flit[*]}] \
   [list left [expr {$upper_bottom + 50.5}] [expr {$upper_bottom + 75.0}] {up3_valid up3_credit up3_ack_valid up3_ack_tag[*] up3_flit[*]}] \
-  [list bottom [expr {$channel(west) + 0.5}] [expr {$channel(west) + 25.0}] {br0_valid br0_credit br0_ack_valid br0_ack_port[*] br0_ack_tag[*] br0_flit[*]}] \
-  [list bottom [expr {$channel(west) + 45.0}] [expr {$channel(west) + 70.0}] {br1_valid br1_credit br1_ack_valid br1_ack_port[*] br1_ack_tag[*] br1_flit[*]}] \
+  [list bottom 0.6 25.0 {br0_valid br0_credit br0_ack_valid br0_ack_port[*] br0_ack_tag[*] br0_flit[*]}] \
+  [list bottom [expr {$channel(west) + 52.5}] [expr {$channel(west) + 77.5}] {br1_valid br1_credit br1_ack_valid br1_ack_port[*] br1_ack_tag[*] br1_flit[*]}] \
   [list right [expr {$lower_top - 0.5}] [expr {$lower_top - 25.0}] {br2_valid br2_credit br2_ack_valid br2_ack_port[*] br2_ack_tag[*] br2_flit[*]}] \
   [list right [expr {$upper_bottom + 0.5}] [expr {$upper_bottom + 25.0}] {br3_valid br3_credit br3_ack_valid br3_ack_port[*] br3_ack_tag[*] br3_flit[*]}] \
   [list top [expr {$centre_x - 60.0}] [expr {$centre_x - 8.0}] {scan_en scan_in[*] scan_out[*]}] \
@@ -118,19 +120,22 @@ set scan(scan_flop) SDFHx1_ASAP7_75t_R
 
 # Placement
 # Each port stage is held in a region beside its pins: instance prefix, then the
-# region's corners. Link 2's stage sits above the corner that turns the link into
-# the south strip. The APB block and the reset synchronizers take the part of the
+# region's corners. A stage keeps out of the lanes that links run along, since
+# its flops' vias block the tracks that a passing link needs. Branch 0's stage
+# sits beside tile 0's branch window, where the link crosses the west strip, and
+# drives its pins down the strip. Branch 1's sits in the bottom rows of the south
+# strip, under link 2's lane and beside its pins. The APB block and the reset synchronizers take the part of the
 # north band that Rev B gives away, above link 3's lane.
 set upper_top [expr {$upper_bottom + $tile_h}]
 set lane_top [expr {$upper_top + $channel(mid)}]
 set east_x [expr {$node_w - $channel(east)}]
 set port_regions [list \
-  [list u_up2 0.54 $channel(south) $channel(west) [expr {$lower_top - 60.0}]] \
-  [list u_up0 0.54 [expr {$lower_top - 55.0}] $channel(west) [expr {$lower_top - 20.5}]] \
+  [list u_up2 $channel(west) 0.54 [expr {$channel(west) + 34.0}] $channel(south)] \
+  [list u_up0 0.54 [expr {$lower_top - 55.0}] $channel(west) [expr {$lower_top - 25.5}]] \
   [list u_up1 0.54 [expr {$upper_bottom + 20.5}] $channel(west) [expr {$upper_bottom + 50.25}]] \
   [list u_up3 0.54 [expr {$upper_bottom + 50.25}] $channel(west) [expr {$upper_bottom + 80.0}]] \
-  [list u_br0 $channel(west) 0.54 [expr {$channel(west) + 34.0}] $channel(south)] \
-  [list u_br1 [expr {$channel(west) + 40.0}] 0.54 [expr {$channel(west) + 75.0}] $channel(south)] \
+  [list u_br0 0.54 [expr {$lower_top - 25.5}] $channel(west) [expr {$lower_top + 4.0}]] \
+  [list u_br1 [expr {$channel(west) + 35.0}] 0.54 [expr {$channel(west) + 95.0}] 10.26] \
   [list u_br2 $east_x [expr {$lower_top - 30.0}] [expr {$node_w - 0.54}] [expr {$lower_top + 4.5}]] \
   [list u_br3 $east_x [expr {$upper_bottom - 4.5}] [expr {$node_w - 0.54}] [expr {$upper_bottom + 30.0}]] \
   [list {u_apb u_regs u_reset} [expr {$centre_x - 60.0}] $lane_top [expr {$centre_x + 60.0}] [expr {$node_h - 0.54}]] \
@@ -139,20 +144,40 @@ set port_regions [list \
 # Repeater banks
 # A link whose channel turns a corner gets a bank of buffers at each corner:
 # partition, its pins, whether repair may add repeaters between the banks, then the
-# banks from the port stage toward it. Link 2 turns
-# at both south corners, link 3 at both ends of its lane in the north band, and
-# branch 1 drops from the mid channel over tile 0 on M7.
+# banks from the port stage toward it. Link 2 turns at the south-east corner, link 3
+# at both ends of its lane in the north band, and branch 1 drops from the mid
+# channel over tile 0 on M7.
 set link_bank_cell BUFx4_ASAP7_75t_R
 set link_banks [list \
-  [list u_tile2 up_* repeated [list 0.54 0.54 $channel(west) $channel(south)] [list $east_x 0.54 [expr {$node_w - 0.54}] $channel(south)]] \
+  [list u_tile2 up_* repeated [list $east_x 0.54 [expr {$node_w - 0.54}] $channel(south)]] \
   [list u_tile3 up_* repeated [list 0.54 $upper_top $channel(west) $lane_top] [list $east_x $upper_top [expr {$node_w - 0.54}] $lane_top]] \
-  [list u_tile1 br_* bare [list [expr {$channel(west) + 36.0}] $lower_top [expr {$channel(west) + 79.0}] $upper_bottom]] \
+  [list u_tile0 br_* bare] \
+  [list u_tile1 br_* bare [list [expr {$channel(west) + 25.0}] $lower_top [expr {$channel(west) + 95.0}] $upper_bottom]] \
 ]
 set place(density) 0.50
 
 # Electrical repair
 set repair(slew_margin) 10
 set repair(cap_margin) 10
+
+# Clock tree
+# The partitions' clock pins stay on the tree as sinks; their own trees sit
+# behind them.
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx12f_ASAP7_75t_L
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(max_skew) 40
+set cts(cluster_size) 24
+set cts(macro_clock_pins) {}
+set cts(macro_clock_levels) 2
+set cts(setup_margin) 10
+set cts(hold_margin) 10
+
+# Routing
+set route(clock_min_layer) M4
+set route(adjustments) {{M2-M7 0.25}}
+set route(setup_margin) 0
+set route(hold_margin) 5
 
 # Steps of the top's own
 set level_steps(macros) [file dirname [info script]]/../node/partitions.tcl
