@@ -103,6 +103,26 @@ if {[llength $srams] > 0} {
 
 level_step macros
 
+# Placement keep-outs from the settings, as boxes of expressions in die_w and die_h.
+# Rows that a box crosses are removed, so that no cell and no tap lands there.
+if {[info exists floorplan(keep_outs)]} {
+  foreach box $floorplan(keep_outs) {
+    lassign [lmap value $box {expr $value}] x1 y1 x2 y2
+    set removed 0
+    foreach row [$block getRows] {
+      set bounds [$row getBBox]
+      if {[$bounds yMax] > $y1 * $dbu && [$bounds yMin] < $y2 * $dbu} {
+        if {[$bounds xMin] < $x1 * $dbu || [$bounds xMax] > $x2 * $dbu} {
+          error "floorplan: a keep-out must span the rows that it crosses"
+        }
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+    puts [format "floorplan: no rows in %.2f %.2f %.2f %.2f (%d removed)" $x1 $y1 $x2 $y2 $removed]
+  }
+}
+
 # Taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -35,10 +35,10 @@ proc port_net {block name} {
   return $net
 }
 
-# Flops by clock root
+# Flops by clock root, at any size that placement gave them
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan(scan_flop)} { continue }
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   set root [clock_root [$inst findITerm CLK]]
   if {$root eq ""} { error "scan: no clock port behind [$inst getName]" }
   dict lappend domains $root $inst

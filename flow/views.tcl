@@ -1,15 +1,20 @@
-# Views of a partition for the top: abstract, netlist and one Liberty a session
+# Views of a partition for the top: abstract, netlist, parasitics and one Liberty a session
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(FLOW_VIEW_CORNER)
+set source $::env(FLOW_VIEW_FROM)
 set views $results/views
 file mkdir $views
+set spef $results/$source.spef
+if {[regexp {^(\d+)_} $source -> number] && $number >= 7} { set ::clock_tree_built 1 }
 
 if {$corner eq "abstract"} {
   read_physical
-  read_db $results/$::env(FLOW_VIEW_FROM).odb
+  read_db $results/$source.odb
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   write_verilog $views/$level.v
+  file delete -force $views/$level.spef
+  if {[file exists $spef]} { file copy $spef $views/$level.spef }
   exit
 }
 
@@ -19,9 +24,13 @@ set view_corners {slow SS typical TT fast FF}
 set timing_corners [list $corner [dict get $view_corners $corner]]
 read_libraries [list $corner]
 read_physical
-read_db $results/$::env(FLOW_VIEW_FROM).odb
+read_db $results/$source.odb
 set ::sdc_views 1
 read_constraints
 
-estimate_parasitics -placement
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

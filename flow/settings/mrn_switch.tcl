@@ -15,6 +15,12 @@ set floorplan(core_space) 0.54
 set floorplan(max_layer) M6
 set floorplan(macro_halo) 2.0
 
+# The crossbar's vertical wires all cross the band between the tile windows,
+# so the band is kept free of cells and its M3 is left to them.
+set floorplan(keep_outs) {
+  {0 {$die_h / 2 - 9.0} {$die_w} {$die_h / 2 + 9.0}}
+}
+
 # Pins
 # A tile's pin at a distance d below its inner corner faces the switch at
 # 10 um + d from the die's horizontal midline, in the same order.

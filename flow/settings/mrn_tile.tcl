@@ -4,7 +4,8 @@
 set vt_flavours {RVT LVT SLVT}
 set timing_corners {slow SS fast FF}
 set macros {fakeregfile_128x64}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Repairs may size the scan flops up, since the swap puts in SDFHx1 everywhere.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # Floorplan
 # The core is sized from the synthesized area at the starting utilization,
