@@ -85,7 +85,7 @@ set pin_groups [list \
   [list left [expr {$upper_bottom + 25.5}] [expr {$upper_bottom + 50.0}] {up1_valid up1_credit up1_ack_valid up1_ack_tag[*] up1_flit[*]}] \
   [list left [expr {$upper_bottom + 50.5}] [expr {$upper_bottom + 75.0}] {up3_valid up3_credit up3_ack_valid up3_ack_tag[*] up3_flit[*]}] \
   [list bottom 0.6 25.0 {br0_valid br0_credit br0_ack_valid br0_ack_port[*] br0_ack_tag[*] br0_flit[*]}] \
-  [list bottom [expr {$channel(west) + 52.5}] [expr {$channel(west) + 77.5}] {br1_valid br1_credit br1_ack_valid br1_ack_port[*] br1_ack_tag[*] br1_flit[*]}] \
+  [list bottom [expr {$channel(west) + 37.5}] [expr {$channel(west) + 92.5}] {br1_valid br1_credit br1_ack_valid br1_ack_port[*] br1_ack_tag[*] br1_flit[*]}] \
   [list right [expr {$lower_top - 0.5}] [expr {$lower_top - 25.0}] {br2_valid br2_credit br2_ack_valid br2_ack_port[*] br2_ack_tag[*] br2_flit[*]}] \
   [list right [expr {$upper_bottom + 0.5}] [expr {$upper_bottom + 25.0}] {br3_valid br3_credit br3_ack_valid br3_ack_port[*] br3_ack_tag[*] br3_flit[*]}] \
   [list top [expr {$centre_x - 60.0}] [expr {$centre_x - 8.0}] {scan_en scan_in[*] scan_out[*]}] \
@@ -124,8 +124,9 @@ set scan(scan_flop) SDFHx1_ASAP7_75t_R
 # its flops' vias block the tracks that a passing link needs. Branch 0's stage
 # sits beside tile 0's branch window, where the link crosses the west strip, and
 # drives its pins down the strip. Branch 1's sits in the bottom rows of the south
-# strip, under link 2's lane and beside its pins. The APB block and the reset synchronizers take the part of the
-# north band that Rev B gives away, above link 3's lane.
+# strip, under link 2's lane and beside its pins. The APB block and the reset
+# synchronizers take the part of the north band that Rev B gives away, above
+# link 3's lane, and move into the centre column above the switch in Rev B.
 set upper_top [expr {$upper_bottom + $tile_h}]
 set lane_top [expr {$upper_top + $channel(mid)}]
 set east_x [expr {$node_w - $channel(east)}]
@@ -138,20 +139,32 @@ set port_regions [list \
   [list u_br1 [expr {$channel(west) + 35.0}] 0.54 [expr {$channel(west) + 95.0}] 10.26] \
   [list u_br2 $east_x [expr {$lower_top - 30.0}] [expr {$node_w - 0.54}] [expr {$lower_top + 4.5}]] \
   [list u_br3 $east_x [expr {$upper_bottom - 4.5}] [expr {$node_w - 0.54}] [expr {$upper_bottom + 30.0}]] \
-  [list {u_apb u_regs u_reset} [expr {$centre_x - 60.0}] $lane_top [expr {$centre_x + 60.0}] [expr {$node_h - 0.54}]] \
 ]
+if {$revision eq "B"} {
+  set switch_top [expr {$channel(south) + $tile_h + $channel(mid) / 2.0 + $switch_h / 2.0}]
+  lappend port_regions [list {u_apb u_regs u_reset} [expr {$centre_x - $switch_w / 2.0}] $switch_top [expr {$centre_x + $switch_w / 2.0}] $upper_top]
+} else {
+  lappend port_regions [list {u_apb u_regs u_reset} [expr {$centre_x - 60.0}] $lane_top [expr {$centre_x + 60.0}] [expr {$node_h - 0.54}]]
+}
 
 # Repeater banks
 # A link whose channel turns a corner gets a bank of buffers at each corner:
 # partition, its pins, whether repair may add repeaters between the banks, then the
 # banks from the port stage toward it. Link 2 turns at the south-east corner, link 3
 # at both ends of its lane in the north band, and branch 1 drops from the mid
-# channel over tile 0 on M7.
-set link_bank_cell BUFx4_ASAP7_75t_R
+# channel over tile 0 on M7. Banks along the way keep each stretch of link 2 and
+# link 3 near 110 um.
+set link_bank_cell BUFx6f_ASAP7_75t_R
+set third [expr {($node_w - $channel(west) - $channel(east)) / 3.0}]
 set link_banks [list \
-  [list u_tile2 up_* repeated [list $east_x 0.54 [expr {$node_w - 0.54}] $channel(south)]] \
-  [list u_tile3 up_* repeated [list 0.54 $upper_top $channel(west) $lane_top] [list $east_x $upper_top [expr {$node_w - 0.54}] $lane_top]] \
-  [list u_tile0 br_* bare] \
+  [list u_tile2 up_* repeated \
+    [list [expr {$centre_x - 10.0}] 10.26 [expr {$centre_x + 10.0}] $channel(south)] \
+    [list $east_x 0.54 [expr {$node_w - 0.54}] $channel(south)]] \
+  [list u_tile3 up_* repeated \
+    [list 0.54 $upper_top $channel(west) $lane_top] \
+    [list [expr {$channel(west) + $third - 10.0}] $upper_top [expr {$channel(west) + $third + 10.0}] $lane_top] \
+    [list [expr {$east_x - $third - 10.0}] $upper_top [expr {$east_x - $third + 10.0}] $lane_top] \
+    [list $east_x $upper_top [expr {$node_w - 0.54}] $lane_top]] \
   [list u_tile1 br_* bare [list [expr {$channel(west) + 25.0}] $lower_top [expr {$channel(west) + 95.0}] $upper_bottom]] \
 ]
 set place(density) 0.50
