@@ -98,3 +98,23 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 5318 (66.2%)
      - :doc:`tile-route-1`, 535b623
+   * - node-route-plan
+     - mrn_node
+     - global route
+     - 16.6
+     - 0.0
+     - -11.0
+     - 9299
+     - 
+     - 3043
+     - :doc:`node_route`
+   * - node-route-1
+     - mrn_node
+     - global route
+     - 51.3
+     - 0.0
+     - -11.0
+     - 4
+     - 
+     - 3043
+     - :doc:`node_route`
