@@ -29,6 +29,10 @@ foreach connect $pdn(connects) {
 if {[llength $macros] > 0} {
   define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $macros \
     -halo {1.0 1.0 1.0 1.0}
+  foreach strap [expr {[info exists pdn(macro_straps)] ? $pdn(macro_straps) : {}}] {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid sram_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   foreach connect $pdn(macro_connects) {
     lassign $connect lower upper cut_pitch
     if {$cut_pitch eq ""} {

@@ -46,6 +46,7 @@ set pdn(straps) {
 }
 set pdn(pin_layer) M6
 set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}}}
+set pdn(macro_straps) {}
 set pdn(macro_connects) {}
 
 # Scan

@@ -36,12 +36,17 @@ set pin_layers(vertical) {M5}
 # Power grid
 set pdn(rail_layers) {M1 M2}
 set pdn(straps) {
-  {M5 0.12 0.072 5.4 0.300}
+  {M5 0.12 0.072 2.7 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn(pin_layer) M6
 set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}}}
-set pdn(macro_connects) {{M4 M5 {}}}
+# Each SRAM draws 2 mW through its M4 rails, so it gets M5 straps of its own at
+# a quarter of the core pitch, joined to the core's M6 straps.
+set pdn(macro_straps) {
+  {M5 0.12 0.072 1.35 0.30}
+}
+set pdn(macro_connects) {{M4 M5 {}} {M5 M6 {}}}
 
 # Scan
 set scan(chains) 4
