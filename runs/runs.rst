@@ -118,3 +118,43 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 3043
      - :doc:`node_route`
+   * - switch-route-1a
+     - mrn_switch
+     - detail route
+     - not read
+     - not read
+     - not read
+     - 7291
+     - 42
+     - 2234 (31.3%)
+     - :doc:`switch-route-1`, a51f512
+   * - switch-route-1b
+     - mrn_switch
+     - fill, GDS
+     - 30.2
+     - 0.0
+     - 7.8
+     - 7546
+     - 0
+     - 2211 (31.0%)
+     - :doc:`switch-route-1`, ff74a2e
+   * - tile-route-2
+     - mrn_tile
+     - fill, GDS
+     - 49.6
+     - 0.0
+     - 6.1
+     - 28
+     - 0
+     - 5082 (67.2%)
+     - :doc:`tile-route-2`, 70880ba
+   * - check-floorplan-1
+     - mrn_tile
+     - floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`check-floorplan-1`
