@@ -7,3 +7,8 @@ PNR_THREADS ?= 4
 # $(call pnr_session,SCRIPT,LOG): one session of a flow script, its log kept, the tail shown on failure
 pnr_session = $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
+
+# $(call pnr_log_check,LOG): a constraint that names no object fails the stage (the
+# timer only warns, with STA-0360 to STA-0369)
+pnr_log_check = ! grep -E '^\[WARNING STA-036[0-9]\]' $(1) \
+	|| { echo "$(1): the constraints name objects that the design does not have"; exit 1; }
