@@ -123,6 +123,22 @@ if {[info exists floorplan(keep_outs)]} {
   }
 }
 
+# Macros must lie inside the core, on the grid and apart
+set placed_macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $placed_macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] leaves the core"
+  }
+  foreach other $placed_macros {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
 # Taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -9,6 +9,11 @@ global_placement -timing_driven -density $place(density)
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place(density)
 
+# Gaps in the constraints stop the flow
 estimate_parasitics -placement
+set gaps $results/reports/4_global_place.check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $gaps
+if {[file size $gaps] > 0} { error "constraints: gaps listed in $gaps" }
+
 save_stage 4_global_place
 report_stage 4_global_place

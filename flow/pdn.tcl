@@ -5,6 +5,13 @@ load_stage 2_scan
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+  }
+}
+if {$unconnected > 0} { error "pdn: $unconnected supply pins are left unconnected" }
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid

@@ -67,6 +67,7 @@ $(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(2)).odb: $(FLOW_BUILD)/$(call 
 	@echo "flow: $(call flow_level,$(1)) $(2)"
 	@rm -f $$@
 	@$(call flow_env,$(1),$(2)) $$(call pnr_session,flow/$(2).tcl,$(FLOW_BUILD)/$(call flow_level,$(1))/logs/$(2).log)
+	@$$(call pnr_log_check,$(FLOW_BUILD)/$(call flow_level,$(1))/logs/$(2).log) || { rm -f $$@; exit 1; }
 	@test -f $$@
 	@cat $(FLOW_BUILD)/$(call flow_level,$(1))/reports/$(flow_db_$(2)).rpt
 
