@@ -32,18 +32,23 @@ if {$revision eq "B"} {
 }
 
 # Regions around the partitions
-# A region that carries a 577-bit link is 74 rows (19.98 um). The gaps beside the
-# switch are plain channels. The north band is a link region plus Rev B's strip,
-# which is 6% of the Rev A height rounded up to an even number of rows.
+# A 577-bit link needs about 530 tracks of M4 and M6 at 75% use, which 74 rows
+# (19.98 um) give. The strips, the mid channel and link 3's lane in the north
+# band carry one link a stretch at that width. The south strip also holds two
+# branch stages under link 2, whose cells take M2 and whose vias block tracks, so
+# it is 100 rows. The gaps beside the switch are plain channels. Rev B's strip is
+# 6% of the Rev A height, rounded up to an even number of rows, and leaves link
+# 3's lane.
 set channel(west) 19.98
 set channel(east) 19.98
 set channel(south) 27.0
 set channel(mid) 19.98
 set channel(gap) 6.048
+set channel(lane) 19.98
 set channel(rev_b_strip) 17.82
-set channel(north) [expr {$channel(mid) + $channel(rev_b_strip)}]
+set channel(north) [expr {$channel(lane) + $channel(rev_b_strip)}]
 if {$revision eq "B"} {
-  set channel(north) $channel(mid)
+  set channel(north) $channel(lane)
 }
 
 # Floorplan
@@ -128,12 +133,12 @@ set scan(scan_flop) SDFHx1_ASAP7_75t_R
 # synchronizers take the part of the north band that Rev B gives away, above
 # link 3's lane, and move into the centre column above the switch in Rev B.
 set upper_top [expr {$upper_bottom + $tile_h}]
-set lane_top [expr {$upper_top + $channel(mid)}]
+set lane_top [expr {$upper_top + $channel(lane)}]
 set east_x [expr {$node_w - $channel(east)}]
 set port_regions [list \
   [list u_up2 $channel(west) 0.54 [expr {$channel(west) + 34.0}] $channel(south)] \
-  [list u_up0 0.54 [expr {$lower_top - 55.0}] $channel(west) [expr {$lower_top - 25.5}]] \
-  [list u_up1 0.54 [expr {$upper_bottom + 20.5}] $channel(west) [expr {$upper_bottom + 50.25}]] \
+  [list u_up0 0.54 [expr {$lower_top - 52.0}] $channel(west) [expr {$lower_top - 25.5}]] \
+  [list u_up1 0.54 [expr {$upper_bottom + 25.5}] $channel(west) [expr {$upper_bottom + 50.25}]] \
   [list u_up3 0.54 [expr {$upper_bottom + 50.25}] $channel(west) [expr {$upper_bottom + 80.0}]] \
   [list u_br0 0.54 [expr {$lower_top - 25.5}] $channel(west) [expr {$lower_top + 4.0}]] \
   [list u_br1 [expr {$channel(west) + 35.0}] 0.54 [expr {$channel(west) + 95.0}] 10.26] \
@@ -158,12 +163,12 @@ set link_bank_cell BUFx6f_ASAP7_75t_R
 set third [expr {($node_w - $channel(west) - $channel(east)) / 3.0}]
 set link_banks [list \
   [list u_tile2 up_* repeated \
-    [list [expr {$centre_x - 10.0}] 10.26 [expr {$centre_x + 10.0}] $channel(south)] \
+    [list [expr {$centre_x - 30.0}] 10.26 [expr {$centre_x + 30.0}] $channel(south)] \
     [list $east_x 0.54 [expr {$node_w - 0.54}] $channel(south)]] \
   [list u_tile3 up_* repeated \
     [list 0.54 $upper_top $channel(west) $lane_top] \
-    [list [expr {$channel(west) + $third - 10.0}] $upper_top [expr {$channel(west) + $third + 10.0}] $lane_top] \
-    [list [expr {$east_x - $third - 10.0}] $upper_top [expr {$east_x - $third + 10.0}] $lane_top] \
+    [list [expr {$channel(west) + $third - 30.0}] $upper_top [expr {$channel(west) + $third + 30.0}] $lane_top] \
+    [list [expr {$east_x - $third - 30.0}] $upper_top [expr {$east_x - $third + 30.0}] $lane_top] \
     [list $east_x $upper_top [expr {$node_w - 0.54}] $lane_top]] \
   [list u_tile1 br_* bare [list [expr {$channel(west) + 25.0}] $lower_top [expr {$channel(west) + 95.0}] $upper_bottom]] \
 ]
