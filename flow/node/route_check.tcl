@@ -8,8 +8,12 @@ set_routing_layers -signal M2-$floorplan(max_layer) -clock $route(clock_min_laye
 foreach adjustment $route(adjustments) {
   set_global_routing_layer_adjustment {*}$adjustment
 }
-global_route -allow_congestion -congestion_iterations 100 \
-  -congestion_report_file $results/reports/route_check.congestion.rpt
+# The router writes its congestion report only when it finds congestion, so an
+# empty one stands for a clean route and no older report is counted.
+set congestion $results/reports/route_check.congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion
+if {![file exists $congestion]} { close [open $congestion w] }
 estimate_parasitics -global_routing
 
 write_guides $results/route_check.guide

@@ -33,27 +33,28 @@ if {$revision eq "B"} {
 
 # Regions around the partitions
 # A 577-bit link needs about 530 tracks of M4 and M6 at 75% use, which 74 rows
-# (19.98 um) give. The strips, the mid channel and link 3's lane in the north
-# band carry one link a stretch at that width. The south strip also holds two
-# branch stages under link 2, whose cells take M2 and whose vias block tracks, so
-# it is 100 rows. The gaps beside the switch are plain channels. Rev B's strip is
-# 6% of the Rev A height, rounded up to an even number of rows, and leaves link
-# 3's lane.
+# (19.98 um) give. The strips and the mid channel carry one link a stretch at
+# that width. A horizontal channel that also holds cells loses M2 to them and
+# tracks to their vias: the south strip holds two branch stages under link 2 and
+# is 100 rows, and link 3's lane holds its repeater banks and is 90. The gaps
+# beside the switch are plain channels. Rev B's strip is 6% of the Rev A height,
+# rounded up to an even number of rows, and leaves link 3's lane.
 set channel(west) 19.98
 set channel(east) 19.98
 set channel(south) 27.0
 set channel(mid) 19.98
 set channel(gap) 6.048
-set channel(lane) 19.98
-set channel(rev_b_strip) 17.82
+set channel(lane) 24.3
+lassign $partition_size(mrn_tile) tile_w tile_h
+lassign $partition_size(mrn_switch) switch_w switch_h
+set rev_b_height [expr {$channel(south) + 2 * $tile_h + $channel(mid) + $channel(lane)}]
+set channel(rev_b_strip) [expr {0.54 * ceil(0.06 * $rev_b_height / 0.94 / 0.54)}]
 set channel(north) [expr {$channel(lane) + $channel(rev_b_strip)}]
 if {$revision eq "B"} {
   set channel(north) $channel(lane)
 }
 
 # Floorplan
-lassign $partition_size(mrn_tile) tile_w tile_h
-lassign $partition_size(mrn_switch) switch_w switch_h
 set node_w [expr {$channel(west) + 2 * $tile_w + 2 * $channel(gap) + $switch_w + $channel(east)}]
 set node_h [expr {$channel(south) + 2 * $tile_h + $channel(mid) + $channel(north)}]
 set floorplan(core_space) 0.54
@@ -170,7 +171,9 @@ set link_banks [list \
     [list [expr {$channel(west) + $third - 30.0}] $upper_top [expr {$channel(west) + $third + 30.0}] $lane_top] \
     [list [expr {$east_x - $third - 30.0}] $upper_top [expr {$east_x - $third + 30.0}] $lane_top] \
     [list $east_x $upper_top [expr {$node_w - 0.54}] $lane_top]] \
-  [list u_tile1 br_* bare [list [expr {$channel(west) + 25.0}] $lower_top [expr {$channel(west) + 95.0}] $upper_bottom]] \
+  [list u_tile1 br_* bare \
+    [list [expr {$channel(west) + 25.0}] $lower_top [expr {$channel(west) + 95.0}] $upper_bottom] \
+    [list 0.54 $upper_bottom $channel(west) [expr {$upper_bottom + 25.0}]]] \
 ]
 set place(density) 0.50
 
