@@ -157,9 +157,10 @@ if {$revision eq "B"} {
 # A link whose channel turns a corner gets a bank of buffers at each corner:
 # partition, its pins, whether repair may add repeaters between the banks, then the
 # banks from the port stage toward it. Link 2 turns at the south-east corner, link 3
-# at both ends of its lane in the north band, and branch 1 drops from the mid
-# channel over tile 0 on M7. Banks along the way keep each stretch of link 2 and
-# link 3 near 110 um.
+# at both ends of its lane in the north band. Banks along the way keep each
+# stretch of link 2 and link 3 near 110 um. Branch 1 leaves tile 1 through a bank
+# beside its window, turns into the mid channel at a second one and drops over
+# tile 0 on M7.
 set link_bank_cell BUFx6f_ASAP7_75t_R
 set third [expr {($node_w - $channel(west) - $channel(east)) / 3.0}]
 set link_banks [list \
