@@ -26,7 +26,7 @@ area is standard-cell area in um2. Each run has its own record.
      - -6.6
      - 
      - 
-     - 58902
+     - 3217
      - :doc:`node_place`
    * - node-place-2
      - mrn_node
@@ -36,7 +36,7 @@ area is standard-cell area in um2. Each run has its own record.
      - -10.3
      - 
      - 
-     - 58516
+     - 2831
      - :doc:`node_place`
    * - tile-place-1
      - mrn_tile
@@ -106,17 +106,17 @@ area is standard-cell area in um2. Each run has its own record.
      - -11.0
      - 9299
      - 
-     - 3043
+     - 
      - :doc:`node_route`
    * - node-route-1
      - mrn_node
      - global route
-     - 51.3
+     - 36.3
      - 0.0
-     - -11.0
-     - 4
+     - -6.6
+     - 0
      - 
-     - 3043
+     - 3136
      - :doc:`node_route`
    * - switch-route-1a
      - mrn_switch
