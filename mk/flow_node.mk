@@ -29,3 +29,17 @@ route-check-node: $(FLOW_BUILD)/mrn_node/6_detail_place.odb
 	@$(call flow_env,node,route_check) FLOW_PARTITION_VIEWS=$(abspath $(NODE_VIEWS)) \
 	  $(call pnr_session,flow/node/route_check.tcl,$(FLOW_BUILD)/mrn_node/logs/route_check.log)
 	@cat $(FLOW_BUILD)/mrn_node/reports/route_check.rpt
+
+# Rev B outline: the top with Rev B's strip and smaller switch, through the grid.
+# NODE_VIEWS_REVB holds mrn_tile/views (Rev A's) and mrn_switch/views (Rev B's).
+NODE_VIEWS_REVB ?= $(FLOW_BUILD)/revb
+.PHONY: floorplan-node-revb
+floorplan-node-revb: $(call flow_netlist,node)
+	@mkdir -p $(FLOW_BUILD)/mrn_node_revb/logs
+	@for stage in floorplan scan_swap pdn; do \
+	  echo "flow: mrn_node rev B $$stage"; \
+	  $(call flow_env,node,$$stage) FLOW_RESULTS=$(abspath $(FLOW_BUILD)/mrn_node_revb) FLOW_REVISION=B \
+	    FLOW_PARTITION_VIEWS=$(abspath $(NODE_VIEWS_REVB)) \
+	    $(call pnr_session,flow/$$stage.tcl,$(FLOW_BUILD)/mrn_node_revb/logs/$$stage.log); \
+	done
+	@cat $(FLOW_BUILD)/mrn_node_revb/reports/3_pdn.rpt
