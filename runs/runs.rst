@@ -158,3 +158,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 
      - :doc:`check-floorplan-1`
+   * - node-revb-1
+     - mrn_node rev B
+     - global route
+     - 55.0
+     - 0.0
+     - -6.4
+     - 1
+     - 
+     - 
+     - :doc:`node_revb`
