@@ -43,3 +43,6 @@ floorplan-node-revb: $(call flow_netlist,node)
 	    $(call pnr_session,flow/$$stage.tcl,$(FLOW_BUILD)/mrn_node_revb/logs/$$stage.log); \
 	done
 	@cat $(FLOW_BUILD)/mrn_node_revb/reports/3_pdn.rpt
+
+# The top's picture draws the partitions from their abstracts
+picture-node: export PICTURE_LEFS = $(abspath $(foreach p,$(NODE_PARTITIONS),$(NODE_VIEWS)/$(p)/views/$(p).lef))
