@@ -168,3 +168,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 
      - :doc:`node_revb`
+   * - node-cts-1
+     - mrn_node
+     - clock tree
+     - -218.6
+     - -4641.6
+     - -162.5
+     - 
+     - 
+     - 3577
+     - :doc:`node_cts`
