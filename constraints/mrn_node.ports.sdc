@@ -54,6 +54,10 @@ set_output_delay {*}$apb -min 0 $apb_scan_out
 # Raw resets
 # Each reset pin goes only into the two-flop synchronizer of its own domain, so it
 # is asynchronous. The bound of one receiving period keeps its wire short.
+# Each reset pin is referred to its own clock only so that the timer counts the
+# synchronizer's first flop as a timed endpoint; the bounds below replace its checks.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on an asynchronous pin; the synchronizer absorbs any arrival.
 set_false_path -hold -from [get_ports core_rst_n]
