@@ -17,9 +17,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level with a clock structure of its own builds it in its clock_tree step
 set_wire_rc -clock -layer $cts(wire_layer)
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-  -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size)
+if {[info exists level_steps(clock_tree)]} {
+  level_step clock_tree
+} else {
+  clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size)
+}
 
 # Leaf nets of the tree that reach the clock port through buffers alone
 proc ungated_leaf {net} {
