@@ -43,7 +43,7 @@ set core_h  [expr {[$core dy] / double($dbu)}]
 puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $die_w $die_h $core_w $core_h [expr {100.0 * $cell_area / ($core_w * $core_h)}]]
 
-# Macros
+# SRAM row
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
 set srams {}
@@ -52,7 +52,6 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-set srams [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $srams]
 set srams [lsort -dictionary -index 0 [lmap inst $srams {list [$inst getName] $inst}]]
 
 if {[llength $srams] > 0} {
@@ -84,7 +83,6 @@ if {[llength $srams] > 0} {
   # The SRAM pins sit 24 nm from the ends of the macro's own M4 supply rails, so a
   # via on a pin breaks M4 spacing. A V4 blockage along the pin edge makes the
   # router leave each pin on M4 and go up in the channel.
-  set tech [ord::get_db_tech]
   foreach entry $srams {
     set inst [$block findInst [lindex $entry 0]]
     set edge_x ""
@@ -123,7 +121,7 @@ if {[info exists floorplan(keep_outs)]} {
   }
 }
 
-# Macros must lie inside the core, on the grid and apart
+# Macros must lie inside the core and apart
 set placed_macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach inst $placed_macros {
   set box [$inst getBBox]

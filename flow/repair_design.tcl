@@ -2,8 +2,15 @@
 source [file dirname [info script]]/common.tcl
 load_stage 4_global_place
 
+# Every switching port gets a buffer of its own
+if {[info exists repair(buffer_ports)] && $repair(buffer_ports)} {
+  buffer_ports -inputs -outputs
+}
+
+# The scan enable is held by case analysis in the functional mode, and its
+# net still needs a tree for the shift mode.
 estimate_parasitics -placement
-repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_design -case_ports -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_R/L
 level_step repair_design

@@ -59,6 +59,7 @@ set place(density) 0.60
 # Electrical repair
 set repair(slew_margin) 10
 set repair(cap_margin) 10
+set repair(buffer_ports) 1
 
 # Clock tree
 set cts(wire_layer) M5
