@@ -1,0 +1,114 @@
+# The project's own sign-off checks: flat timing, clock tree, SLVT share and scan shift
+
+# Final netlists and parasitics
+# The flow's fill stage extracts one set of parasitics, which serves both corners because the
+# kit has one set of RC rules. CHECK_FROM=signoff takes what a whole sign-off run writes, and
+# CHECK_NETLIST_<level> or CHECK_SPEF_<level>_<corner> name any other file.
+
+CHECK_BUILD := $(BUILD)/checks
+CHECK_FROM ?= flow
+CHECK_LEVELS := tile switch node
+CHECK_CORNERS := SS FF
+
+check_netlist = $(or $(CHECK_NETLIST_$(1)),$(if $(filter signoff,$(CHECK_FROM)),$(BUILD)/signoff/mrn_$(1)/layout/final.v,$(BUILD)/flow/mrn_$(1)/10_fill.v))
+check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(if $(filter signoff,$(CHECK_FROM)),$(BUILD)/signoff/mrn_$(1)/parasitics/$(2).spef,$(BUILD)/flow/mrn_$(1)/10_fill.spef))
+
+# Partition instances of each level, as instance=level
+CHECK_PARTS_node := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_switch=switch
+CHECK_PART_LEVELS_node := tile switch
+
+check_netlists = $(call check_netlist,$(1)) $(foreach part,$(CHECK_PART_LEVELS_$(1)),$(call check_netlist,$(part)))
+check_spefs = . $(call check_spef,$(1),$(2)) $(foreach part,$(CHECK_PARTS_$(1)),$(word 1,$(subst =, ,$(part))) $(call check_spef,$(word 2,$(subst =, ,$(part))),$(2)))
+
+# Clocks, chains and limits
+CHECK_CLOCKS_tile := core_clk
+CHECK_CLOCKS_switch := core_clk
+CHECK_CLOCKS_node := core_clk apb_clk
+CHECK_CHAINS_tile := 4
+CHECK_CHAINS_switch := 4
+CHECK_CHAINS_node := 24
+CHECK_OWN_CHAINS_tile := 4
+CHECK_OWN_CHAINS_switch := 4
+CHECK_OWN_CHAINS_node := 4
+CHECK_MAX_LATENCY_PS ?= 600
+CHECK_MAX_SKEW_PS ?= 100
+CHECK_SLVT_MAX_PCT ?= 35
+CHECK_MACROS := fakeregfile_128x64
+
+# The kit's cell models, read in place
+CHECK_CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 \
+	OA_RVT_TT_201020 SIMPLE_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+
+# A session passes only when it exits 0 and its last word on itself is PASS.
+# $(call check_verdict,PREFIX,LOG)
+check_verdict = verdict=$$$$(grep "^$(1):" $(2) | tail -n 1); \
+	awk '/^(flat timing|clock tree) of /{shown=1} shown && !/^\[/ && !/^(flat timing|clock tree) [a-z]+ [A-Z]+:/' $(2); \
+	if [ $$$$rc -eq 0 ] && [ "$$$${verdict\#*: }" = "PASS" ]; then echo "$$$$verdict"; \
+	else echo "$$$${verdict:-$(1): FAIL, the session ended with exit $$$$rc} ($(2))"; grep -h "^FAIL" $(2); status=1; fi
+
+# $(call check_session,SCRIPT,KIND,LEVEL,MODE,CORNER,EXTRA ENVIRONMENT)
+define check_session
+log=$(CHECK_BUILD)/$(2)/mrn_$(3)/$(4)_$(5).log; \
+$(6) CHECK_TOP=mrn_$(3) CHECK_MODE=$(4) CHECK_CORNER=$(5) CHECK_SDC=constraints/mrn_$(3).$(4).sdc \
+  CHECK_NETLISTS="$(call check_netlists,$(3))" CHECK_SPEFS="$(call check_spefs,$(3),$(5))" \
+  CHECK_OUT=$(CHECK_BUILD)/$(2)/mrn_$(3) CHECK_THREADS=$(CHECK_THREADS) \
+  $(call check_timing_session,$(1),$$$$log); rc=$$$$?; \
+$(call check_verdict,$(subst _, ,$(2)) $(4) $(5),$$$$log);
+endef
+
+define check_level_rules
+.PHONY: flat-timing-$(1) clock-tree-$(1) slvt-share-$(1) scan-shift-$(1)
+
+# Setup and hold at the slow corner, hold at the fast one, in each mode, one corner a session
+flat-timing-$(1):
+	@mkdir -p $(CHECK_BUILD)/flat_timing/mrn_$(1)
+	@status=0; \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),func,SS,CHECK_CHECKS="setup hold") \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),func,FF,CHECK_CHECKS=hold) \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),shift,SS,CHECK_CHECKS="setup hold") \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),shift,FF,CHECK_CHECKS=hold) \
+	exit $$$$status
+
+# Insertion delay and skew in the functional mode, where every clock gate passes the clock to
+# the timer; a clock-path slew limit, where the constraints set one, in both modes
+clock-tree-$(1):
+	@mkdir -p $(CHECK_BUILD)/clock_tree/mrn_$(1)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_session,scripts/clock_tree.tcl,clock_tree,$(1),func,$(corner),CHECK_LATENCY=1 CHECK_MAX_LATENCY_PS=$(CHECK_MAX_LATENCY_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))) \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_session,scripts/clock_tree.tcl,clock_tree,$(1),shift,$(corner),CHECK_LATENCY=0 CHECK_MAX_LATENCY_PS=$(CHECK_MAX_LATENCY_PS) CHECK_MAX_SKEW_PS=$(CHECK_MAX_SKEW_PS))) \
+	exit $$$$status
+
+slvt-share-$(1):
+	@python3 scripts/slvt_share.py --top mrn_$(1) $(addprefix --netlist ,$(call check_netlists,$(1))) \
+	  $(addprefix --macro ,$(CHECK_MACROS)) --max-pct $(CHECK_SLVT_MAX_PCT)
+
+# Chains traced in the netlist give each chain's length; the simulation then shifts a random
+# pattern through every chain with scan_en high and compares it at scan_out.
+scan-shift-$(1):
+	@for model in $(CHECK_CELL_MODELS); do test -f $$$$model || { echo "scan shift: missing $$$$model"; exit 1; }; done
+	@mkdir -p $(CHECK_BUILD)/scan_shift/mrn_$(1)
+	@python3 scripts/scan_chains.py --top mrn_$(1) $(addprefix --netlist ,$(call check_netlists,$(1))) \
+	  --chains $(CHECK_CHAINS_$(1)) --own-chains $(CHECK_OWN_CHAINS_$(1)) $(addprefix --clock ,$(CHECK_CLOCKS_$(1))) \
+	  --out $(CHECK_BUILD)/scan_shift/mrn_$(1)
+	@dir=$(CHECK_BUILD)/scan_shift/mrn_$(1); \
+	{ printf "%s\n" $(CHECK_CELL_MODELS) tb/fakeregfile_128x64.sv; cat $$$$dir/netlists.f; \
+	  printf "%s\n" $$$$dir/scan_dut.sv tb/scan_shift_tb.sv; } > $$$$dir/files.f; \
+	$(call check_netlist_sim,$$$$dir/files.f,scan_shift_tb,-GCHAINS=$(CHECK_CHAINS_$(1)) +lengths=$$$$dir/lengths.hex +inverted=$$$$dir/inverted.hex,$$$$dir/sim.log); rc=$$$$?; \
+	grep "^chain [0-9]*: length" $$$$dir/sim.log; \
+	if [ $$$$rc -ne 0 ] || [ "$$$$(grep -c '^chain [0-9]*: length' $$$$dir/sim.log)" -ne $(CHECK_CHAINS_$(1)) ] \
+	  || ! grep -qx "SCAN PASS" $$$$dir/sim.log || grep -q "SCAN FAIL" $$$$dir/sim.log; then \
+	  grep -m 10 "^chain [0-9]*: bit\|SCAN FAIL" $$$$dir/sim.log; tail -n 5 $$$$dir/sim.log; \
+	  echo "scan shift mrn_$(1): FAIL (exit $$$$rc, $$$$dir/sim.log)"; exit 1; \
+	fi; \
+	echo "scan shift mrn_$(1): PASS"
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
+
+# Whole checks: the hierarchy for timing and the clock tree, every level for the rest
+.PHONY: flat-timing clock-tree slvt-share scan-shift checks
+flat-timing: flat-timing-node
+clock-tree: clock-tree-node
+slvt-share: $(foreach level,$(CHECK_LEVELS),slvt-share-$(level))
+scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+checks: flat-timing clock-tree slvt-share scan-shift
