@@ -4,11 +4,14 @@ const
   TAGS: 3;
   BRANCHES: 4;
   ERRORS: true;
+  ACKS_PER_CYCLE: 4;
+  OLD_SET_RULE: false;
 
 type
   Tag: 0..TAGS-1;
   AnyTag: 0..TAGS;
   Count: 0..BRANCHES;
+  AckCount: 0..ACKS_PER_CYCLE;
 
 var
   -- tracker registers
@@ -33,7 +36,7 @@ var
   broken: boolean;
   faulted: boolean;
 
-startstate "reset"
+procedure reset();
 begin
   for t: Tag do
     count[t] := 0;
@@ -59,14 +62,29 @@ begin
   faulted := false;
 end;
 
+startstate "reset"
+begin
+  reset();
+end;
+
+-- A reused tag leaves the tracker in no defined state, so once its errors are
+-- checked the model starts again from reset.
+rule "restart"
+  broken
+==>
+begin
+  reset();
+end;
+
 -- One cycle. The arriving acks (one per branch, any tags) are registered into
 -- ack_q and used next cycle; a last flit with tag pop_tag and width targets may
 -- pop in this cycle (pop_tag = TAGS means no pop).
-ruleset a0: Count; a1: Count; a2: Count; ax: 0..1; pop_tag: AnyTag; width: Count do
+ruleset a0: AckCount; a1: AckCount; a2: AckCount; ax: 0..1; pop_tag: AnyTag; width: Count do
   rule "cycle"
-    a0 + a1 + a2 + ax <= BRANCHES
+    a0 + a1 + a2 + ax <= ACKS_PER_CYCLE
     & (TAGS = 3)
     & (pop_tag = TAGS -> width = 0)
+    & !broken
     & (!ERRORS -> (ax = 0
          & a0 <= owed[0] - ack_q[0]
          & a1 <= owed[1] - ack_q[1]
@@ -75,7 +93,7 @@ ruleset a0: Count; a1: Count; a2: Count; ax: 0..1; pop_tag: AnyTag; width: Count
   ==>
   var arriving: array[AnyTag] of Count;
   var old_done: array[Tag] of boolean;
-  var set_tag: array[Tag] of boolean;
+  var count_before: array[Tag] of Count;
   var found: boolean;
   var t: Tag;
   var legal: Count;
@@ -109,6 +127,7 @@ ruleset a0: Count; a1: Count; a2: Count; ax: 0..1; pop_tag: AnyTag; width: Count
 
     -- picker works from the registered done bits
     old_done := done;
+    count_before := count;
     up_ack_valid := false;
     undefine up_ack_tag;
     found := false;
@@ -123,24 +142,10 @@ ruleset a0: Count; a1: Count; a2: Count; ax: 0..1; pop_tag: AnyTag; width: Count
       end;
     end;
 
-    -- set on a last flit's pop, less the acks of this cycle
-    for k: Tag do set_tag[k] := false; end;
-    if pop_tag < TAGS then
-      t := pop_tag;
-      if count[t] != 0 | old_done[t] then err_reuse := true; end;
-      if ack_q[t] > width then
-        err_unmatched := true;
-        count[t] := 0;
-      else
-        count[t] := width - ack_q[t];
-      end;
-      if count[t] = 0 then done[t] := true; end;
-      set_tag[t] := true;
-    end;
-
-    -- branch acks, two or more for one tag lower the count together
+    -- branch acks, two or more for one tag lower the count together; acks in
+    -- the cycle of a set count against the old state and the set then wins
     for k: Tag do
-      if !set_tag[k] & ack_q[k] > 0 then
+      if ack_q[k] > 0 & !(OLD_SET_RULE & pop_tag = k) then
         if ack_q[k] > count[k] then
           err_unmatched := true;
           if count[k] != 0 then done[k] := true; end;
@@ -152,6 +157,24 @@ ruleset a0: Count; a1: Count; a2: Count; ax: 0..1; pop_tag: AnyTag; width: Count
       end;
     end;
     if ack_q[TAGS] > 0 then err_range := true; end;
+
+    -- set on a last flit's pop
+    if pop_tag < TAGS then
+      t := pop_tag;
+      if count_before[t] != 0 | old_done[t] then err_reuse := true; end;
+      if OLD_SET_RULE then
+        if ack_q[t] > width then
+          count[t] := 0;
+        else
+          count[t] := width - ack_q[t];
+        end;
+        if ack_q[t] > width then err_unmatched := true; end;
+        if count[t] = 0 then done[t] := true; end;
+      else
+        count[t] := width;
+        done[t] := width = 0;
+      end;
+    end;
 
     -- reference: a set on a pending tag and acks beyond what is owed are errors
     if pop_tag < TAGS then
@@ -189,8 +212,8 @@ ruleset a0: Count; a1: Count; a2: Count; ax: 0..1; pop_tag: AnyTag; width: Count
 
     -- every finished transfer is acked within a few cycles
     for k: Tag do
-      if active[k] & owed[k] = 0 & count[k] = 0 then
-        if wait[k] = TAGS + 1 & !faulted then error "finished transfer not acked upstream"; end;
+      if !faulted & active[k] & owed[k] = 0 & count[k] = 0 then
+        if wait[k] = TAGS + 1 then error "finished transfer not acked upstream"; end;
         wait[k] := wait[k] + 1;
       end;
     end;

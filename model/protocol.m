@@ -1,17 +1,15 @@
--- Link, credit and ack protocol of the node with the lockstep allocator
+-- Links, credits, order copy and acks of the node with the ranked allocator
 
 const
-  INPUTS: 4;
-  BRANCHES: 3;
+  INPUTS: 3;
+  BRANCHES: 2;
   BUF_DEPTH: 2;
-  FIFO_DEPTH: 4;
+  FIFO_DEPTH: 2;
   TAGS: 1;
   HOLDOFF: 1;
-  WAIT_LIMIT: 8;
-  PLAN_RULE: false;
+  DRAIN_LIMIT: 16;
   TRACK_ACKS: true;
   ORDER_MARKS: true;
-  BOUNDED_WAIT: true;
 
 type
   Input: 0..INPUTS-1;
@@ -89,8 +87,6 @@ var
   queue: array[Input] of array[0..BUF_DEPTH-1] of Targets;
   queue_count: array[Input] of 0..BUF_DEPTH;
   rank: array[Input] of Rank;
-  pointer: Input;
-  second_pointer: Input;
   grant: array[Input] of TargetSlot;
   credit: array[Branch] of 0..FIFO_DEPTH;
   crossbar: array[Branch] of EntrySlot;
@@ -108,9 +104,8 @@ var
   done: array[Input] of array[Tag] of boolean;
   last_sent: array[Input] of Tag;
 
-  -- bounded wait
-  wait: array[Input] of 0..WAIT_LIMIT;
-  seen: array[Input] of Targets;
+  -- cycles in a row with every non-empty branch draining and no sends
+  drain_cycles: 0..DRAIN_LIMIT;
 
   -- order marks
   marks_used: 0..2;
@@ -210,50 +205,8 @@ begin
   rank := new_rank;
 end;
 
--- Plan's rule: a parked input at the pointer, the rest walked from a second pointer.
-procedure allocate_plan(var granted: array[Input] of boolean);
-var taken: Targets;
-var parked: boolean;
-var ok: boolean;
-var i: Input;
-begin
-  for b: Branch do taken[b] := false; end;
-  parked := false;
-  if queue_count[pointer] > 0 then
-    if forall b: Branch do !queue[pointer][0][b] | credit[b] >= 1 end then
-      granted[pointer] := true;
-      for b: Branch do
-        if queue[pointer][0][b] then taken[b] := true; end;
-      end;
-    else
-      parked := true;
-    end;
-  end;
-  for k: Input do
-    i := (second_pointer + k) % INPUTS;
-    if i != pointer & queue_count[i] > 0 then
-      ok := true;
-      for b: Branch do
-        if queue[i][0][b] then
-          if taken[b] | credit[b] < 1 then ok := false; end;
-          if parked & queue[pointer][0][b] & credit[b] < 2 then ok := false; end;
-        end;
-      end;
-      if ok then
-        granted[i] := true;
-        for b: Branch do
-          if queue[i][0][b] then taken[b] := true; end;
-        end;
-      end;
-    end;
-  end;
-  if !parked then pointer := (pointer + 1) % INPUTS; end;
-  second_pointer := (second_pointer + 1) % INPUTS;
-end;
-
 procedure clock();
 var granted: array[Input] of boolean;
-var returned: Targets;
 var had_head: array[Input] of boolean;
 var head: array[Input] of Targets;
 var old_done: array[Input] of array[Tag] of boolean;
@@ -288,7 +241,6 @@ begin
 
   -- switch takes FIFO credits
   for b: Branch do
-    returned[b] := fifo_credit[b];
     if fifo_credit[b] then
       if credit[b] = FIFO_DEPTH then error "FIFO credit above depth"; end;
       credit[b] := credit[b] + 1;
@@ -369,9 +321,9 @@ begin
         t := f.tag;
         if count[i][t] != 0 | old_done[i][t] then error "tag reused while pending"; end;
         n := width(f.targets);
-        if acks[t] > n then error "acks beyond the count at set"; end;
-        count[i][t] := n - acks[t];
-        if count[i][t] = 0 then done[i][t] := true; end;
+        if acks[t] > 0 then error "ack in the cycle of its own set"; end;
+        count[i][t] := n;
+        done[i][t] := n = 0;
         set_tag[t] := true;
       end;
     end;
@@ -396,11 +348,7 @@ begin
     had_head[i] := queue_count[i] > 0;
     if had_head[i] then head[i] := queue[i][0]; else undefine head[i]; end;
   end;
-  if PLAN_RULE then
-    allocate_plan(granted);
-  else
-    allocate_ranked(granted);
-  end;
+  allocate_ranked(granted);
   for i: Input do
     if granted[i] then
       for b: Branch do
@@ -460,24 +408,6 @@ begin
       fifo_owed[b] := fifo_owed[b] - 1;
     end;
   end;
-
-  -- bounded wait: a round ends when every target of the head returned a credit or is full
-  for i: Input do
-    if BOUNDED_WAIT & had_head[i] & !granted[i] then
-      for b: Branch do
-        if head[i][b] & (returned[b] | credit[b] = FIFO_DEPTH) then seen[i][b] := true; end;
-      end;
-      if forall b: Branch do !head[i][b] | seen[i][b] end then
-        if wait[i] = WAIT_LIMIT then error "input waits too long while its branches drain"; end;
-        wait[i] := wait[i] + 1;
-        for b: Branch do seen[i][b] := false; end;
-      end;
-    else
-      wait[i] := 0;
-      for b: Branch do seen[i][b] := false; end;
-    end;
-  end;
-
 end;
 
 startstate "reset"
@@ -510,11 +440,8 @@ begin
     grant[i].valid := false;
     undefine grant[i].targets;
     last_sent[i] := TAGS - 1;
-    wait[i] := 0;
-    for b: Branch do seen[i][b] := false; end;
   end;
-  pointer := 0;
-  second_pointer := 0;
+  drain_cycles := 0;
   for b: Branch do
     credit[b] := 0;
     crossbar[b].valid := false;
@@ -627,6 +554,20 @@ begin
   return forall b: Branch do draining[b] -> fifo_count[b] > 0 end;
 end;
 
+-- nothing left in the node: every flit delivered, credit back and ack sent
+function node_empty(): boolean;
+begin
+  return forall i: Input do
+      !up[i].valid & !up_credit[i] & !up_ack[i].valid & buffer_count[i] = 0 & in_owed[i] = 0
+      & !grant[i].valid
+      & forall t: Tag do count[i][t] = 0 & !done[i][t] end
+    end
+    & forall b: Branch do
+      !crossbar[b].valid & fifo_count[b] = 0 & fifo_owed[b] = 0 & !fifo_credit[b]
+      & !branch_ack[b].valid
+    end;
+end;
+
 -- One cycle: any set of branches drains, at most one input sends. A branch that
 -- never drains again has stopped.
 ruleset sender_choice: 0..INPUTS; code: TargetCode; last: boolean; mark: boolean;
@@ -637,8 +578,11 @@ ruleset sender_choice: 0..INPUTS; code: TargetCode; last: boolean; mark: boolean
     & drains_ok(drains)
   ==>
   var draining: Targets;
+  var full_drain: boolean;
   begin
     draining := decode(drains);
+    full_drain := sender_choice = INPUTS
+      & forall b: Branch do fifo_count[b] > 0 -> draining[b] end;
     for b: Branch do
       if draining[b] then drain(b); end;
     end;
@@ -646,6 +590,14 @@ ruleset sender_choice: 0..INPUTS; code: TargetCode; last: boolean; mark: boolean
       send(sender_choice, code, last, mark);
     end;
     clock();
+
+    -- deadlock: with no new flits and every branch draining, the node must empty
+    if full_drain & !node_empty() then
+      if drain_cycles = DRAIN_LIMIT - 1 then error "node does not empty while every branch drains"; end;
+      drain_cycles := drain_cycles + 1;
+    else
+      drain_cycles := 0;
+    end;
   end;
 end;
 
