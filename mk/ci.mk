@@ -1,0 +1,61 @@
+# Continuous integration and the whole sign-off run
+
+CI_BUILD := $(BUILD)/ci
+
+# What every landing runs, in order; each step's log goes to build/ci/logs
+CI_STEPS := ci-reference ci-function-node ci-function-tile ci-function-switch \
+	ci-flow-tile ci-floorplan-tile ci-equiv-tile ci-early-tile ci-early-switch ci-early-node
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@scripts/run_steps.sh $(CI_BUILD)/logs $(CI_STEPS)
+
+# Reference model and its review cases
+ci-reference:
+	python3 -m pytest -q tests
+
+# Bench, coverage and mutants on the RTL; the partitions are tested where they stand
+ci-function-node:
+	signoff run signoff/mrn_node.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function_node
+ci-function-tile:
+	signoff run signoff/mrn_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
+ci-function-switch:
+	signoff run signoff/mrn_switch.toml --only lock,design,bench --out $(CI_BUILD)/function_switch
+
+# The tile through global placement; the stage stops on constraint gaps,
+# unconnected supply pins and illegal macros
+ci-flow-tile: synth-tile
+	$(MAKE) flow-tile-global_place
+
+ci-floorplan-tile: ci-flow-tile
+	python3 scripts/check_floorplan.py --level mrn_tile \
+	  --def $(BUILD)/flow/mrn_tile/4_global_place.def \
+	  --settings flow/settings/mrn_tile.tcl --known flow/known_misses.txt
+
+ci-equiv-tile: synth-tile
+	$(MAKE) equiv-tile
+
+# Constraints and taps of every level: the tile as placed, the others as synthesized
+ci-early-tile: ci-flow-tile
+	signoff run signoff/mrn_tile.toml --early $(BUILD)/flow/mrn_tile/4_global_place.def --out $(CI_BUILD)/early_tile
+ci-early-switch: synth-switch
+	signoff run signoff/mrn_switch.toml --early $(BUILD)/synth/mrn_switch/synth.v --out $(CI_BUILD)/early_switch
+ci-early-node: synth-node
+	signoff run signoff/mrn_node.toml --early $(BUILD)/synth/mrn_node/synth.v --out $(CI_BUILD)/early_node
+
+# Whole sign-off: every level from its sources to GDS, one whole run at a time,
+# then the project's own checks. A level's run stops nothing: every level is run
+# and the target fails at the end if any verdict is below OPEN.
+SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node
+
+.PHONY: signoff layouts
+layouts: gds-tile gds-switch gds-node
+
+signoff: layouts
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
