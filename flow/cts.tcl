@@ -107,7 +107,9 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+# A level with many port inputs may let hold repair add more buffers than the default
+set hold_options [expr {[info exists cts(hold_options)] ? $cts(hold_options) : {}}]
+repair_timing -hold -hold_margin $cts(hold_margin) {*}$hold_options
 detailed_placement
 check_placement -verbose
 
