@@ -71,6 +71,15 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
   source $platform/setRC.tcl
   set_dont_use $dont_use
+
+  # Behind a tree the port budgets refer to the register nearest the mean clock
+  # arrival, which needs wire values: without them a register behind a long
+  # trunk wire looks average and becomes the reference. Read them again.
+  if {[info exists ::clock_tree_built]} {
+    estimate_parasitics -placement
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc load_stage {previous} {
