@@ -21,6 +21,7 @@ $(FLOW_BUILD)/mrn_node/1_floorplan.odb: flow/node/partitions.tcl
 $(FLOW_BUILD)/mrn_node/3_pdn.odb: flow/node/pdn.tcl
 $(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl flow/node/scan_order.tcl
 $(FLOW_BUILD)/mrn_node/5_repair_design.odb: flow/node/repair_timing.tcl
+$(FLOW_BUILD)/mrn_node/7_cts.odb: flow/node/clock_trunk.tcl
 
 # Global route of the placed top, before its clock tree
 .PHONY: route-check-node

@@ -4,7 +4,11 @@
 set vt_flavours {RVT LVT SLVT}
 set timing_corners {slow SS fast FF}
 set macros {}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The weak xp cells stay out, but the HB delay cells are left to hold repair:
+# the port inputs need 60 to 90 ps each against the port stages' derated
+# latency, and plain buffers run out first.
+set dont_use {*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7*
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Hardened partitions, read from the views that their own flow writes
 set partitions {mrn_tile mrn_switch}
@@ -183,23 +187,58 @@ set repair(slew_margin) 10
 set repair(cap_margin) 10
 
 # Clock tree
-# The partitions' clock pins stay on the tree as sinks; their own trees sit
-# behind them.
+# core_clk runs on a trunk of our own: a root beside the pin, along link 3's lane
+# to above the tiles' clock pins, down over the upper tiles to a hub in the mid
+# channel, and a tap beside each partition's pin. The switch gets as many stages
+# straight down the centre column. Each group of port stages hangs on a hub fed
+# from the trunk through padding buffers, so that its registers are clocked as
+# late as the partitions' own, and the tree builder builds only below the hubs.
 set cts(wire_layer) M5
+set cts(trunk_cell) BUFx12f_ASAP7_75t_L
+set cts(root_y) [expr {$node_h - 4.0}]
+set cts(tap_offset) 2.0
+set cts(switch_stages) 7
+set cts(port_groups) {
+  west  {u_up0 u_br0 u_up1}
+  link3 {u_up3}
+  south {u_up2 u_br1}
+  east  {u_br2 u_br3}
+  north {u_regs u_reset}
+}
+set cts(padding_cell) BUFx4_ASAP7_75t_L
+# group: trunk point, padding buffers ahead of its clock gates and of its other
+# registers. Link 3's stage is fed from the root, a stage ahead of the other
+# west stages, because its path to tile 3 is the longest on the die.
+set cts(group_feeds) {
+  west  {west 0 4}
+  link3 {root 1 6}
+  south {west 0 4}
+  east  {east 2 7}
+  north {root 8 9}
+  apb   {apb 0 4}
+}
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts(max_skew) 40
+set cts(max_skew) 20
 set cts(cluster_size) 24
 set cts(macro_clock_pins) {}
 set cts(macro_clock_levels) 2
 set cts(setup_margin) 10
 set cts(hold_margin) 10
+# Each port input needs 60 to 90 ps of hold delay against the derated latency of
+# the port stages, over 2,400 inputs, so hold repair may add about two cells each.
+set cts(hold_options) {-max_buffer_percent 60}
 
 # Routing
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
 set route(setup_margin) 0
-set route(hold_margin) 5
+set route(hold_margin) 0
+set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
+set route(detail_iterations) 64
+
+# Fill
+set fill(cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # Steps of the top's own
 set level_steps(macros) [file dirname [info script]]/../node/partitions.tcl
@@ -207,3 +246,4 @@ set level_steps(pdn) [file dirname [info script]]/../node/pdn.tcl
 set level_steps(global_place) [file dirname [info script]]/../node/regions.tcl
 set level_steps(scan_order) [file dirname [info script]]/../node/scan_order.tcl
 set level_steps(repair_design) [file dirname [info script]]/../node/repair_timing.tcl
+set level_steps(clock_tree) [file dirname [info script]]/../node/clock_trunk.tcl
