@@ -14,6 +14,10 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
   -extract_args $extraction -route_args [list -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)]
 
+# The markers that count are those left after the repair rounds
+detailed_route -check_only -output_drc $results/reports/9_detail_route.drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)
+
 save_stage 9_detail_route
 extract_parasitics -for_timing {*}$extraction
 report_stage 9_detail_route

@@ -60,6 +60,7 @@ set place(density) 0.60
 set repair(slew_margin) 10
 set repair(cap_margin) 10
 set repair(buffer_ports) 1
+set repair(case_free_ports) {scan_en}
 
 # Clock tree
 set cts(wire_layer) M5
