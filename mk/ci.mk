@@ -22,14 +22,15 @@ ci-function-tile:
 ci-function-switch:
 	signoff run signoff/mrn_switch.toml --only lock,design,bench --out $(CI_BUILD)/function_switch
 
-# The tile through global placement; the stage stops on constraint gaps,
-# unconnected supply pins and illegal macros
+# The tile through detailed placement; global placement stops on constraint gaps,
+# unconnected supply pins and illegal macros, and the keep-outs hold only once
+# the cells are legalized
 ci-flow-tile: synth-tile
-	$(MAKE) flow-tile-global_place
+	$(MAKE) flow-tile-detail_place
 
 ci-floorplan-tile: ci-flow-tile
 	python3 scripts/check_floorplan.py --level mrn_tile \
-	  --def $(BUILD)/flow/mrn_tile/4_global_place.def \
+	  --def $(BUILD)/flow/mrn_tile/6_detail_place.def \
 	  --settings flow/settings/mrn_tile.tcl --known flow/known_misses.txt
 
 ci-equiv-tile: synth-tile
@@ -37,7 +38,7 @@ ci-equiv-tile: synth-tile
 
 # Constraints and taps of every level: the tile as placed, the others as synthesized
 ci-early-tile: ci-flow-tile
-	signoff run signoff/mrn_tile.toml --early $(BUILD)/flow/mrn_tile/4_global_place.def --out $(CI_BUILD)/early_tile
+	signoff run signoff/mrn_tile.toml --early $(BUILD)/flow/mrn_tile/6_detail_place.def --out $(CI_BUILD)/early_tile
 ci-early-switch: synth-switch
 	signoff run signoff/mrn_switch.toml --early $(BUILD)/synth/mrn_switch/synth.v --out $(CI_BUILD)/early_switch
 ci-early-node: synth-node
