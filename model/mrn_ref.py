@@ -165,24 +165,23 @@ class Tracker:
                 picked = tag
                 break
 
+        # Acks of this cycle count against the old state, and a set then writes exactly its targets.
         newly_done = set()
         if pop is not None and pop[0] < ACK_TAGS:
-            tag, targets = pop
-            if self.count[tag] != 0 or self.done[tag]:
+            if self.count[pop[0]] != 0 or self.done[pop[0]]:
                 errors.add(TAG_REUSE)
-            left = targets - per_tag.pop(tag, 0)
-            if left < 0:
-                errors.add(ACK_UNMATCHED)
-                left = 0
-            self.count[tag] = left
-            if left == 0:
-                newly_done.add(tag)
         for tag, n in per_tag.items():
             before = self.count[tag]
             if n > before:
                 errors.add(ACK_UNMATCHED)
             self.count[tag] = max(before - n, 0)
             if before != 0 and self.count[tag] == 0:
+                newly_done.add(tag)
+        if pop is not None and pop[0] < ACK_TAGS:
+            tag, targets = pop
+            self.count[tag] = targets
+            newly_done.discard(tag)
+            if targets == 0:
                 newly_done.add(tag)
 
         if picked is not None:

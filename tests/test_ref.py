@@ -301,3 +301,43 @@ def test_older_input_keeps_the_last_credit():
     assert credits == [1, 0, 0, 0]
     credits[1] = 1
     assert allocator.grant([{0, 1}, {0}, None, None], credits) == {0}
+
+
+def stream_behind_blocked(waiting):
+    """Input 1 streams to branch 2 while `waiting` inputs wait on branches 2 and 3, branch 3 full.
+    Returns input 1's grant cycles."""
+    node = ref.Node(branch_credits=(16, 16, 16, 0))
+    node.fifo_credits[3] = 0
+    for k in waiting:
+        node.arrive(k, ref.make_flit(0x00FF0000 | 0xFF000000, tag=k, last=1))
+    grants = []
+    for cycle in range(300):
+        if len(node.buffers[1]) < ref.IN_CREDITS:
+            node.arrive(1, ref.make_flit(0x00010000, tag=1, last=0))
+        granted, _, _ = node.step()
+        if 1 in granted:
+            grants.append(cycle)
+    return grants
+
+
+@pytest.mark.parametrize("waiting", [(0,), (0, 2), (0, 2, 3)])
+def test_lower_input_leaves_one_credit_per_blocked_input(waiting):
+    # 128 FIFO entries and 16 downstream credits, less one credit held for each blocked input
+    grants = stream_behind_blocked(waiting)
+    assert len(grants) == ref.FIFO_DEPTH + 16 - len(waiting)
+    assert grants == list(range(len(grants)))
+
+
+def test_youngest_input_behind_a_broadcast():
+    # Three unicast inputs and a broadcast wait on full FIFOs that then free one entry a cycle.
+    allocator = ref.Allocator()
+    heads = [{0, 1, 2, 3}, {2}, {2}, {2}]
+    credits = [0, 0, 0, 0]
+    order = []
+    for cycle in range(8):
+        for j in range(4):
+            credits[j] += 1
+        for k in sorted(allocator.grant(heads, credits)):
+            order.append((cycle, k))
+            heads[k] = None
+    assert order == [(0, 0), (1, 1), (2, 2), (3, 3)]
