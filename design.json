@@ -65,7 +65,9 @@
       "+test=reset_traffic +seed=6",
       "+test=reset_apb +seed=7",
       "+test=errors +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=latency +seed=10",
+      "+test=link_rules +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,7 @@ First review of the plan
        two credits) is now part of the age-ranked allocator. The oldest
        waiting input keeps one credit of each of its branches and moves in
        the cycle after the last of them regains one.
-     - ``+test=starve``, bounded wait in the Murphi message model
+     - ``+test=starve``, bounded wait in the Murphi allocator model
    * - 1.2
      - Branch 3 stalls with input 0 parked on branches 0 and 3. Inputs 1
        and 2 stream to branch 1, the walk is always 0, 1, 2, 3, and input 2
@@ -67,8 +67,13 @@ First review of the plan
        reset. Every partition gets its reset through the same number of
        stages. Both ends of a link are reset together (integration rule), and
        a count above the maximum is an error.
-     - ``+test=reset_traffic``, equal ``rst_q`` release in
-       ``+test=latency`` (planned), ``+test=link_rules`` (planned)
+     - ``+test=reset_traffic``, ``+test=latency`` (a flit sampled at
+       the sixth edge after the release is taken and one at the fifth is
+       lost, and all four links return their first credit in one cycle),
+       ``+test=link_rules`` (the node reset alone, a downstream that
+       returns its depth twice). The partitions' ``rst_q`` flops cannot
+       be seen from the ports, so their common release is checked only
+       through those effects.
    * - 1.6
      - Rev B's edge is 0.94 x 260 = 244 um, so pins must stay below 208 um,
        but link 3's west pins and branch 3's east pins lay up to 221 and
@@ -121,8 +126,9 @@ Second review
        credit. The integration rule requires both ends to be released within
        32 cycles of each other.
      - ``+test=reset_traffic`` with the neighbours released up to 31
-       cycles late, ``+test=link_rules`` beyond 32 (planned), reset and
-       holdoff in the Murphi message model
+       cycles late, ``+test=link_rules`` with a sender released 40 cycles
+       late and flits sent in the holdoff. The Murphi link protocol model
+       holds the reset and holdoff but has not closed yet.
    * - 2.2
      - Both resets together. Each side of the toggle crossing takes the
        other's synchronized toggle as its own, the two swap values, and a
@@ -141,7 +147,7 @@ Second review
      - serious
      - The age-ranked allocator replaces parking and the second pointer.
      - ``+test=starve`` (multicast part), bounded wait in the Murphi
-       message model
+       allocator model
    * - 2.4
      - A transfer whose flits carry different masks. The count follows the
        last flit only, so a branch that saw only the last flit acks and the
@@ -196,7 +202,9 @@ ranks. The starvation cases were worked through it.
      - none
      - Accepted. It holds one of 128 FIFO entries per branch, and every
        other input keeps using the rest.
-     - ``+test=starve`` (stopped branch part)
+     - ``+test=starve`` (stopped branch part, and a lower input streaming
+       behind one, two and three blocked inputs, which must take every
+       credit but one per blocked input, once a cycle)
    * - 3.5
      - The rule in one cycle at 943 ps could form a combinational loop or
        put an 8-bit compare in the loop.

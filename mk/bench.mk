@@ -20,7 +20,9 @@ BENCH_RUNS := \
   test=reset_traffic,seed=6 \
   test=reset_apb,seed=7 \
   test=errors,seed=8 \
-  test=registers,seed=9
+  test=registers,seed=9 \
+  test=latency,seed=10 \
+  test=link_rules,seed=11
 
 BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP)
 
