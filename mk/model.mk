@@ -6,15 +6,20 @@ MODEL_CC := gcc -O2 -mcx16
 # name:source:constant overrides
 MODEL_RUNS := \
   tracker_legal:tracker_pipe:ERRORS=false \
-  tracker_errors:tracker_pipe:ERRORS=true,ACKS_PER_CYCLE=2 \
+  tracker_errors:tracker_pipe:ERRORS=true \
   tracker_old_rule:tracker_pipe:ERRORS=true,OLD_SET_RULE=true \
   allocator:allocator: \
-  allocator_plan:allocator:PLAN_RULE=true \
-  protocol:protocol:
+  allocator_plan:allocator_plan: \
+  protocol:protocol: \
+  protocol_order:protocol:INPUTS=2,ORDER_MARKS=true
 
 # runs that must fail, and the property they must break
-MODEL_EXPECT_tracker_old_rule := count never below the acks owed
+MODEL_EXPECT_tracker_old_rule := unmatched ack not flagged
 MODEL_EXPECT_allocator_plan := input waits too long
+
+# one thread gives the shortest counterexample
+MODEL_THREADS_tracker_old_rule := 1
+MODEL_THREADS_allocator_plan := 1
 
 define model_run
 name=$(word 1,$(subst :, ,$(1))); src=$(word 2,$(subst :, ,$(1))); sets="$(subst $(comma), ,$(word 3,$(subst :, ,$(1))))"; \
@@ -24,7 +29,7 @@ for kv in $$sets; do \
   grep -q "^  $${kv%%=*}: " $(MODEL_DIR)/$$name.m || { echo "model $$name: no constant $${kv%%=*}"; exit 1; }; \
   sed -i "s/^  $${kv%%=*}: .*;/  $${kv%%=*}: $${kv#*=};/" $(MODEL_DIR)/$$name.m; \
 done; \
-rumur --threads 4 --quiet $(MODEL_DIR)/$$name.m -o $(MODEL_DIR)/$$name.c || exit 1; \
+rumur --threads $(or $(MODEL_THREADS_$(word 1,$(subst :, ,$(1)))),4) --quiet $(MODEL_DIR)/$$name.m -o $(MODEL_DIR)/$$name.c || exit 1; \
 $(MODEL_CC) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
 start=$$(date +%s); \
 timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; rc=$$?; \
@@ -33,7 +38,7 @@ states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_DIR)/$$name.log | 
 if [ $$rc -eq 124 ]; then echo "model $$name: TIME-OUT after $${secs} s"; fail=1; \
 elif [ -n "$$expect" ]; then \
   if [ $$rc -ne 0 ] && grep -q "$$expect" $(MODEL_DIR)/$$name.log; then \
-    echo "model $$name: fails as expected ($$expect, $${secs} s), counterexample:"; \
+    echo "model $$name: fails as expected ($$expect, $$states, $${secs} s), counterexample:"; \
     awk '/error trace for/,/End of the error trace/' $(MODEL_DIR)/$$name.log | grep -o 'Rule .* fired' | sed 's/^/  /'; \
   else echo "model $$name: FAIL, expected \"$$expect\" ($${secs} s), see $(MODEL_DIR)/$$name.log"; fail=1; fi; \
 elif [ $$rc -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \

@@ -4,8 +4,7 @@ const
   INPUTS: 4;
   BRANCHES: 3;
   FIFO_DEPTH: 4;
-  WAIT_LIMIT: 8;
-  PLAN_RULE: false;
+  WAIT_LIMIT: 7;
 
 type
   Input: scalarset(INPUTS);
@@ -26,11 +25,6 @@ var
 
   -- ranked rule: 0 is the input granted longest ago
   rank: array[Input] of Rank;
-
-  -- plan's rule: fixed walk positions, pointer and second pointer
-  position: array[Input] of Rank;
-  pointer: Rank;
-  second_pointer: Rank;
 
   -- bounded wait of one watched input, any of them
   watched: Input;
@@ -94,56 +88,6 @@ begin
   rank := new_rank;
 end;
 
-procedure allocate_plan(var granted: array[Input] of boolean);
-var taken: Targets;
-var parked: boolean;
-var ok: boolean;
-var reserved: Targets;
-begin
-  for b: Branch do
-    taken[b] := false;
-    reserved[b] := false;
-  end;
-  parked := false;
-
-  -- input at the pointer, parked when credits block it
-  for i: Input do
-    if position[i] = pointer & head[i].valid then
-      if forall b: Branch do !head[i].targets[b] | credit[b] >= 1 end then
-        granted[i] := true;
-        taken := head[i].targets;
-      else
-        parked := true;
-        reserved := head[i].targets;
-      end;
-    end;
-  end;
-
-  -- the others from the second pointer; a parked input keeps the last credit
-  for k: Rank do
-    for i: Input do
-      if position[i] = (second_pointer + k) % INPUTS & position[i] != pointer & head[i].valid then
-        ok := true;
-        for b: Branch do
-          if head[i].targets[b] then
-            if taken[b] | credit[b] < 1 then ok := false; end;
-            if reserved[b] & credit[b] < 2 then ok := false; end;
-          end;
-        end;
-        if ok then
-          granted[i] := true;
-          for b: Branch do
-            if head[i].targets[b] then taken[b] := true; end;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  if !parked then pointer := (pointer + 1) % INPUTS; end;
-  second_pointer := (second_pointer + 1) % INPUTS;
-end;
-
 ruleset w: Input do
 startstate "reset"
 var r: Rank;
@@ -154,21 +98,8 @@ begin
   for i: Input do
     head[i].valid := false;
     undefine head[i].targets;
-    if PLAN_RULE then
-      undefine rank[i];
-      position[i] := r;
-    else
-      rank[i] := r;
-      undefine position[i];
-    end;
+    rank[i] := r;
     if r < INPUTS - 1 then r := r + 1; end;
-  end;
-  if PLAN_RULE then
-    pointer := 0;
-    second_pointer := 0;
-  else
-    undefine pointer;
-    undefine second_pointer;
   end;
   for b: Branch do
     credit[b] := 0;
@@ -208,11 +139,7 @@ var granted: array[Input] of boolean;
 var writes: array[Branch] of 0..INPUTS;
 begin
   for i: Input do granted[i] := false; end;
-  if PLAN_RULE then
-    allocate_plan(granted);
-  else
-    allocate_ranked(granted);
-  end;
+  allocate_ranked(granted);
 
   -- debit, one write per branch
   for b: Branch do writes[b] := 0; end;

@@ -9,11 +9,11 @@ const
   HOLDOFF: 1;
   DRAIN_LIMIT: 16;
   TRACK_ACKS: true;
-  ORDER_MARKS: true;
+  ORDER_MARKS: false;
 
 type
-  Input: 0..INPUTS-1;
-  Branch: 0..BRANCHES-1;
+  Input: scalarset(INPUTS);
+  Branch: scalarset(BRANCHES);
   Tag: 0..TAGS-1;
   Rank: 0..INPUTS-1;
   Mark: 0..2;
@@ -110,7 +110,6 @@ var
   -- order marks
   marks_used: 0..2;
   mark_input: Input;
-  mark_targets: Targets;
   mark_left: Targets;
 
 function decode(code: TargetCode): Targets;
@@ -411,7 +410,9 @@ begin
 end;
 
 startstate "reset"
+var r: Rank;
 begin
+  r := 0;
   for i: Input do
     sender[i].credits := 0;
     for t: Tag do
@@ -436,7 +437,8 @@ begin
     undefine tq_link[i].targets;
     undefine queue[i];
     queue_count[i] := 0;
-    rank[i] := i;
+    rank[i] := r;
+    if r < INPUTS - 1 then r := r + 1; end;
     grant[i].valid := false;
     undefine grant[i].targets;
     last_sent[i] := TAGS - 1;
@@ -457,7 +459,6 @@ begin
   end;
   marks_used := 0;
   undefine mark_input;
-  undefine mark_targets;
   undefine mark_left;
 end;
 
@@ -502,7 +503,6 @@ procedure send(i: Input; code: TargetCode; last: boolean; mark: boolean);
       up[i].flit.mark := marks_used;
       if marks_used = 1 then
         mark_input := i;
-        mark_targets := decode(code);
         mark_left := decode(code);
       end;
     end;
@@ -568,30 +568,41 @@ begin
     end;
 end;
 
--- One cycle: any set of branches drains, at most one input sends. A branch that
--- never drains again has stopped.
-ruleset sender_choice: 0..INPUTS; code: TargetCode; last: boolean; mark: boolean;
-        drains: TargetCode do
-  rule "cycle"
-    (sender_choice = INPUTS -> (code = 0 & !last & !mark))
-    & (sender_choice < INPUTS -> can_send(sender_choice, code, last, mark))
-    & drains_ok(drains)
+procedure drain_set(drains: TargetCode);
+var draining: Targets;
+begin
+  draining := decode(drains);
+  for b: Branch do
+    if draining[b] then drain(b); end;
+  end;
+end;
+
+-- One cycle: any set of non-empty branches drains and at most one input sends.
+-- A branch that never drains again has stopped.
+ruleset i: Input; code: TargetCode; last: boolean; mark: boolean; drains: TargetCode do
+  rule "send"
+    can_send(i, code, last, mark) & drains_ok(drains)
+  ==>
+  begin
+    drain_set(drains);
+    send(i, code, last, mark);
+    clock();
+    drain_cycles := 0;
+  end;
+end;
+
+-- With no new flits and every non-empty branch draining, the node must empty.
+ruleset drains: TargetCode do
+  rule "idle"
+    drains_ok(drains)
   ==>
   var draining: Targets;
   var full_drain: boolean;
   begin
     draining := decode(drains);
-    full_drain := sender_choice = INPUTS
-      & forall b: Branch do fifo_count[b] > 0 -> draining[b] end;
-    for b: Branch do
-      if draining[b] then drain(b); end;
-    end;
-    if sender_choice < INPUTS then
-      send(sender_choice, code, last, mark);
-    end;
+    full_drain := forall b: Branch do fifo_count[b] > 0 -> draining[b] end;
+    drain_set(drains);
     clock();
-
-    -- deadlock: with no new flits and every branch draining, the node must empty
     if full_drain & !node_empty() then
       if drain_cycles = DRAIN_LIMIT - 1 then error "node does not empty while every branch drains"; end;
       drain_cycles := drain_cycles + 1;

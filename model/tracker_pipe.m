@@ -5,6 +5,7 @@ const
   BRANCHES: 4;
   ERRORS: true;
   ACKS_PER_CYCLE: 4;
+  STRAY_ACKS: 1;
   OLD_SET_RULE: false;
 
 type
@@ -21,20 +22,12 @@ var
   ack_q: array[AnyTag] of Count;
   up_ack_valid: boolean;
   up_ack_tag: Tag;
-  err_reuse: boolean;
-  err_unmatched: boolean;
-  err_range: boolean;
 
   -- reference: acks owed per transfer and what the errors must be
   active: array[Tag] of boolean;
   owed: array[Tag] of Count;
   bad_acks: array[AnyTag] of Count;
-  expect_reuse: boolean;
-  expect_unmatched: boolean;
-  expect_range: boolean;
   wait: array[Tag] of 0..TAGS+1;
-  broken: boolean;
-  faulted: boolean;
 
 procedure reset();
 begin
@@ -52,14 +45,6 @@ begin
   last_sent := TAGS - 1;
   up_ack_valid := false;
   undefine up_ack_tag;
-  err_reuse := false;
-  err_unmatched := false;
-  err_range := false;
-  expect_reuse := false;
-  expect_unmatched := false;
-  expect_range := false;
-  broken := false;
-  faulted := false;
 end;
 
 startstate "reset"
@@ -67,29 +52,26 @@ begin
   reset();
 end;
 
--- A reused tag leaves the tracker in no defined state, so once its errors are
--- checked the model starts again from reset.
-rule "restart"
-  broken
-==>
+-- acks beyond those the tag still owes, counting the legal ones in ack_q
+function stray(arriving: 0..ACKS_PER_CYCLE; t: Tag): 0..ACKS_PER_CYCLE;
+var room: 0..BRANCHES;
 begin
-  reset();
+  room := owed[t] - (ack_q[t] - bad_acks[t]);
+  if arriving > room then return arriving - room; end;
+  return 0;
 end;
 
 -- One cycle. The arriving acks (one per branch, any tags) are registered into
--- ack_q and used next cycle; a last flit with tag pop_tag and width targets may
--- pop in this cycle (pop_tag = TAGS means no pop).
+-- ack_q and used next cycle. A last flit with tag pop_tag and width targets may
+-- pop in this cycle (pop_tag = TAGS means no pop). The error environment adds at
+-- most STRAY_ACKS acks a cycle beyond the legal ones and sets on any tag.
 ruleset a0: AckCount; a1: AckCount; a2: AckCount; ax: 0..1; pop_tag: AnyTag; width: Count do
   rule "cycle"
     a0 + a1 + a2 + ax <= ACKS_PER_CYCLE
     & (TAGS = 3)
     & (pop_tag = TAGS -> width = 0)
-    & !broken
-    & (!ERRORS -> (ax = 0
-         & a0 <= owed[0] - ack_q[0]
-         & a1 <= owed[1] - ack_q[1]
-         & a2 <= owed[2] - ack_q[2]
-         & (pop_tag < TAGS -> (!active[pop_tag] & !(up_ack_valid & up_ack_tag = pop_tag)))))
+    & stray(a0, 0) + stray(a1, 1) + stray(a2, 2) + ax <= (ERRORS ? STRAY_ACKS : 0)
+    & ((!ERRORS & pop_tag < TAGS) -> (!active[pop_tag] & !(up_ack_valid & up_ack_tag = pop_tag)))
   ==>
   var arriving: array[AnyTag] of Count;
   var old_done: array[Tag] of boolean;
@@ -97,33 +79,31 @@ ruleset a0: AckCount; a1: AckCount; a2: AckCount; ax: 0..1; pop_tag: AnyTag; wid
   var found: boolean;
   var t: Tag;
   var legal: Count;
+  var err_reuse: boolean;
+  var err_unmatched: boolean;
+  var err_range: boolean;
+  var expect_reuse: boolean;
+  var expect_unmatched: boolean;
+  var expect_range: boolean;
   begin
     arriving[0] := a0;
     arriving[1] := a1;
     arriving[2] := a2;
     arriving[TAGS] := ax;
+    err_reuse := false;
+    err_unmatched := false;
+    err_range := false;
+    expect_reuse := false;
+    expect_unmatched := false;
 
-    -- reference checks on last cycle's outputs, until the first error case
-    if up_ack_valid & !faulted then
+    -- last cycle's merged ack
+    if up_ack_valid then
       t := up_ack_tag;
       if !active[t] then error "merged ack without a transfer, or a second one"; end;
       if owed[t] != 0 then error "merged ack before every branch acked"; end;
       active[t] := false;
       wait[t] := 0;
     end;
-    if !broken then
-      if expect_reuse & !err_reuse then error "tag reuse not flagged"; end;
-      if !expect_reuse & err_reuse then error "tag reuse flagged on a legal set"; end;
-      if expect_unmatched & !err_unmatched then error "unmatched ack not flagged"; end;
-      if !expect_unmatched & err_unmatched then error "unmatched ack flagged on legal acks"; end;
-      if expect_range != err_range then error "ack tag range error wrong"; end;
-      broken := faulted;
-    end;
-    err_reuse := false;
-    err_unmatched := false;
-    err_range := false;
-    expect_reuse := false;
-    expect_unmatched := false;
 
     -- picker works from the registered done bits
     old_done := done;
@@ -194,27 +174,40 @@ ruleset a0: AckCount; a1: AckCount; a2: AckCount; ax: 0..1; pop_tag: AnyTag; wid
         owed[k] := owed[k] - legal;
       end;
     end;
-
-    -- register the arriving acks, marking those beyond the acks owed
     expect_range := ack_q[TAGS] > 0;
-    faulted := faulted | expect_reuse | expect_unmatched;
-    for k: Tag do
-      ack_q[k] := arriving[k];
-      if active[k] & arriving[k] <= owed[k] then
-        bad_acks[k] := 0;
-      elsif active[k] then
-        bad_acks[k] := arriving[k] - owed[k];
-      else
-        bad_acks[k] := arriving[k];
-      end;
-    end;
-    ack_q[TAGS] := arriving[TAGS];
 
-    -- every finished transfer is acked within a few cycles
-    for k: Tag do
-      if !faulted & active[k] & owed[k] = 0 & count[k] = 0 then
-        if wait[k] = TAGS + 1 then error "finished transfer not acked upstream"; end;
-        wait[k] := wait[k] + 1;
+    -- error flags
+    if expect_reuse & !err_reuse then error "tag reuse not flagged"; end;
+    if !expect_reuse & err_reuse then error "tag reuse flagged on a legal set"; end;
+    if expect_unmatched & !err_unmatched then error "unmatched ack not flagged"; end;
+    if !expect_unmatched & err_unmatched then error "unmatched ack flagged on legal acks"; end;
+    if expect_range != err_range then error "ack tag range error wrong"; end;
+
+    -- A reused tag or an unmatched ack leaves the tracker in no defined state,
+    -- so once its flags are checked the model starts again from reset.
+    if expect_reuse | expect_unmatched then
+      reset();
+    else
+
+      -- register the arriving acks, marking those beyond the acks owed
+      for k: Tag do
+        ack_q[k] := arriving[k];
+        if active[k] & arriving[k] <= owed[k] then
+          bad_acks[k] := 0;
+        elsif active[k] then
+          bad_acks[k] := arriving[k] - owed[k];
+        else
+          bad_acks[k] := arriving[k];
+        end;
+      end;
+      ack_q[TAGS] := arriving[TAGS];
+
+      -- every finished transfer is acked within a few cycles
+      for k: Tag do
+        if active[k] & owed[k] = 0 & count[k] = 0 then
+          if wait[k] = TAGS + 1 then error "finished transfer not acked upstream"; end;
+          wait[k] := wait[k] + 1;
+        end;
       end;
     end;
   end;
@@ -222,5 +215,5 @@ end;
 
 invariant "count never below the acks owed"
   forall t: Tag do
-    !faulted & active[t] & !done[t] -> count[t] = owed[t]
+    active[t] & !done[t] -> count[t] = owed[t]
   end;
