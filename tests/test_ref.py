@@ -341,3 +341,20 @@ def test_youngest_input_behind_a_broadcast():
             order.append((cycle, k))
             heads[k] = None
     assert order == [(0, 0), (1, 1), (2, 2), (3, 3)]
+
+
+def test_youngest_waits_for_credits_held_by_three_multicasts():
+    # The allocator model's six-round wait: three older multicasts blocked on branches 0 and 1
+    # hold three credits of branch 2, whose full FIFO then frees one entry a cycle.
+    allocator = ref.Allocator()
+    heads = [{0, 1, 2}, {0, 1, 2}, {0, 1, 2}, {2}]
+    credits = [0, 0, 0, 0]
+    grants = []
+    for cycle in range(40):
+        credits[2] += 1
+        granted = allocator.grant(heads, credits)
+        assert granted <= {3}
+        if granted:
+            grants.append(cycle)
+    assert grants == list(range(3, 40))
+    assert credits[2] == 3
