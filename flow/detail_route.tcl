@@ -14,9 +14,26 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
   -extract_args $extraction -route_args [list -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)]
 
-# The markers that count are those left after the repair rounds
-detailed_route -check_only -output_drc $results/reports/9_detail_route.drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)
+# The markers that count are those left after the repair rounds. A further
+# call goes on from the wires that are there, and may clear a last knot.
+proc route_markers {file} {
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type*" $line]} { incr count }
+  }
+  close $channel
+  return $count
+}
+set drc_report $results/reports/9_detail_route.drc.rpt
+set layers [list -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)]
+detailed_route -check_only -output_drc $drc_report {*}$layers
+set extra_calls [expr {[info exists route(extra_calls)] ? $route(extra_calls) : 0}]
+for {set call 0} {$call < $extra_calls && [route_markers $drc_report] > 0} {incr call} {
+  puts "route: [route_markers $drc_report] markers left, routing again"
+  detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)
+  detailed_route -check_only -output_drc $drc_report {*}$layers
+}
 
 save_stage 9_detail_route
 extract_parasitics -for_timing {*}$extraction

@@ -18,7 +18,7 @@ set floorplan(macro_halo) 2.0
 # The crossbar's vertical wires all cross the band between the tile windows,
 # so the band is kept free of cells and its M3 is left to them.
 set floorplan(keep_outs) {
-  {0 {$die_h / 2 - 9.0} {$die_w} {$die_h / 2 + 9.0}}
+  {0 {$die_h / 2 - 10.2} {$die_w} {$die_h / 2 + 10.2}}
 }
 
 # Pins
@@ -81,6 +81,7 @@ set route(adjustments) {{M2-M6 0.25}}
 set route(setup_margin) 0
 set route(hold_margin) 5
 set route(detail_iterations) 64
+set route(extra_calls) 3
 
 # Fill
 set fill(cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -79,6 +79,7 @@ set route(adjustments) {{M2-M6 0.25}}
 set route(setup_margin) 0
 set route(hold_margin) 5
 set route(detail_iterations) 64
+set route(extra_calls) 2
 
 # Fill
 set fill(cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
