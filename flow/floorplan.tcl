@@ -32,6 +32,20 @@ set space $floorplan(core_space)
 initialize_floorplan -rows $rows -sites $sites -core_space $space -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
+# Horizontal track offsets of a level's own: layer, then y offset in microns.
+# A partition mirrored top to bottom in the top keeps its M4 and M6 pins on the
+# top's tracks only where both levels start these layers' tracks alike.
+if {[info exists floorplan(track_offsets)]} {
+  foreach {layer_name y_offset} $floorplan(track_offsets) {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $layer_name -x_offset [expr {$x_origin / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
+      -y_offset $y_offset -y_pitch [expr {$y_step / double($dbu)}]
+  }
+}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [expr {[$die dx] / double($dbu)}]
