@@ -40,4 +40,135 @@ foreach {name column_name row_name orient} $floorplan(partitions) {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+# Partition pins onto the top's tracks
+# The router reaches a block pin only on a track of the pin's layer. Each
+# partition moves by less than a track period to the shift that puts most of its
+# pins on tracks, along x for the pins on vertical layers and along y for the
+# others. Among equal shifts the one wins that centres most pins under a track of
+# the layer above, where the via to it fits on the short pin, then the smallest.
+# The tile's M4 and M6 tracks cannot both line up in a copy mirrored top to
+# bottom, so the pins left over get a track pattern of their own.
+proc pin_residues {inst axis} {
+  global block
+  set tech [ord::get_db_tech]
+  set residues {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { continue }
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set pin_box [$iterm getBBox]
+    set centre [expr {$axis eq "x" ? ([$pin_box xMin] + [$pin_box xMax]) / 2 : ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$vertical == ($axis eq "x")} {
+      set grid [$block findTrackGrid $layer]
+      set kind track
+    } else {
+      set grid [$block findTrackGrid [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]]
+      set kind via
+    }
+    if {$grid eq "NULL"} { continue }
+    lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+    lappend residues [list $kind [$layer getName] $step [expr {($centre - $origin) % $step}]]
+  }
+  return $residues
+}
+
+# The top's horizontal tracks start where the partitions' own do, as their pins
+# show in the partitions' frames. Copies mirrored top to bottom then keep their
+# pins on tracks too, once the partitions start their M4 and M6 tracks alike.
+set masters [lsort -unique [lmap {name column_name row_name orient} $floorplan(partitions) {[[$block findInst $name] getMaster] getName}]]
+foreach layer_name {M4 M6} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set votes [dict create]
+  foreach master_name $masters {
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} { continue }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} { continue }
+          dict incr votes [expr {(([$box yMin] + [$box yMax]) / 2) % $y_step}]
+        }
+      }
+    }
+  }
+  if {[dict size $votes] == 0} { continue }
+  set offset [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  if {$offset != $y_origin % $y_step} {
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $layer_name -x_offset [expr {$x_origin / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
+      -y_offset [expr {$offset / double($dbu)}] -y_pitch [expr {$y_step / double($dbu)}]
+    puts "partitions: $layer_name tracks start at [expr {$offset / double($dbu)}] um, as the partitions' own"
+  }
+}
+
+set period [expr {round(0.192 * $dbu)}]
+set via_window 5
+foreach {name column_name row_name orient} $floorplan(partitions) {
+  set inst [$block findInst $name]
+  foreach axis {x y} {
+    set score(track) [lrepeat $period 0]
+    set score(via) [lrepeat $period 0]
+    foreach residue [pin_residues $inst $axis] {
+      lassign $residue kind layer step offset
+      set window [expr {$kind eq "via" ? $via_window : 0}]
+      for {set s 0} {$s < $period} {incr s} {
+        set off [expr {($offset + $s) % $step}]
+        if {$off <= $window || $step - $off <= $window} {
+          lset score($kind) $s [expr {[lindex $score($kind) $s] + 1}]
+        }
+      }
+    }
+    set best ""
+    for {set s 0} {$s < $period} {incr s} {
+      set signed [expr {$s < $period / 2 ? $s : $s - $period}]
+      set rank [list [lindex $score(track) $s] [lindex $score(via) $s] [expr {-abs($signed)}]]
+      if {$best eq "" || [lindex $rank 0] > [lindex $best_rank 0] ||
+          ([lindex $rank 0] == [lindex $best_rank 0] && ([lindex $rank 1] > [lindex $best_rank 1] ||
+          ([lindex $rank 1] == [lindex $best_rank 1] && [lindex $rank 2] > [lindex $best_rank 2])))} {
+        set best $signed
+        set best_rank $rank
+      }
+    }
+    set shift($axis) $best
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name $name -location [list [expr {($x + $shift(x)) / double($dbu)}] [expr {($y + $shift(y)) / double($dbu)}]] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "partitions: %s moved %d nm in x and %d nm in y onto the tracks" $name $shift(x) $shift(y)]
+}
+
+# Track patterns for the pins still off the tracks
+set extra [dict create]
+foreach {name column_name row_name orient} $floorplan(partitions) {
+  foreach axis {x y} {
+    foreach residue [pin_residues [$block findInst $name] $axis] {
+      lassign $residue kind layer step offset
+      if {$kind eq "track" && $offset != 0} { dict set extra [list $layer $axis] $offset [expr {[dict exists $extra [list $layer $axis] $offset] ? [dict get $extra [list $layer $axis] $offset] + 1 : 1}] }
+    }
+  }
+}
+dict for {key offsets} $extra {
+  lassign $key layer_name axis
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin x_count x_step
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  dict for {offset pins} $offsets {
+    if {$axis eq "y"} {
+      make_tracks $layer_name -x_offset [expr {$x_origin / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
+        -y_offset [expr {($y_origin + $offset) / double($dbu)}] -y_pitch [expr {$y_step / double($dbu)}]
+    } else {
+      make_tracks $layer_name -x_offset [expr {($x_origin + $offset) / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
+        -y_offset [expr {$y_origin / double($dbu)}] -y_pitch [expr {$y_step / double($dbu)}]
+    }
+    puts "partitions: $pins pins on $layer_name take tracks of their own, $offset nm off the others"
+  }
+}
+
 puts [format "partitions: die %.3f x %.3f um" $die_w $die_h]

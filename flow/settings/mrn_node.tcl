@@ -208,13 +208,15 @@ set cts(port_groups) {
 set cts(padding_cell) BUFx4_ASAP7_75t_L
 # group: trunk point, padding buffers ahead of its clock gates and of its other
 # registers. Link 3's stage is fed from the root, a stage ahead of the other
-# west stages, because its path to tile 3 is the longest on the die.
+# west stages, because its path to tile 3 is the longest on the die. The counts
+# are set on global-route wires, which run the long trunk wires on M6 and M7
+# faster than the placement estimate does.
 set cts(group_feeds) {
-  west  {west 0 4}
-  link3 {root 1 6}
+  west  {west 1 5}
+  link3 {root 3 7}
   south {west 0 4}
-  east  {east 2 7}
-  north {root 8 9}
+  east  {east 2 6}
+  north {root 6 9}
   apb   {apb 0 4}
 }
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
