@@ -104,8 +104,9 @@ endef
 
 $(foreach level,tile switch,$(eval $(call flow_view_rule,$(level))))
 
-# GDS: the filled DEF streamed with the kit's cell layouts. The register-file
-# macro has no drawn layout and stays an empty cell.
+# GDS: the filled DEF streamed with the kit's cell layouts, and a level's own
+# hardened blocks (FLOW_GDS_EXTRA_LEFS_level, FLOW_GDS_EXTRA_CELLS_level). The
+# register-file macro has no drawn layout and stays an empty cell.
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_GDS_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -115,13 +116,14 @@ FLOW_GDS_ALLOW_EMPTY := fakeregfile_.*
 
 define flow_gds_rule
 $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha: FORCE flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/10_fill.odb
-	$$(call flow_stamp,flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/final.def)
+	$$(call flow_stamp,flow/gds_merge.py $(FLOW_BUILD)/$(call flow_level,$(1))/final.def $$(FLOW_GDS_EXTRA_CELLS_$(1)))
 
 $(FLOW_BUILD)/$(call flow_level,$(1))/final.gds: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/gds.sha
 	@echo "flow: $(call flow_level,$(1)) gds"
 	@klayout -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/$(call flow_level,$(1))/final.def \
 	  -rd gds_out=$$@ -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$(FLOW_GDS_LEFS)" -rd gds_files="$(FLOW_GDS_CELLS)" \
+	  -rd lef_files="$(FLOW_GDS_LEFS) $$(FLOW_GDS_EXTRA_LEFS_$(1))" \
+	  -rd gds_files="$(FLOW_GDS_CELLS) $$(FLOW_GDS_EXTRA_CELLS_$(1))" \
 	  -rd allow_empty='$(FLOW_GDS_ALLOW_EMPTY)' > $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log 2>&1 \
 	  || { rm -f $$@; tail -20 $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log; exit 1; }
 	@tail -2 $(FLOW_BUILD)/$(call flow_level,$(1))/logs/gds.log
