@@ -23,6 +23,10 @@ $(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl flow/node/scan_
 $(FLOW_BUILD)/mrn_node/5_repair_design.odb: flow/node/repair_timing.tcl
 $(FLOW_BUILD)/mrn_node/7_cts.odb: flow/node/clock_trunk.tcl
 
+# The GDS takes the partitions' own layouts
+FLOW_GDS_EXTRA_LEFS_node = $(abspath $(foreach p,$(NODE_PARTITIONS),$(NODE_VIEWS)/$(p)/views/$(p).lef))
+FLOW_GDS_EXTRA_CELLS_node = $(abspath $(foreach p,$(NODE_PARTITIONS),$(FLOW_BUILD)/$(p)/final.gds))
+
 # Global route of the placed top, before its clock tree
 .PHONY: route-check-node
 route-check-node: $(FLOW_BUILD)/mrn_node/6_detail_place.odb
