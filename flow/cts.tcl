@@ -43,9 +43,10 @@ proc ungated_leaf {net} {
   return 0
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from a net
-# some levels above the nearest ungated leaf. The SRAMs' inputs come from gated
-# registers, which are clocked early, so an early SRAM clock saves hold buffers.
+# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from the
+# net that feeds the nearest ungated leaf (or one some levels above it), so that
+# it sits at the registers' depth. Nets higher up lie farther off, and their
+# long wire can make the SRAM the latest sink.
 if {[llength $macro_clocks] > 0} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -84,7 +85,8 @@ if {[llength $macro_clocks] > 0} {
       if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
       set parent [[$driver findITerm A] getNet]
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+    set buffer_master [expr {[info exists cts(macro_clock_buffer)] ? [[ord::get_db] findMaster $cts(macro_clock_buffer)] : [$best getMaster]}]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent

@@ -2,9 +2,16 @@
 source [file dirname [info script]]/common.tcl
 load_stage 4_global_place
 
-# Every switching port gets a buffer of its own
+# Every switching port gets a buffer of its own. The buffers are kept from
+# later repairs, which would otherwise remove some of them for setup.
 if {[info exists repair(buffer_ports)] && $repair(buffer_ports)} {
+  set block [ord::get_db_block]
+  set existing [dict create]
+  foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
   buffer_ports -inputs -outputs
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
 }
 
 # The scan enable is held by case analysis in the functional mode, where the

@@ -69,7 +69,9 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 40
 set cts(cluster_size) 24
 set cts(macro_clock_pins) {rclk wclk}
-set cts(macro_clock_levels) 2
+set cts(macro_clock_levels) 1
+# Each SRAM clock pin loads 25 fF, so its buffer is a strong one.
+set cts(macro_clock_buffer) BUFx16f_ASAP7_75t_L
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 
