@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["up_flit[553]", "up_flit[554]"]
+reason = "the tile writes its own index into the header's source-port field, so the arriving bits of that field are never read"
