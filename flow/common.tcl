@@ -63,11 +63,22 @@ proc level_step {point} {
   }
 }
 
+# The scan enable is held at 0 in the functional mode, where the timer sees no
+# slew on its tree. The layout stages time it as a free input, so that repairs
+# keep that tree within its limits; the views keep the constraints as written.
+proc free_case_ports {} {
+  global timing
+  if {[info exists timing(case_free_ports)] && ![info exists ::sdc_views]} {
+    foreach port $timing(case_free_ports) { unset_case_analysis [get_ports $port] }
+  }
+}
+
 # Constraints and wire values
 proc read_constraints {} {
   global platform dont_use
   if {[info exists ::env(FLOW_CLOCK_BUILT)]} { set ::clock_tree_built 1 }
   read_sdc $::env(FLOW_SDC)
+  free_case_ports
   if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
   source $platform/setRC.tcl
   set_dont_use $dont_use
@@ -78,6 +89,7 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built]} {
     estimate_parasitics -placement
     read_sdc $::env(FLOW_SDC)
+    free_case_ports
     set_propagated_clock [all_clocks]
   }
 }

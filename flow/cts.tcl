@@ -104,6 +104,7 @@ if {[llength $macro_clocks] > 0} {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+free_case_ports
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
 report_clock_skew -digits 1

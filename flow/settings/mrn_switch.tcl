@@ -54,15 +54,17 @@ set scan(chains) 4
 set scan(flop_pattern) DFFHQN*
 set scan(scan_flop) SDFHx1_ASAP7_75t_R
 
+# Timing
+set timing(case_free_ports) {scan_en}
+
 # Placement
 # The outline is set by the pins, so the cells are spread for wiring room.
 set place(density) 0.40
+set place(buffer_ports) 1
 
 # Electrical repair
 set repair(slew_margin) 10
 set repair(cap_margin) 10
-set repair(buffer_ports) 1
-set repair(case_free_ports) {scan_en}
 
 # Clock tree
 set cts(wire_layer) M5
