@@ -33,3 +33,5 @@ in the mid channel, the switch's on its north face) and branches along the
 strips to the port stages, which the builder then finishes below the taps.
 This was not done here, and the global-route figures of the top are with ideal
 clocks.
+
+The structure that followed is recorded in :doc:`node_clock`.

@@ -178,3 +178,43 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 3577
      - :doc:`node_cts`
+   * - node-clock-1
+     - mrn_node
+     - clock tree (own trunk)
+     - -76.6
+     - -840.3
+     - 11.0
+     - 
+     - 
+     - 3659
+     - :doc:`node_clock`
+   * - node-clock-2
+     - mrn_node
+     - global route
+     - -15.5
+     - -58.1
+     - 8.9
+     - 18 markers
+     - 
+     - 3805
+     - :doc:`node_clock`
+   * - node-route-2
+     - mrn_node
+     - detail route
+     - -3.7
+     - -6.6
+     - 9.8
+     - 
+     - 21177
+     - 3805
+     - :doc:`node_detail_route`
+   * - node-route-3
+     - mrn_node, M6 pins moved in the views (scratch)
+     - detail route
+     - 0.4
+     - 0.0
+     - 1.5
+     - 
+     - 0
+     - 4147
+     - :doc:`node_detail_route`
