@@ -1,5 +1,5 @@
 Top detailed route: the mirrored tiles' pins and the top's tracks
-================================================================
+=================================================================
 
 The first detailed route of the top stopped before routing (DRT-0073): 12,535
 partition pins had no access point. The router reaches a block pin only on a
