@@ -46,8 +46,8 @@ foreach {name column_name row_name orient} $floorplan(partitions) {
 # pins on tracks, along x for the pins on vertical layers and along y for the
 # others. Among equal shifts the one wins that centres most pins under a track of
 # the layer above, where the via to it fits on the short pin, then the smallest.
-# The tile's M4 and M6 tracks cannot both line up in a copy mirrored top to
-# bottom, so the pins left over get a track pattern of their own.
+# A partition whose M4 and M6 tracks start apart cannot have both line up in a
+# copy mirrored top to bottom.
 proc pin_residues {inst axis} {
   global block
   set tech [ord::get_db_tech]
@@ -143,32 +143,27 @@ foreach {name column_name row_name orient} $floorplan(partitions) {
   puts [format "partitions: %s moved %d nm in x and %d nm in y onto the tracks" $name $shift(x) $shift(y)]
 }
 
-# Track patterns for the pins still off the tracks
+# Track patterns for the pins still off the tracks. The router reaches them, but
+# the nets that jog there between the two patterns leave markers, so the cure
+# lies in the partitions' own tracks.
 set extra [dict create]
 foreach {name column_name row_name orient} $floorplan(partitions) {
   foreach axis {x y} {
     foreach residue [pin_residues [$block findInst $name] $axis] {
       lassign $residue kind layer step offset
-      if {$kind eq "track" && $offset != 0} { dict set extra [list $layer $axis] $offset [expr {[dict exists $extra [list $layer $axis] $offset] ? [dict get $extra [list $layer $axis] $offset] + 1 : 1}] }
+      if {$kind eq "track" && $offset != 0} { dict incr extra [list $layer $axis $offset] }
     }
   }
 }
-dict for {key offsets} $extra {
-  lassign $key layer_name axis
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
+dict for {key pins} $extra {
+  lassign $key layer_name axis offset
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
   lassign [$grid getGridPatternX 0] x_origin x_count x_step
   lassign [$grid getGridPatternY 0] y_origin y_count y_step
-  dict for {offset pins} $offsets {
-    if {$axis eq "y"} {
-      make_tracks $layer_name -x_offset [expr {$x_origin / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
-        -y_offset [expr {($y_origin + $offset) / double($dbu)}] -y_pitch [expr {$y_step / double($dbu)}]
-    } else {
-      make_tracks $layer_name -x_offset [expr {($x_origin + $offset) / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
-        -y_offset [expr {$y_origin / double($dbu)}] -y_pitch [expr {$y_step / double($dbu)}]
-    }
-    puts "partitions: $pins pins on $layer_name take tracks of their own, $offset nm off the others"
-  }
+  if {$axis eq "y"} { incr y_origin $offset } else { incr x_origin $offset }
+  make_tracks $layer_name -x_offset [expr {$x_origin / double($dbu)}] -x_pitch [expr {$x_step / double($dbu)}] \
+    -y_offset [expr {$y_origin / double($dbu)}] -y_pitch [expr {$y_step / double($dbu)}]
+  puts "partitions: $pins pins on $layer_name take tracks of their own, $offset nm off the others"
 }
 
 puts [format "partitions: die %.3f x %.3f um" $die_w $die_h]
