@@ -218,3 +218,33 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4147
      - :doc:`node_detail_route`
+   * - tile-cts-2
+     - mrn_tile
+     - fill, GDS
+     - 52.7
+     - 0.0
+     - 6.3
+     - 
+     - 0
+     - 5193 (68.2%)
+     - :doc:`tile-cts-2`, e8178cc
+   * - partition-signoff-1 (tile)
+     - mrn_tile
+     - fill, GDS, sign-off checks
+     - 41.6 (sign-off)
+     - 0.0
+     - 5.6 (sign-off)
+     - 50
+     - 0
+     - 5128 (67.6%)
+     - :doc:`partition-signoff-1`, a0069f3
+   * - partition-signoff-1 (switch)
+     - mrn_switch
+     - fill, GDS, sign-off checks
+     - 43.2 (sign-off)
+     - 0.0
+     - 7.7 (sign-off)
+     - 8190
+     - 0
+     - 2584 (36.2%)
+     - :doc:`partition-signoff-1`, a0069f3
