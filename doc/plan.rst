@@ -33,21 +33,21 @@ Levels and names
      - ``mrn_node``
      - 1
      - 12,000 own
-     - set after the first synthesis
+     - 10,268 own
      - port stages, branch ack decode, APB register block and crossing,
        reset tree, clock entry
    * - port tile
      - ``mrn_tile``
      - 4 (``u_tile0`` to ``u_tile3``)
      - 19,000 each
-     - set after the first synthesis
+     - 18,014 each
      - input link and buffer, mask split, branch FIFO in nine SRAMs, output
        link, ack tracker
    * - switch
      - ``mrn_switch``
      - 1 (``u_switch``)
      - 22,000
-     - set after the first synthesis
+     - 11,234
      - target queues, age-ranked allocator, FIFO credit counters, 4x4
        crossbar
 
@@ -56,13 +56,77 @@ all four instances. Shared sizes live in the package ``mrn_pkg``. SRAMs, clock
 gates and synchronizers are used only through ``mrn_sram_128x64``,
 ``mrn_clock_gate`` and ``mrn_sync``.
 
-``ACK_TAGS`` is the sizing parameter (64 to 192). It is set after the first
-synthesis so that the placed cells of all levels come nearest 110,000. Our
-flop count puts about 8,600 flops in a tile (10 buffer entries, four flit
-stages of 576 bits and the tracker), and the crossbar's output registers make
-most of the switch, so the switch may come out well under its planned 22,000.
-No logic is added to reach a size. ``ACK_TAGS``: set after the first
-synthesis.
+The synthesized counts come from each level's synthesis report (``cells.rpt``
+and ``synth.log`` under ``build/synth/<level>``) at ``ACK_TAGS`` = 64. The
+tile's figure includes its nine SRAMs and 8,694 registers. The switch holds
+2,717 registers and the top 4,975. The switch came out at half its planned
+size because the crossbar's output registers and muxes make most of it. No
+logic is added to reach a size.
+
+At detailed placement the levels hold more cells, since the scan swap, port
+buffers and repairs add to the netlist. The flow's placement reports
+(``6_detail_place.rpt`` of each level) give the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Placed, whole node
+   * - top (own)
+     - 10,268
+     - 17,092
+     - 17,092
+   * - port tile
+     - 18,014
+     - 23,720
+     - 94,880
+   * - switch
+     - 11,234
+     - 18,507
+     - 18,507
+   * - node
+     - 93,558
+     -
+     - 130,479
+
+``ACK_TAGS`` is the sizing parameter (64 to 192), set so that the placed
+cells of all levels come nearest 110,000. The tile was synthesized at every
+allowed value (trial reports under ``build/synth/ack/<tags>``). Each tag costs
+about 44 cells a tile, and the estimate over all levels was about 132,500
+placed cells at 128 tags and about 121,000 at 64. Every value lies above
+110,000, so the smallest is the nearest and ``ACK_TAGS`` = 64.
+
+.. list-table:: Trial synthesis of the tile
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - ``ACK_TAGS``
+     - Cells
+     - Registers
+     - Area (um2, with SRAMs)
+   * - 64
+     - 17,954
+     - 8,694
+     - 5,933
+   * - 96
+     - 19,450
+     - 8,858
+     - 6,098
+   * - 128
+     - 20,765
+     - 9,022
+     - 6,263
+   * - 160
+     - 21,910
+     - 9,186
+     - 6,431
+   * - 192
+     - 23,225
+     - 9,350
+     - 6,593
 
 Pipeline
 --------
@@ -312,15 +376,17 @@ entry (``ack_q``). In one cycle the tracker:
 * sets the count of a popped last flit's tag to its number of targets, after
   the acks of that cycle have been taken from the old count (a transfer's own
   acks can only follow its last flit, so an ack in the set cycle is stray),
-* sets the done bit of every tag whose count reaches 0 from a non-zero value,
-  or is set to 0,
+* sets the done bit of every tag whose count reaches 0 from a non-zero value
+  by acks alone, and of a tag whose count is set to 0 (in a set cycle the tag
+  becomes done only when the last flit has no target),
 * picks one done tag in round-robin order (starting after the last one sent),
   registers it on ``up_ack_valid`` and ``up_ack_tag``, and clears its done bit
   unless the same cycle sets it again.
 
 All of this is one read-modify-write per tag within one cycle, so up to four
 acks and one set can meet on one tag without a hazard. The picker is a
-128-bit rotating priority search built as a prefix OR in groups of eight.
+rotating priority search over twice ``ACK_TAGS`` bits (the tags above the
+last one sent, then all tags), built as a prefix OR in groups of eight.
 
 Top
 ---
@@ -367,8 +433,8 @@ core logic gets the same two stages and an ``rst_q`` of its own. Every
 register of the core domain is therefore reset and released in the same
 cycle, five stages after the pin. This is the fix of the first review's case 5
 (a switch leaving reset one cycle after a tile would miss a target vector),
-and the reset testbench run checks that every partition's ``rst_q`` rises in
-one cycle. ``apb_rst_n`` passes through ``mrn_sync`` in the APB domain.
+and the latency run checks it at the ports, where all four links return their
+first credit in one cycle (the ``rst_q`` flops cannot be seen from the ports). ``apb_rst_n`` passes through ``mrn_sync`` in the APB domain.
 
 The wide registers (buffer entries, flit stages, FIFO input and output
 registers, crossbar outputs) are clock-gated on their enables and hold data
@@ -453,8 +519,10 @@ top. ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to tile k,
 ``[19:16]`` to the switch and ``[23:20]`` to the top. No chain mixes the two
 clocks. In the top, chains 20 to 22 hold the core-domain flops and chain 23
 the APB-domain flops. The RTL ties the partitions' ``scan_out`` to 0, and the
-chains are stitched in the layout flow, balanced within each partition. Chain
-lengths are set after placement. In shift mode both clock pins run at 100 MHz,
+chains are stitched in the layout flow, balanced within each partition. At
+placement the tile's chains held 2,238, 2,238, 2,238 and 2,236 flops
+(tile-place-1, on a netlist of 8,950 registers) and the switch's 680, 680, 680
+and 677 (switch-place-1). In shift mode both clock pins run at 100 MHz,
 ``scan_en`` drives every clock gate's test enable, and the state after a shift
 is arbitrary until both resets are applied.
 
@@ -486,9 +554,55 @@ flop and SRAM, with skew at most 100 ps. We split both between the levels.
      -
 
 The ``core_clk`` pin is in the middle of the north edge and the farthest
-partition clock pin (tile 0's or tile 2's, on the tile's inner top face) is
-about 250 um away, so the top's 300 ps covers the route with buffers. The
-``apb_clk`` tree reaches only the APB side near the north edge.
+partition clock pin is about 250 um away. The flow's own tree builder did not
+serve the top. It gave 545 to 1,000 ps of latency at the top's flops and put
+the switch's clock pin 266 ps after tile 0's, which broke hold from tile 0
+into the switch across a 6 um gap (node-cts-1).
+
+The top therefore builds its core clock as a trunk of its own. A root buffer
+stands under the clock pin, two lane buffers carry the clock along link 3's
+lane, and a hub on each side drops over the upper tiles on M7 into the mid
+channel, where a tap of equal delay stands beside each tile's clock pin. The
+switch gets as many stages straight down the centre column to its pin on the
+north face. Every group of port stages hangs on a hub fed from the trunk
+through padding buffers, so that its registers are clocked as late as the
+partitions' own. The tree builder builds only below the hubs. Link 3's stage
+is fed from the root, one stage ahead of the other west stages, because its
+path to tile 3 is the longest on the die. The record of this is node_clock,
+and its figures (slow corner, global-route wires) are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Point
+     - Slow (ps)
+     - Fast (ps)
+   * - tile 0 and 1 clock pins
+     - 189
+     - 124
+   * - tile 2 and 3 clock pins
+     - 180
+     - 121
+   * - switch clock pin
+     - 208
+     - 122
+   * - top's own core-clock registers
+     - 391 to 434
+     - 217 to 264
+   * - tile registers (pin plus view)
+     - 370 to 489
+     - 232 to 293
+   * - switch registers (pin plus view)
+     - 389 to 454
+     - 233 to 261
+
+Insertion is at most 489 ps against the 600 ps limit. The skew over the whole
+block is 119 ps against the 100 ps limit, which is not met. Most of it is the
+tile's own tree, which spans 190 to 300 ps in its latest view, because the
+last SRAM of the row sits at the end of a long branch (tile-cts-2). The top
+cannot close this alone. The ``apb_clk`` tree reaches only the APB side near
+the north edge (189 to 206 ps).
 
 Power
 -----
@@ -497,17 +611,44 @@ The static IR-drop limit of 2% per rail is shared between the levels, since
 their drops add. A partition gets 0.6% and the top 1.4% (4.2 mV and 9.8 mV at
 0.7 V). The top feeds each partition through the partition's M6 straps from
 the top's M7 straps. Each SRAM macro counts 2.0 mW, so a tile's nine macros draw 18 mW and
-the node's 36 macros 72 mW. Cell power comes from the workload run's activity
-and is set after the first power run. The top's M7 straps over tile 0 must
-leave room for branch 1's band (see Floorplan), so the strap pitch there is
-set from the first power run as well.
+the node's 36 macros 72 mW. Cell power from the workload run's activity has
+not been read yet.
+
+The estimated static drops so far rest on 20% activity on every net at the
+slow corner, not on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Level
+     - Straps
+     - Drop
+     - Run
+   * - tile
+     - M5 at 2.7 um, M6 at 5.4 um, M5 at 1.35 um over each SRAM
+     - 0.33% (VDD)
+     - tile-route-2
+   * - switch
+     - M5 and M6 at 5.4 um
+     - 0.40% VDD, 0.27% VSS
+     - switch-route-1b
+   * - top
+     - M5, M6 and M7 at 10.8 um
+     - not run
+     -
+
+The tile first read 0.96% with a 5.4 um M5 pitch, with its worst spots at the
+top of the SRAM channels. Halving the pitch and giving each SRAM straps of its
+own brought it within the partition's 0.6%.
 
 Floorplan
 ---------
 
-The die is a rectangle of about 5:4, wider than tall, routed to M7 in the top
-and to M6 in the partitions. Over a partition the top has only M7, which is
-vertical, so every horizontal run of a link needs a channel region of the top.
+The die is a rectangle wider than tall, routed to M7 in the top and to M6 in
+the partitions. Over a partition the top has only M7, which is vertical, so
+every horizontal run of a link needs a channel region of the top. Sizes below
+are as built in the layout settings (``flow/settings``), in rows of 0.27 um.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +661,7 @@ vertical, so every horizontal run of a link needs a channel region of the top.
      - M1 to M7
      - M1 to M6
    * - power straps
-     - M6, M7
+     - M5, M6, M7
      - M5, M6 (pins on M6)
 
 Channel widths
@@ -528,29 +669,145 @@ Channel widths
 
 A link carries 577 wires one way (valid and flit) and up to 12 the other way
 (credit, ack valid, ack port, ack tag), 589 in all. Horizontal channels route
-on M4 (48 nm pitch) and M6 (64 nm pitch), which give 36.5 tracks per um. At
-75% use a link needs 589 / (0.75 x 36.5) = 21.5 um, so each horizontal link
-channel is 22 um (577 wires alone would need 21.1 um). Vertical strips route
-on M3 (36 nm) and M5 (48 nm), 48.6 tracks per um, so a link needs 16.2 um and
-each strip is 17 um, with M7 left for straps. Plain channels between
-partitions carry no link and are at most 12 um (the 6 um gaps beside the
-switch).
+on M4 (48 nm pitch) and M6 (64 nm pitch), which give 36.5 tracks per um, and
+vertical strips on M3 (36 nm) and M5 (48 nm), 48.6 tracks per um. The plan
+derived its widths at 75% use of those two layers alone, which gives
+589 / (0.75 x 36.5) = 21.5 um for a horizontal link channel (planned as 22 um)
+and 16.2 um for a vertical strip (planned as 17 um).
 
-The switch's width is set by its crossbar. The inputs of the two north tiles
-must reach the outputs of the two south tiles and the reverse, so 4 x 576 =
-2,304 wires cross the switch's horizontal midline on M3 and M5. At 75% use
-that needs 2,304 / (0.75 x 48.6) = 63 um, so the switch is 64 um wide. Its
-height is set by its faces. Each tile keeps its switch interface (1,160 pins)
-in the 45 um of its inner face nearest the inner corner, which uses 71% of the
-M4 and M6 tracks there. A switch face spans two such windows across the
-22 um mid channel, 112 um in all, and Rev A gives it 122 um.
+The layout gives every channel that carries only a link 74 rows, 19.98 um,
+in both directions. That puts a horizontal link at about 81% of the M4 and M6
+tracks, above the plan's 75%. The global route of the top runs on M2 to M7
+with the flow's 25% layer adjustment, and with the kept floorplan it left no
+overflow (node-route-1). The built figure is therefore 19.98 um, and the 22 um
+derivation stands only as the conservative estimate it was. The vertical strips
+are 19.98 um as well, wider than the 17 um derived, and hold the port stages
+beside their pins.
+
+A channel that also holds cells needs more than its wires. Cells take M2 and
+their vias block the tracks that a passing link needs. The plan's south strip
+held link 2 and the stages of branches 0 and 1 at link width, and its global
+route left 9,299 overflow markers, full in both directions at the south-west
+corner (node-route-plan). The built south strip is 100 rows (27.0 um) and holds
+branch 1's stage under link 2's lane. Branch 0's stage moved beside tile 0's
+branch window. Link 3's lane holds its repeater banks and is 90 rows
+(24.3 um). At 19.98 um the lane left 2 markers and -56.2 ps after placement,
+and at 24.3 um none (node_route).
+
+.. list-table:: Regions as built
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Region
+     - Plan (um)
+     - Built (um)
+     - Carries
+   * - south strip
+     - 22
+     - 27.0
+     - link 2, branch 1's and link 2's stages
+   * - mid channel
+     - 22
+     - 19.98
+     - branch 1
+   * - link 3 lane (north band)
+     - 22
+     - 24.3
+     - link 3 and its repeater banks
+   * - Rev A part of the north band
+     - 17
+     - 17.82
+     - APB block and reset synchronizers
+   * - west and east strips
+     - 17
+     - 19.98
+     - link 3 and branch 0 in the west, links 2 and 3 in the east, and the
+       port stages beside their pins
+   * - gaps beside the switch
+     - 6
+     - 6.048
+     - straight wires between tile and switch faces, no rows
+
+The gaps carry no cells because the switch's halo is half a gap. A net that
+crosses a gap takes no buffer, since one that did was legalized outside the
+gap and cost the switch-to-tile path 120 ps (node-place-2).
+
+Partitions
+~~~~~~~~~~
+
+The tile's outline comes from its synthesized area at a starting utilization
+of 53% with the 2x2 grid's width over height of 1.15. With the 64-tag netlist
+that gives 115.074 x 100.44 um. Its nine SRAMs sit in one row along the bottom
+edge, backs together in pairs, which leaves channels for their pins. The upper
+50 um of the left face carries the branch link (0.5 to 25 um below the inner
+corner) and the upstream link (25.5 to 50 um), and the upper 50 um of the
+right face carries the switch interface.
+
+The switch's outline comes from its faces and its crossbar, not from its cell
+count. Its die is 60.048 x 122.04 um (core 58.92 x 120.96 um). The crossbar's
+2,304 input bits cross the horizontal midline on M3 and M5 in about 60 um,
+about 80% of those tracks. Each side face holds two windows that face the
+tiles' switch windows across the mid channel, from 10.5 to 60 um off the
+switch's horizontal midline, so a face spans 120 um of its 122.04 um. The band
+between the two windows of a face (20.4 um around the midline) is kept free of
+cells, so that its M3 and M5 carry only the crossing wires. With cells there,
+detailed routing stopped at 42 markers, and without them it closed
+(switch-route-1a and switch-route-1b).
+
+.. list-table:: Partition utilization
+   :header-rows: 1
+   :widths: 22 16 16 16 16 14
+
+   * - Level and run
+     - Floorplan
+     - After scan swap
+     - Placed
+     - Routed
+     - Die (um)
+   * - tile, tile-place-1 and tile-route-1b
+     - 53%
+     - 58.5%
+     - 60.6%
+     - 66.2%
+     - 117.8 x 102.6
+   * - tile, tile-route-2
+     -
+     -
+     -
+     - 67.2%
+     - 115.1 x 100.4
+   * - tile, flow reports of the 64-tag netlist
+     - 52.8%
+     - 58.4%
+     - 62.1%
+     - 67.6%
+     - 115.074 x 100.44
+   * - switch, switch-place-1 and switch-route-1b
+     - 23%
+     - 26.1%
+     - 29.3%
+     - 31.0%
+     - 60.048 x 122.04
+   * - switch, flow reports
+     - 23.3%
+     - 26.1%
+     - 34.4%
+     - 36.2%
+     - 60.048 x 122.04
+
+The tile starts at its 53% target. The switch misses the requirement's 48%
+starting utilization and starts at 23%. This target is not met. Its outline is
+set by the faces and the crossbar cut, and the cells at that count fill less
+than half of it. The miss is listed in the floorplan check's file of known
+misses, and the switch is placed at a density of 0.40 to spread its cells for
+wiring room.
 
 Placement
 ~~~~~~~~~
 
-The tiles sit at the four corners of a 2x2 grid, and the switch sits at
-mid-height in the centre column between them, so every tile's inner corner
-faces the switch near the die centre.
+The tiles sit at the four corners of a 2x2 grid, and the switch sits centred
+on the mid channel in the centre column between them, so every tile's inner
+corner faces the switch near the die centre.
 
 .. list-table::
    :header-rows: 1
@@ -586,24 +843,25 @@ In the tile's own frame (R0) the pins are placed as follows.
    * - Tile face (R0)
      - Pins
    * - left (outer)
-     - branch link from 0 to 25 um below the top corner, upstream link from
-       25 to 50 um below it
+     - branch link from 0.5 to 25 um below the top corner, upstream link
+       from 25.5 to 50 um below it
    * - right (inner)
-     - switch interface in the 45 um below the top corner
+     - switch interface from 0.5 to 50 um below the top corner
    * - top (inner)
      - clock, reset, ranges, branch acks in, errors, scan
 
-The stack from south to north is the south strip (22 um, link 2), tile 0, the
-mid channel (22 um, branch 1), tile 1 and the north band. The north band holds
-link 3 (22 um) and, in Rev A, the 6% of the height that Rev B gives away. With
-tile height h the die height is H = (66 um + 2h) / 0.94. Across, the stack is
-the west strip (17 um), tile, a 6 um gap, the switch (64 um), a 6 um gap,
-tile and the east strip (17 um). With a first estimate of h = 100 um this gives
-H = 283 um, W = 354 um for 5:4, and tiles of about 122 x 100 um. These are
-estimates. The die outline is set after the first synthesis. Partition
-outlines and utilizations are set after the first synthesis as well (tiles
-start at 53% and the switch keeps the outline that its pins and crossbar
-need).
+The plan kept the switch interface in 45 um of the inner face. The layout
+uses 50 um, and the switch's faces follow it.
+
+The die is built from these sizes. From south to north Rev A stacks the
+south strip (27.0), tile 0 (100.44), the mid channel (19.98), tile 1
+(100.44), link 3's lane (24.3) and the strip that Rev B gives away (17.82),
+289.98 um in all. From west to east it stacks the west strip (19.98), a tile
+(115.074), a gap (6.048), the switch (60.048), a gap (6.048), a tile
+(115.074) and the east strip (19.98), 342.252 um in all. The Rev A die is
+342.252 x 289.98 um, a ratio of 1.18 (node-route-1), and the Rev B die
+342.252 x 272.16 um (node-revb-1). The plan's first estimate was
+354 x 283 um.
 
 Link routes
 ~~~~~~~~~~~
@@ -611,26 +869,30 @@ Link routes
 * Links 0 and 1 enter their tiles straight from the west pins beside them.
 * Link 2 enters at the bottom of the west edge, runs east in the south strip
   and rises in the east strip to tile 2's window near mid-height.
-* Link 3 enters just above tile 1's upstream window, rises in the west strip,
-  runs east in the north band and comes down the east strip to tile 3.
+* Link 3 enters just above link 1's pins, rises in the west strip, runs east
+  in its lane in the north band and comes down the east strip to tile 3.
 * Branches 2 and 3 leave straight east beside their windows near mid-height.
-* Branch 0 runs down the west strip to the south pins at the south-west
-  corner.
-* Branch 1 leaves tile 1 into the mid channel, runs east and goes down over
-  tile 0 on M7 in a band of about 55 um (50 um for 589 wires at 75% of M7,
-  plus the straps that cross it) to the south pins under tile 0.
+* Branch 0's stage sits beside tile 0's branch window and drives its pins
+  down the west strip to the south-west corner.
+* Branch 1 leaves tile 1 through a repeater bank beside its window, turns
+  into the mid channel at a second bank and goes down over tile 0 on M7 to
+  the south pins under tile 0, in a band of 55 um.
 
-No stretch of a strip or channel carries two links. The longest routes (links
-2 and 3 from their port stages to their tiles, and a branch ack to the
-farthest tile) are about 450 um. A repeated wire at the slow corner costs
-well under 1 ps per um, and we plan with 0.8 ps per um, so these routes need
-repeaters but no extra pipeline stage.
+No stretch of a strip or channel carries two links. No port stage lies in a
+lane that a link runs along. Links 2 and 3 have banks of BUFx6f repeaters
+at their corners and along the way (link 2 at the south centre and the
+south-east corner, link 3 at both ends and two points of its lane), which
+keep each stretch near 110 um. Repair then adds repeaters between two banks
+inside the channel that joins them (node-place-2 and node-route-1). The routes
+need repeaters but no extra pipeline stage. After placement link 3 keeps
+150 ps, link 2 161 ps and branch 1 304 ps (node-place-2).
 
 Pins
 ~~~~
 
-With H = 283 um the west and east pins must stay below 0.8 x 283 = 226 um, so
-that Rev B (height 266 um, limit 0.85 x 266 = 226 um) keeps them in place.
+West and east pins must stay below 80% of the Rev A height (232.0 um) and
+85% of the Rev B height (231.3 um). Positions are from the south-west corner
+as the settings place them.
 
 .. list-table::
    :header-rows: 1
@@ -638,61 +900,76 @@ that Rev B (height 266 um, limit 0.85 x 266 = 226 um) keeps them in place.
 
    * - Edge
      - Group
-     - Position (first estimate, from the south-west corner)
+     - Position (um)
    * - west
      - upstream link 2
-     - 0 to 22 um
+     - 0.6 to 25.0
    * - west
      - upstream link 0
-     - 72 to 97 um
+     - 77.44 to 101.94
    * - west
      - upstream link 1
-     - 169 to 194 um
+     - 172.92 to 197.42
    * - west
      - upstream link 3
-     - 194 to 219 um
+     - 197.92 to 222.42
    * - east
      - branch 2
-     - 97 to 122 um
+     - 102.44 to 126.94
    * - east
      - branch 3
-     - 144 to 169 um
+     - 147.92 to 172.42
    * - south
      - branch 0
-     - about 0 to 25 um
+     - 0.6 to 25.0
    * - south
      - branch 1
-     - under tile 0, about 40 to 90 um
+     - 57.48 to 112.48, under tile 0
    * - north
-     - APB, clocks, resets, scan
-     - centred, in the order of the port list
+     - scan
+     - 111.13 to 163.13
+   * - north
+     - ``core_clk``
+     - 170.63 to 173.13
+   * - north
+     - resets and APB
+     - 179.13 to 251.13
 
-The highest west pin is 7 um below the limit. The floorplan check in CI fails
-on any west or east pin above 80% of the Rev A height.
+The highest west pin is at 222.42 um, 76.7% of the Rev A height and 81.7% of
+the Rev B height (node-revb-1), so it lies 8.9 um below the tighter of the two
+limits. The floorplan check in CI fails on any west or east pin above 80% of
+the Rev A height. Run on Rev B it fails 107 pins above 217.7 um, because it
+holds Rev B to 80% of its own height, which is stricter than the requirement.
 
 Rev B
 ~~~~~
 
-Rev B gives the north neighbour a full-width strip of 6% of the height (17 um
-with the estimate above). The tiles keep their Rev A layouts and positions,
-and the north band gives up the strip, which leaves its 22 um for link 3. The
-APB block moves into the centre column's north region. The switch is laid out
-again in an outline 8% smaller, 64 x 112 um instead of 64 x 122 um, which
-still spans both tile windows on each face (112 um) with no margin, and its
-starting utilization goes from 48% to 52%. West, south and east pins keep
-their places. The north pins follow the new edge in the same order.
+Rev B gives the north neighbour a full-width strip of 6% of the height. Six
+percent of the Rev A height is 17.40 um, rounded up to 17.82 um so that both
+cores keep whole row pairs. The tiles keep their Rev A layouts and positions,
+and the north band gives up the strip and keeps link 3's lane. The APB block
+and the reset synchronizers move into the centre column above the switch. West,
+south and east pins keep their places, and the north pins keep their x and
+follow the new edge.
+
+The switch is to be laid out again in an outline 8% smaller, 60.048 x
+112.32 um. That outline cannot span the tiles' windows. A face needs 120 um
+(10.5 to 60 um each side of the midline), and Rev B gives 112.32 um, so the
+last 4.5 um of each tile window would face the plain gap beside the switch's
+corners. The Rev B run used a throw-away abstract with the tile-facing pins
+pressed into 10.5 to 55.5 um off the midline, and its global route left one
+marker (node-revb-1). The Rev B switch layout does not exist yet, and how its
+faces meet the 50 um windows is open.
 
 Partition port budgets
 ----------------------
 
 A partition's inputs come from a register in the top or in a neighbour plus
-wire, and its outputs are registered. The two budgets of one connection
-overlap by the wire. The sender's output delay is the wire plus the
-receiver's share, the receiver's input delay is the sender's share plus the
-wire, and the two add up to at least 915 ps (the period less 28 ps of setup
-uncertainty) plus the wire. We plan launch from a register at about 60 ps,
-abutted connections at about 50 ps of wire, and the top's long routes at up
-to 450 um, 360 ps.
+wire, and its outputs are registered. The constraints (``mrn_tile.ports.sdc``
+and ``mrn_switch.ports.sdc``) give each port a delay outside the partition as
+a share of the period, counted from a register near the mean clock arrival.
+The shares below are those of the functional mode (943 ps), and the rest of the
+period is left inside.
 
 .. list-table:: Tile ports
    :header-rows: 1
@@ -704,52 +981,40 @@ to 450 um, 360 ps.
      - Left inside the tile
    * - ``up_valid``, ``up_flit``
      - top port stage, up to 450 um
-     - in 480 ps (51%)
-     - 435 ps to ``in_q``
+     - in 60% (566 ps)
+     - 377 ps to ``in_q``
    * - ``ack_valid``, ``ack_tag``
      - top branch stages, up to 450 um
-     - in 480 ps (51%)
-     - 435 ps to ``ack_q``
+     - in 60%
+     - 377 ps to ``ack_q``
    * - ``br_credit``
      - top branch stage, up to 450 um
-     - in 480 ps (51%)
-     - 435 ps
-   * - ``range_lo``, ``range_hi``, ``rst_n``
-     - top registers
-     - in 480 ps (51%)
-     - 435 ps
+     - in 60%
+     - 377 ps
+   * - ``rst_n``, ``tile_id``, ``range_lo``, ``range_hi``
+     - top registers and ties
+     - in 60%
+     - 377 ps
    * - ``grant``
      - switch register, abutted
-     - in 320 ps (34%)
-     - 595 ps for the pop mux and gate enables
+     - in 30% (283 ps)
+     - 660 ps for the pop mux and gate enables
    * - ``xb_valid``, ``xb_flit``
      - switch output register, abutted
-     - in 420 ps (45%)
-     - 495 ps to ``fin_q``
+     - in 50% (472 ps)
+     - 472 ps to ``fin_q``
    * - ``up_credit``, ``up_ack_valid``, ``up_ack_tag``
      - top port stage, up to 450 um
-     - out 480 ps (51%)
-     - 435 ps
-   * - ``br_valid``, ``br_flit``
-     - top branch stage, up to 450 um
-     - out 480 ps (51%)
-     - 435 ps
-   * - ``err``
-     - top ERR register
-     - out 480 ps (51%)
-     - 435 ps
-   * - ``tq_valid``, ``tq_targets``, ``fifo_credit``
+     - out 60%
+     - 377 ps
+   * - ``br_valid``, ``br_flit``, ``err``
+     - top branch stage and ERR register
+     - out 60%
+     - 377 ps
+   * - ``tq_valid``, ``tq_targets``, ``sw_flit``, ``fifo_credit``
      - switch, abutted
-     - out 550 ps (58%)
-     - 365 ps
-   * - ``sw_flit``
-     - switch crossbar, abutted
-     - out 600 ps (64%)
-     - 315 ps
-   * - ``tile_id``
-     - tied in the top
-     - none
-     - not timed, because it is a constant at every instance
+     - out 50%
+     - 472 ps
 
 .. list-table:: Switch ports
    :header-rows: 1
@@ -759,34 +1024,37 @@ to 450 um, 360 ps.
      - Other end
      - Delay
      - Left inside the switch
-   * - ``tq_valid``, ``tq_targets``, ``fifo_credit``
+   * - ``tq_valid``, ``tq_targets``, ``in0_flit`` to ``in3_flit``,
+       ``fifo_credit``
      - tile registers, abutted
-     - in 420 ps (45%)
-     - 495 ps
-   * - ``in0_flit`` to ``in3_flit``
-     - tile ``sw_flit``, abutted
-     - in 370 ps (39%)
-     - 545 ps across the crossbar
+     - in 40% (377 ps)
+     - 566 ps, across the crossbar for the flits
    * - ``rst_n``
      - top reset stage
-     - in 480 ps (51%)
-     - 435 ps
-   * - ``grant``
-     - tile pop logic, abutted
-     - out 650 ps (69%)
-     - 265 ps
-   * - ``out0_valid`` to ``out3_flit``
-     - tile ``fin_q``, abutted
-     - out 550 ps (58%)
-     - 365 ps
+     - in 60%
+     - 377 ps
+   * - ``grant``, ``out0_valid`` to ``out3_flit``
+     - tile pop logic and ``fin_q``, abutted
+     - out 50%
+     - 472 ps
    * - ``err_credit``
      - top ERR register
-     - out 480 ps (51%)
-     - 435 ps
+     - out 50%
+     - 472 ps
 
-In shift mode every partition's ``scan_in``, ``scan_out`` and ``scan_en``
-get 4 ns of the 10 ns shift period outside the partition. In functional mode
-``scan_en`` is held at 0. The top's own pins use the budgets of the
+The plan asked that the two budgets of one connection add up to at least
+915 ps (the period less 28 ps of setup uncertainty) plus the wire. The
+abutted pairs as constrained add up to less. Tile to switch is 50% + 40%
+(849 ps), the grant 50% + 30% (754 ps) and the crossbar 50% + 50% (943 ps).
+Their inside allowances therefore overlap, and a partition that meets its
+own budgets does not by itself close the connection. These paths are closed
+in the top's timing with the partitions' views, where tile to switch kept
+199.7 ps and switch to tile 218.6 ps after placement (node-route-1).
+
+The scan ports get 50% of the period each way in both modes, 5 ns of the
+10 ns shift period. In functional mode ``scan_en`` is held at 0, and the
+scan ports' half-period budgets are what limit the top's worst functional
+paths (node-place-2, node_clock). The top's own pins use the budgets of the
 requirements, listed in the interface specification.
 
 Verification
@@ -832,13 +1100,14 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
      - Each ERR bit, and the tracker meetings of the interface
        specification (several acks for one tag, more acks than the count, an
        ack for a tag never set, tag reuse, a last flit with no target,
-       transfers with differing masks or tags), overlapping and empty ranges,
-       ``up_overflow`` and ``br_credit_overflow``. An ack in the cycle its
-       count is set, a tag done and picked in one cycle, a clearing write in
-       the cycle of an event and ``err_credit`` are planned additions.
+       transfers with differing masks or tags), stray acks in the cycle
+       before, at and after a set, overlapping and empty ranges,
+       ``up_overflow`` and ``br_credit_overflow``. A tag done and picked in
+       one cycle is not aimed at, and ``err_credit`` cannot be raised from
+       the ports.
    * - ``+test=registers``
      - Register map, reset values, read-only and unmapped accesses, RANGE
-       writes and RANGE_STATUS.
+       writes and RANGE_STATUS, and ERR events during a clearing write.
    * - ``+test=reset_traffic``
      - Core reset alone at 8 cycles in mid traffic with the bench's
        neighbours released up to 31 cycles later, APB reset alone in
@@ -847,29 +1116,68 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
    * - ``+test=reset_apb``
      - Core, APB and both resets in each cycle of a register write and read,
        and an access in the first cycle after each reset.
-   * - ``+test=latency`` (planned)
-     - The 10-cycle latency and the credit in cycle 7 on an idle node, the
-       first credit after edge 38 following a core reset, and every
-       partition's ``rst_q`` rising in one cycle.
-   * - ``+test=link_rules`` (planned)
-     - The integration rule broken, with a sender released more than 32
-       cycles late, the node reset alone while the senders are not, a
-       downstream that returns its depth twice, and flits sent without credit.
+   * - ``+test=latency``
+     - The 10-cycle latency, the credit in cycle 7 and the merged ack within
+       8 cycles of the branch ack on an idle node, before and after a core
+       reset. After the release a flit sampled at edge 5 is lost and one at
+       edge 6 is taken. The first credit comes 38 cycles after the release
+       on all four links in one cycle, which is how the common release of
+       the partitions' ``rst_q`` is seen from the ports.
+   * - ``+test=link_rules``
+     - The integration rule broken. A downstream returns its depth twice
+       (the counter stops at 63 with ``br_credit_overflow``), flits are sent
+       without credit in the holdoff, a sender is released 40 cycles late
+       (it loses the credits sent before its release, 2 in the run with seed
+       10), and the node is reset alone while the senders are not. Both ends
+       are then reset together and every credit must come back.
 
 The reset runs are also built with a random start state for every register.
 
-The credit and ack protocol with the allocator, and the tracker pipeline, are
-model-checked in Murphi before their RTL (``make model``, outside CI). The
-message model (``model/link_alloc.m``) holds the credit links with their reset
-and holdoff, the input buffers, the allocator, the FIFOs and the branch acks,
-at the smallest size at which a blocked older input and two others meet. It
-checks that credits are conserved on every link, that the switch's copy of
-each buffer order keeps pace, that the tracker's counts match the acks still
-owed, that there is no deadlock, and that every waiting head is granted within
-a bound while its branches keep draining. The pipeline model of the tracker,
-cycle by cycle with two tags and up to four acks per cycle, is planned. Each
-counterexample becomes a testbench case, and what a model leaves out is
-recorded in it.
+Every run ends with ``BENCH PASS`` under Verilator, the twelve together in
+2.4 s (latest full bench log, ``build/bench2/run4.log``).
+
+The protocols are model-checked in Murphi before their RTL is trusted (``make
+model``, outside CI). The results, with what each model leaves out, are in
+the models' notes (``model/README.rst``).
+
+.. list-table:: Protocol models
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - Model
+     - Checks
+     - Result
+     - Left out
+   * - ack tracker (``tracker_pipe.m``)
+     - One input's tracker at three tags, cycle by cycle, with up to four
+       acks a cycle. One merged ack per transfer and none early, an ack
+       within four cycles, and ``err[2]`` to ``err[4]`` exactly in their
+       cases. The old set rule must fail.
+     - pass (8,904 and 25,422 states), old rule fails as expected
+     - two stray acks in one cycle, and the state after ``err[2]`` or
+       ``err[3]``, from which the model restarts at reset
+   * - allocator (``allocator.m``)
+     - Four inputs and three branches under the ranked rule. A waiting input
+       is granted before the seventh round of its wait ends, and six rounds
+       are not enough.
+     - pass at 7 (25,522,853 states, 226 s), fails at 6
+     - acks, and the FIFOs beyond an abstract depth of 4
+   * - plan's allocator (``allocator_plan.m``)
+     - The parking rule and second pointer on the starvation case.
+     - fails as expected
+     - every other traffic pattern
+   * - link protocol (``protocol.m``)
+     - Three inputs, two branches, buffers and FIFOs of two, one tag, a
+       holdoff of one cycle. Credit conservation on every link, the order
+       copy against the buffer, tag ownership, order of two marked flits,
+       and no deadlock.
+     - pass (748,051 states); order at two inputs (325,758 states)
+     - bypass, SRAM read latency, range masks, the picker over several
+       tags, and order with a third input between the marked flits
+
+Each counterexample became a testbench case. The tracker's old-rule trace is
+the stray ack at a set in ``+test=errors``, and the allocator's six-round wait
+is a case of ``+test=starve``.
 
 Sign-off runs with the ``signoff`` command per level (``mrn_tile``,
 ``mrn_switch``, ``mrn_node``) and both revisions. CI runs the lock, design and
@@ -907,33 +1215,37 @@ Sizes and margins
      - limit 12
      - 2 stages
    * - Horizontal link channel
-     - 22 um
-     - 21.5 um
-     - 0.5 um
+     - 19.98 um
+     - 21.5 um at 75% use
+     - none, about 81% use, no overflow at global route (node-route-1)
    * - Vertical link strip
-     - 17 um
-     - 16.2 um
-     - 0.8 um
+     - 19.98 um
+     - 16.2 um at 75% use
+     - 3.8 um
+   * - South strip, link 3 lane
+     - 27.0 um, 24.3 um
+     - no overflow at global route
+     - 0 markers (node-route-1)
    * - Switch width
-     - 64 um
-     - 63 um
-     - 1 um
+     - 60.048 um
+     - 63 um at 75% use
+     - none, about 80% use, detailed route closed (switch-route-1b)
    * - Switch height, Rev A and Rev B
-     - 122 um, 112 um
-     - 112 um
-     - 10 um, 0 um
+     - 122.04 um, 112.32 um
+     - 120 um for the faces
+     - 2.04 um in Rev A, 7.68 um short in Rev B (open)
    * - Highest west pin
-     - 219 um
-     - below 226 um
-     - 7 um
+     - 222.42 um
+     - below 231.3 um
+     - 8.9 um
    * - Clock insertion
-     - 250 + 300 ps
+     - at most 489 ps (node_clock)
      - 600 ps
-     - 50 ps
+     - 111 ps
    * - Clock skew
-     - 40 + 50 ps
+     - 119 ps over the block (node_clock)
      - 100 ps
-     - 10 ps
+     - 19 ps over, not met
    * - IR drop
      - 0.6% + 1.4%
      - 2%
@@ -949,15 +1261,19 @@ Figures set after runs
    * - Figure
      - Status
    * - Synthesized cells per level
-     - set after the first synthesis
+     - top 10,268 own, tile 18,014, switch 11,234 (Levels and names)
    * - ``ACK_TAGS``
-     - set after the first synthesis (128 until then)
+     - 64 (Levels and names)
    * - Die outline
-     - set after the first synthesis (estimate 354 x 283 um)
+     - Rev A 342.252 x 289.98 um (node-route-1), Rev B 342.252 x 272.16 um
+       (node-revb-1)
    * - Partition outlines and utilizations
-     - set after the first synthesis (estimated tile 122 x 100 um, switch
-       64 x 122 um)
+     - tile 115.074 x 100.44 um, switch 60.048 x 122.04 um in Rev A
+       (Partitions). The Rev B switch is not laid out.
    * - Scan chain lengths
-     - set after placement
-   * - Cell power and strap pitch
-     - set after the first power run
+     - tile and switch at placement (Scan). The top's own chains are not
+       recorded.
+   * - Strap pitch and static drop
+     - partitions (Power). The top is not run.
+   * - Cell power
+     - not read yet
