@@ -24,7 +24,9 @@ Clocks
      - Drives every link port. Insertion from the pin to every flop and SRAM
        is at most 600 ps with at most 100 ps of skew, to match the
        neighbouring nodes. The link budgets assume the neighbours' clocks
-       arrive with the same insertion.
+       arrive with the same insertion. The latest layout reads at most
+       489 ps of insertion but 119 ps of skew over the block, which misses
+       the 100 ps (record node_clock).
    * - ``apb_clk``
      - 5 ns (200 MHz)
      - Asynchronous to ``core_clk``. Drives only the APB ports.
@@ -99,7 +101,12 @@ Link integration rules
   must leave reset within 32 ``core_clk`` cycles of the other's. A neighbour
   outside that window loses its initial credits, and a neighbour that is not
   reset with the block ends up with a wrong credit count. The interface
-  specification lists what the block does in each case.
+  specification lists what the block does in each case. The block's first
+  credit comes 38 cycles after ``core_rst_n`` is sampled high. In the
+  testbench, neighbours released up to 31 cycles after the block and
+  downstreams released 25 cycles before it keep every credit
+  (``+test=reset_traffic``), and a sender released 40 cycles after the block
+  loses the credits sent before its release (``+test=link_rules``).
 * An upstream sender starts with 0 credits, counts every ``upK_credit``
   pulse, may hold up to 10 credits and sends one flit per credit. To run at
   one flit per cycle, a credit seen on ``upK_credit`` in cycle c must be used
@@ -118,31 +125,56 @@ Link integration rules
 Pins
 ----
 
+The Rev A die is 342.252 x 289.98 um and the Rev B die 342.252 x 272.16 um.
+Positions are measured from the south-west corner along each edge, as the
+layout places them. West and east pins use M4 and M6, south and north pins
+M5 and M7.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 40 48
 
    * - Edge
      - Ports
-     - Placement
+     - Position (um)
    * - west
-     - upstream links 0 to 3
-     - Link 2 at the bottom of the edge, then links 0, 1 and 3 going north.
-       Every pin lies below 80% of the Rev A height.
-   * - south
-     - branches 0 and 1
-     - Branch 0 at the south-west corner, branch 1 under the south-west tile.
+     - upstream link 2
+     - 0.6 to 25.0
+   * - west
+     - upstream link 0
+     - 77.44 to 101.94
+   * - west
+     - upstream link 1
+     - 172.92 to 197.42
+   * - west
+     - upstream link 3
+     - 197.92 to 222.42
    * - east
-     - branches 2 and 3
-     - Near mid-height, below 80% of the Rev A height.
+     - branch 2
+     - 102.44 to 126.94
+   * - east
+     - branch 3
+     - 147.92 to 172.42
+   * - south
+     - branch 0
+     - 0.6 to 25.0
+   * - south
+     - branch 1
+     - 57.48 to 112.48
    * - north
-     - APB, ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - Centred, in the order of the port list.
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 111.13 to 163.13
+   * - north
+     - ``core_clk``
+     - 170.63 to 173.13
+   * - north
+     - ``core_rst_n``, ``apb_rst_n``, ``apb_clk`` and the APB ports
+     - 179.13 to 251.13
 
-West and east pins use M4 and M6, south and north pins M5 and M7. The exact
-positions are in the pin placement of each revision's hand-off. The die
-outline is set after the first synthesis (first estimate 354 x 283 um).
+The highest west or east pin is at 222.42 um, which is 76.7% of the Rev A
+height and 81.7% of the Rev B height. West, south and east pins are the same
+in both revisions. The north pins keep their x positions and follow the north
+edge down in Rev B.
 
 Scan
 ----
@@ -150,16 +182,21 @@ Scan
 There are 24 chains from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15
 lie in the four port tiles (four each, tile k on chains 4k to 4k + 3), chains
 16 to 19 in the switch and chains 20 to 23 in the top. Chain 23 holds the
-``apb_clk`` flops and no chain mixes the two clocks. Chain lengths are set
-after placement and listed with the hand-off.
+``apb_clk`` flops and no chain mixes the two clocks. At placement a tile's
+chains held 2,236 to 2,238 flops each (tile-place-1, on an earlier netlist)
+and the switch's 677 to 680 (switch-place-1). The top's own chain lengths are
+not recorded yet.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for each level and each revision from a clean
-checkout. Timing views are given at the slow corner (SS, 0.63 V, 100 C) and
-the fast corner (FF). Figures that rest on the SRAM's typical-only model are
-estimates.
+The layout flow writes every level's results under ``build/flow/<level>``
+(``build/flow/mrn_node_revb`` for the Rev B top). A partition's views for the
+top are written by ``make views-tile`` and ``make views-switch`` into
+``build/flow/<level>/views``, from the stage that ``FLOW_VIEW_FROM`` names
+(detailed placement unless set; the current views come from the filled
+layout). Timing views are written at the slow (SS), typical (TT) and fast (FF)
+corners. Figures that rest on the SRAM's typical-only model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -170,40 +207,53 @@ estimates.
      - ``mrn_tile``
      - ``mrn_switch``
    * - GDS
-     - merged, with the partitions and SRAMs
-     - with its nine SRAMs placed
-     - standard cells only
+     - ``final.gds``, merged with the partitions' own GDS
+     - ``final.gds``, with its nine SRAMs as empty cells
+     - ``final.gds``, standard cells only
+   * - DEF
+     - ``final.def``
+     - ``final.def``
+     - ``final.def``
    * - LEF
-     - abstract, routing to M7
-     - abstract, routing to M6
-     - abstract, routing to M6
+     - not written yet
+     - ``views/mrn_tile.lef``, abstract to M6
+     - ``views/mrn_switch.lef``, abstract to M6
    * - Liberty
-     - SS and FF
-     - SS and FF
-     - SS and FF
+     - not written yet
+     - ``views/mrn_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``views/mrn_switch_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - Netlist
-     - routed, scan stitched, partitions as instances
-     - routed, scan stitched
-     - routed, scan stitched
+     - ``10_fill.v``, partitions as instances
+     - ``views/mrn_tile.v``, scan stitched
+     - ``views/mrn_switch.v``, scan stitched
    * - SPEF
-     - SS and FF
-     - SS and FF
-     - SS and FF
+     - not written yet
+     - ``views/mrn_tile.spef`` (copied from ``10_fill.spef``)
+     - ``views/mrn_switch.spef`` (copied from ``10_fill.spef``)
    * - SDC
-     - functional and shift modes
-     - functional and shift modes
-     - functional and shift modes
+     - ``constraints/mrn_node.func.sdc``, ``.shift.sdc``
+     - ``constraints/mrn_tile.func.sdc``, ``.shift.sdc``
+     - ``constraints/mrn_switch.func.sdc``, ``.shift.sdc``
    * - Pin placement
-     - in the LEF and as a pin list by edge
+     - in the DEF, and by edge in the Pins table above
      - in the LEF
      - in the LEF
+
+The register file's kit ships no layout, so its GDS cell is empty at every
+level. The Rev B target (``make floorplan-node-revb``) runs to the power grid,
+and the Rev B switch has no layout yet.
 
 What moves in Rev B
 -------------------
 
-Rev B gives the north neighbour a full-width strip along the north edge, 6%
-of the block's height, so the block is 6% shorter. The port tiles keep their
-Rev A layouts and positions. The switch is laid out again in an outline 8%
-smaller. West, south and east pins keep their Rev A positions, and the north
-pins move down with the new north edge in the same order. Every target of
-Rev A stands in Rev B, and both revisions are handed off with the same views.
+Rev B gives the north neighbour a full-width strip of 17.82 um along the
+north edge (6% of the Rev A height, rounded up to whole row pairs), so the
+die is 342.252 x 272.16 um. The port tiles keep their Rev A layouts and
+positions, and the APB block moves into the centre column above the switch.
+West, south and east pins keep their Rev A positions, and the north pins move
+down with the new north edge in the same order. Every target of Rev A must
+stand in Rev B, and both revisions are handed off with the same views.
+
+The switch is to be laid out again in an outline 8% smaller, 60.048 x
+112.32 um. Its faces need 120 um to meet the tiles' 50 um windows across the
+mid channel, so how the Rev B switch meets them is still open.
