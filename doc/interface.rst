@@ -23,10 +23,9 @@ package ``mrn_pkg``.
      - Value
      - Meaning
    * - ``ACK_TAGS``
-     - 128
+     - 64
      - Transfer tags tracked per input, 0 to ``ACK_TAGS``-1. Allowed range
-       64 to 192. The final value is set after the first synthesis and can
-       be read in PARAMS.
+       64 to 192. It can be read in PARAMS.
    * - ``IN_CREDITS``
      - 10
      - Depth of each upstream link, in flits.
@@ -490,9 +489,9 @@ does not name read as 0 and ignore writes.
    * - 0x004
      - PARAMS
      - RO
-     - 0x0020_0A80
+     - 0x0020_0A40
      - [7:0] ``ACK_TAGS``, [15:8] ``IN_CREDITS``, [23:16]
-       ``CREDIT_HOLDOFF``. The reset value shown is for ``ACK_TAGS`` = 128.
+       ``CREDIT_HOLDOFF``.
    * - 0x010
      - RANGE0
      - RW
