@@ -214,3 +214,48 @@ ranks. The starvation cases were worked through it.
        updated from the next-state.
      - switch timing after synthesis and placement (set after the first
        synthesis)
+
+Findings of the layouts
+-----------------------
+
+The layouts of the top showed three faults of the plan's floorplan. Each row
+names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 4.1
+     - The south strip is sized for link 2 alone but also holds the port
+       stages of branches 0 and 1. Drawn at 20 um, the global route of the top
+       left 9,299 overflow markers, full in both directions at the
+       south-west corner, because the stages' flops take M2 and put vias on
+       the link's tracks.
+     - serious
+     - The south strip is 27 um (100 rows) and holds branch 1's stage under
+       link 2's lane. No port stage lies in a lane that a link runs along,
+       so branch 0's stage moved beside tile 0's branch window.
+     - node-route-plan (9,299 markers), node-route-1 (0 markers)
+   * - 4.2
+     - Links 2 and 3 need repeaters, as the plan says, but link 3's lane was
+       given room for its wires only. With repeater banks in a 20 um lane
+       the global route left 2 markers and placement missed by 56.2 ps.
+     - moderate
+     - Link 3's lane is 24.3 um (90 rows) and holds its repeater banks. The
+       plan's own 22 um lane was not tried.
+     - node-route-1 (0 markers, +36.3 ps at global route)
+   * - 4.3
+     - The Rev B switch (8% shorter, 112.32 um) must span two tile windows
+       on each face across the mid channel. The plan's span of 112 um had no
+       margin, and the tiles' windows as built are 50 um, so a face needs
+       120 um. The last 4.5 um of each window would face the plain gap.
+     - serious
+     - Open. The Rev B switch is not laid out. The Rev B top was routed with
+       a throw-away abstract whose tile-facing pins are pressed into 10.5 to
+       55.5 um off the midline.
+     - node-revb-1 (one marker at global route, on that abstract)
