@@ -38,6 +38,10 @@ Setup slack            not kept      +41.6 ps      +42.4 ps      +43.2 ps
 Hold slack             not kept      +5.6 ps       +6.8 ps       +7.7 ps
 =====================  ============  ============  ============  ============
 
+A second call with the clocks, constrained, parasitics and corners checks
+passed on both partitions as well (clock-pin slew, a built tree, registers on
+port paths near the mean arrival, nothing unconstrained).
+
 Not run here: the function, logic, power, IR, DRC and LVS checks, which need
 the bench and the decks and belong to the whole sign-off run. The flow's own
 estimate of the static drop (slow corner, 20% activity, 2 mW an SRAM) is
