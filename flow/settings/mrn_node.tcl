@@ -210,13 +210,13 @@ set cts(padding_cell) BUFx4_ASAP7_75t_L
 # registers. Link 3's stage is fed from the root, a stage ahead of the other
 # west stages, because its path to tile 3 is the longest on the die. The counts
 # are set on global-route wires, which run the long trunk wires on M6 and M7
-# faster than the placement estimate does.
+# faster than the placement estimate does, and checked on extracted wires.
 set cts(group_feeds) {
-  west  {west 1 5}
-  link3 {root 3 7}
-  south {west 0 4}
-  east  {east 2 6}
-  north {root 6 9}
+  west  {west 2 6}
+  link3 {root 2 8}
+  south {west 1 5}
+  east  {east 3 8}
+  north {root 8 10}
   apb   {apb 0 4}
 }
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
