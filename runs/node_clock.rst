@@ -51,10 +51,11 @@ Findings on the way
 Figures
 -------
 
-Arrivals of the rising edge at the slow corner (late, ps) on global-route wires,
-from the flow run of the top with the partitions' current views. A partition's
-registers follow its pin by the insertion its view states (tile 190 to 300,
-switch 181 to 246).
+Arrivals of the rising edge (late, ps) on extracted wires, from the routed
+scratch run of :doc:`node_detail_route` (the partitions' current timing views,
+their abstracts with the M6 pins where mirror-safe tracks put them). A
+partition's registers follow its pin by the insertion its view states (tile 190
+to 300 ps at the slow corner, switch 181 to 246).
 
 .. list-table::
    :header-rows: 1
@@ -63,38 +64,43 @@ switch 181 to 246).
      - Slow
      - Fast
    * - tile 0 and 1 clock pins
-     - 189
-     - 124
+     - 175
+     - 117
    * - tile 2 and 3 clock pins
-     - 180
-     - 121
+     - 167
+     - 111
    * - switch clock pin
-     - 208
-     - 122
+     - 192
+     - 115
    * - top's own core-clock registers
-     - 391 to 434
-     - 217 to 264
+     - 367 to 432 (mean 409)
+     - 219 to 264 (mean 251)
    * - tile registers (pin plus view)
-     - 370 to 489
-     - 232 to 293
+     - 357 to 475
+     - 221 to 286
    * - switch registers (pin plus view)
-     - 389 to 454
-     - 233 to 261
+     - 373 to 438
+     - 226 to 254
    * - APB clock registers
-     - 189 to 206
-     - 101 to 116
+     - 168 to 182
+     - 91 to 105
 
-Insertion is at most 489 ps against the 600 ps limit. The top's own registers
-lie within 43 ps, from 21 ps before to 22 ps after their mean. Over the
-whole block the spread is 119 ps against the 100 ps limit: the tile's own tree
-now spans 110 ps (190 to 300 ps in its latest view, 185 to 250 in the one
-before), so the top cannot close it alone. With the earlier tile view the same
-structure gave 71 ps over the whole block on extracted wires (the scratch run
-in :doc:`node_detail_route`: pins 166 to 191 ps, top registers 359 to 402 ps).
+Insertion is at most 475 ps against the 600 ps limit. The top's own registers
+lie from 42 ps before to 23 ps after their mean; the earliest are link 3's flit
+stage, kept early on purpose. Over the whole block the spread is 118 ps at the
+slow corner against the 100 ps limit, and 67 ps at the fast one. The tile's own
+tree now spans 110 ps (190 to 300 ps in its latest view, 185 to 250 in the one
+before), so the top cannot close this alone: with the earlier tile view the
+same structure gave 71 ps over the whole block. The figures rest on the
+partitions' views; the flat check of routed levels was not run.
 
-These are the flow's own readings on estimated and global-route wires, with
-the partitions by their views. The flat check of the routed levels was not run,
-since the top has no clean route with the current tile view.
+The padding was tuned in four rounds, first on global-route wires and then on
+extracted ones, which clock the top about 25 ps earlier than global route
+because the long trunk wires end on M6 and M7. Between placements the register
+block's hub moved by up to 40 ps with the same padding, so each new placement
+should be measured again.
+
+Stages of the flow's own top (current views, build/flow/mrn_node):
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +116,19 @@ since the top has no clean route with the current tile view.
      - -6.5
      - 3130
    * - clock tree, repaired
-     - -76.6
-     - -840.3
-     - 11.0
-     - 3659
+     - 16.6
+     - 0.0
+     - 10.8
+     - 3694
    * - global route, repaired
-     - -15.5
-     - -58.1
-     - 8.9
-     - 3805
+     - 23.4
+     - 0.0
+     - 9.2
+     - 3694
 
-The setup misses left at global route are the partitions' scan outputs to the
-north scan pins in the functional mode (-15.5 ps), whose arcs in the views are
-450 to 520 ps of the 943 ps period, and two bits of link 3 (u_up3 to tile 3).
-Global route left 18 overflow markers (all with free tracks).
+The tree stage met hold with about 5,600 delay cells on the port inputs. Global
+route left 18 overflow markers, all with free tracks. An earlier padding had
+left the partitions' scan outputs to the north pins 15 ps short in the
+functional mode: their arcs in the views are 450 to 520 ps of the 943 ps
+period, so they are met only while the top's registers, which set the port
+reference, stay near the partitions' mean.

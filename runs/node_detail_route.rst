@@ -38,19 +38,19 @@ Routes
      - Hold
    * - aligned, second M6 track pattern 8 nm off the first
      - on the extra tracks
-     - 21,177
-     - -3.7
-     - 9.8
+     - 21,092
+     - 25.1
+     - 5.4
    * - M4 pins left off instead, second M4 pattern
      - on the grid
      - no route (5,702 pins without access)
      -
      -
-   * - views with the partitions' M6 tracks starting at 12 nm (scratch)
+   * - abstracts with the partitions' M6 tracks starting at 12 nm (scratch)
      - on the grid
      - 0
-     - 0.4
-     - 1.5
+     - 11.7
+     - 5.5
 
 With the second M6 pattern, 99% of the markers (end-of-line keep-out, shorts
 and V6 spacing on M6 and M7) lie in the mirrored tiles' pin windows, where
@@ -63,10 +63,13 @@ For the last row the partitions' abstracts were copied with every M6 signal pin
 moved down 4 nm, which is where the pins land when a partition starts its M6
 tracks at 12 nm like its M4 tracks. The top then starts its own M6 tracks there
 too (partitions.tcl reads the offset from the partitions' pins), every pin of
-all five partitions is on a track, and the top routed without a marker in five
-minutes. Its timing above is the flow's reading on extracted wires. Its GDS,
-merged with the partitions' present layouts, was only a check of the merge:
-the layouts still have their pins 4 nm higher.
+all five partitions is on a track, and the top routed and filled without a
+marker in about three minutes, with the partitions' current timing views. Its
+timing above is the flow's reading on extracted wires at both corners, with no
+slew or capacitance miss left; its clock is in :doc:`node_clock`. A GDS of an
+earlier such run, merged with the partitions' present layouts, served only as a
+check of the merge (105 cell types, the register files left empty): those
+layouts still have their pins 4 nm higher.
 
 Fix
 ---

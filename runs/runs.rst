@@ -181,42 +181,42 @@ area is standard-cell area in um2. Each run has its own record.
    * - node-clock-1
      - mrn_node
      - clock tree (own trunk)
-     - -76.6
-     - -840.3
-     - 11.0
+     - 16.6
+     - 0.0
+     - 10.8
      - 
      - 
-     - 3659
+     - 3694
      - :doc:`node_clock`
    * - node-clock-2
      - mrn_node
      - global route
-     - -15.5
-     - -58.1
-     - 8.9
+     - 23.4
+     - 0.0
+     - 9.2
      - 18 markers
      - 
-     - 3805
+     - 3694
      - :doc:`node_clock`
    * - node-route-2
      - mrn_node
      - detail route
-     - -3.7
-     - -6.6
-     - 9.8
+     - 25.1
+     - 0.0
+     - 5.4
      - 
-     - 21177
-     - 3805
+     - 21092
+     - 3694
      - :doc:`node_detail_route`
    * - node-route-3
      - mrn_node, M6 pins moved in the views (scratch)
-     - detail route
-     - 0.4
+     - fill
+     - 11.7
      - 0.0
-     - 1.5
+     - 5.5
      - 
      - 0
-     - 4147
+     - 3841
      - :doc:`node_detail_route`
    * - tile-cts-2
      - mrn_tile
