@@ -71,6 +71,11 @@ earlier such run, merged with the partitions' present layouts, served only as a
 check of the merge (105 cell types, the register files left empty): those
 layouts still have their pins 4 nm higher.
 
+Read again in one session with both corners on its extracted wires, that run
+gives +21.2 ps of setup and +5.5 ps of hold in the functional mode, +735 ps and
++5.5 ps in the shift mode, and at most 35 ps of slew at a register or gate clock
+pin (slow corner).
+
 Fix
 ---
 
