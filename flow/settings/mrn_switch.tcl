@@ -13,6 +13,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set floorplan(core_size) {58.92 120.96}
 set floorplan(core_space) 0.54
 set floorplan(max_layer) M6
+# M6 tracks start 12 nm up like the M4 tracks, so that the top's tracks meet the
+# pins of mirrored copies on both layers
+set floorplan(track_offsets) {M6 0.012}
 set floorplan(macro_halo) 2.0
 
 # The crossbar's vertical wires all cross the band between the tile windows,

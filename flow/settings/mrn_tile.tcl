@@ -14,6 +14,9 @@ set floorplan(utilization) 53
 set floorplan(width_over_height) 1.15
 set floorplan(core_space) 0.54
 set floorplan(max_layer) M6
+# M6 tracks start 12 nm up like the M4 tracks, so that the top's tracks meet the
+# pins of mirrored copies on both layers
+set floorplan(track_offsets) {M6 0.012}
 
 # SRAM row
 # The nine slices sit flush with the bottom of the core, backs together in
