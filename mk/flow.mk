@@ -78,8 +78,10 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(level),$(stage)))))
 
 # Timing views of a partition for the top, one session a corner
+# They come from the filled layout, the one that the GDS and sign-off read;
+# FLOW_VIEW_FROM=6_detail_place lets the top start from a placed partition.
 FLOW_VIEW_CORNERS := slow typical fast
-FLOW_VIEW_FROM ?= 6_detail_place
+FLOW_VIEW_FROM ?= 10_fill
 
 define flow_view_rule
 $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/views.sha: FORCE flow/views.tcl $(FLOW_COMMON) \
@@ -103,6 +105,11 @@ views-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/views/done
 endef
 
 $(foreach level,tile switch,$(eval $(call flow_view_rule,$(level))))
+
+# Each view file is made by its partition's views run
+flow_view_files = $(foreach kind,.lef _slow.lib _typical.lib _fast.lib .v .spef,\
+	$(FLOW_BUILD)/mrn_$(1)/views/mrn_$(1)$(kind))
+$(foreach level,tile switch,$(eval $(call flow_view_files,$(level)): $(FLOW_BUILD)/mrn_$(level)/views/done ;))
 
 # GDS: the filled DEF streamed with the kit's cell layouts, and a level's own
 # hardened blocks (FLOW_GDS_EXTRA_LEFS_level, FLOW_GDS_EXTRA_CELLS_level). The
