@@ -42,7 +42,12 @@ A second call with the clocks, constrained, parasitics and corners checks
 passed on both partitions as well (clock-pin slew, a built tree, registers on
 port paths near the mean arrival, nothing unconstrained).
 
-Not run here: the function, logic, power, IR, DRC and LVS checks, which need
-the bench and the decks and belong to the whole sign-off run. The flow's own
+The kit's DRC deck passed on both GDS files, on 36 sampled windows of each
+(of 132 for the tile and 91 for the switch), with the markers of the rules
+that stock blocks also break left unjudged by sign-off. The register file
+stays a black box taken as its LEF pins.
+
+Not run here: the function, logic, power, IR and LVS checks, and DRC over
+every window; they belong to the whole sign-off run. The flow's own
 estimate of the static drop (slow corner, 20% activity, 2 mW an SRAM) is
 0.39% for the tile and 0.38% for the switch.
