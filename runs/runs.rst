@@ -248,3 +248,23 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 2584 (36.2%)
      - :doc:`partition-signoff-1`, a0069f3
+   * - partition-final (tile)
+     - mrn_tile
+     - fill, GDS, sign-off checks
+     - 44.6 (sign-off)
+     - 0.0
+     - 4.5 (sign-off)
+     - 63
+     - 0
+     - 5126 (67.6%)
+     - :doc:`partition-signoff-1`, a471c80
+   * - partition-final (switch)
+     - mrn_switch
+     - fill, GDS, sign-off checks
+     - 27.9 (sign-off)
+     - 0.0
+     - 6.3 (sign-off)
+     - 8465
+     - 0
+     - 2574 (36.1%)
+     - :doc:`partition-signoff-1`, a471c80
