@@ -48,6 +48,7 @@ ci-early-node: synth-node
 # then the project's own checks. A level's run stops nothing: every level is run
 # and the target fails at the end if any verdict is below OPEN.
 SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff layouts
 layouts: gds-tile gds-switch gds-node
@@ -55,7 +56,7 @@ layouts: gds-tile gds-switch gds-node
 signoff: layouts
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
