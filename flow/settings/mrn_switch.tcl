@@ -43,8 +43,11 @@ set pin_layers(vertical) {M5}
 
 # Power grid
 set pdn(rail_layers) {M1 M2}
+# The M5 straps are centred on the core, so that the port buffers along the east
+# and west faces lie within 2.5 um of a strap; from the west edge the east face
+# had 5.2 um of rail and dropped 0.62% on VSS.
 set pdn(straps) {
-  {M5 0.12 0.072 5.4 0.300}
+  {M5 0.12 0.072 5.4 2.5}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn(pin_layer) M6
