@@ -41,10 +41,13 @@ proc group_at {x y} {
 
 # One trunk buffer, driven from a net, at a place in microns. It joins the
 # region in which it stands, since the legalizer evicts strangers from a region.
+# Its output net takes a name of its own: a net named like an instance breaks the
+# netlist, and the parasitics reader then takes the net's nodes for that
+# instance's pins and leaves the net unannotated.
 proc trunk_buffer {name input x y {kind trunk}} {
   global block dbu master trunk_cells
   set inst [odb::dbInst_create $block $master($kind) $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

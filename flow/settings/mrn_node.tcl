@@ -181,8 +181,14 @@ set link_banks [list \
     [list 0.54 $upper_bottom $channel(west) [expr {$upper_bottom + 25.0}]]] \
 ]
 set place(density) 0.50
+# Every switching port gets a buffer of its own before placement
+set place(buffer_ports) 1
 
 # Electrical repair
+# The constraints hold scan_en at 0, where the timer sees no slew on its net.
+# The layout stages leave it free, so that repair builds a tree to the port
+# stages' scan enables and buffers the port.
+set timing(case_free_ports) {scan_en}
 set repair(slew_margin) 10
 set repair(cap_margin) 10
 
@@ -234,8 +240,10 @@ set cts(hold_options) {-max_buffer_percent 60}
 # Routing
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
-set route(setup_margin) 0
-set route(hold_margin) 0
+# Sign-off read the routed top up to 31 ps worse in setup and 1 ps in hold than
+# the flow, so the repairs on routed wires keep a small margin.
+set route(setup_margin) 5
+set route(hold_margin) 2
 set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
 set route(detail_iterations) 64
 
