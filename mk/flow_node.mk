@@ -22,6 +22,7 @@ $(FLOW_BUILD)/mrn_node/3_pdn.odb: flow/node/pdn.tcl
 $(FLOW_BUILD)/mrn_node/4_global_place.odb: flow/node/regions.tcl flow/node/scan_order.tcl
 $(FLOW_BUILD)/mrn_node/5_repair_design.odb: flow/node/repair_timing.tcl
 $(FLOW_BUILD)/mrn_node/7_cts.odb: flow/node/clock_trunk.tcl
+$(FLOW_BUILD)/mrn_node/8_global_route.odb: flow/node/port_buffers.tcl
 
 # The GDS takes the partitions' own layouts
 FLOW_GDS_EXTRA_LEFS_node = $(abspath $(foreach p,$(NODE_PARTITIONS),$(NODE_VIEWS)/$(p)/views/$(p).lef))

@@ -181,8 +181,6 @@ set link_banks [list \
     [list 0.54 $upper_bottom $channel(west) [expr {$upper_bottom + 25.0}]]] \
 ]
 set place(density) 0.50
-# Every switching port gets a buffer of its own before placement
-set place(buffer_ports) 1
 
 # Electrical repair
 # The constraints hold scan_en at 0, where the timer sees no slew on its net.
@@ -246,6 +244,10 @@ set route(setup_margin) 5
 set route(hold_margin) 2
 set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
 set route(detail_iterations) 64
+# A buffer for each port still without one once hold repair has run. Before
+# placement, a buffer on each of the 2,400 link ports crowded the west strip
+# beyond what global route could carry.
+set route(port_buffer_cell) BUFx4_ASAP7_75t_R
 
 # Fill
 set fill(cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
@@ -257,3 +259,4 @@ set level_steps(global_place) [file dirname [info script]]/../node/regions.tcl
 set level_steps(scan_order) [file dirname [info script]]/../node/scan_order.tcl
 set level_steps(repair_design) [file dirname [info script]]/../node/repair_timing.tcl
 set level_steps(clock_tree) [file dirname [info script]]/../node/clock_trunk.tcl
+set level_steps(route_repair) [file dirname [info script]]/../node/port_buffers.tcl
