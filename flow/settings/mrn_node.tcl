@@ -238,9 +238,9 @@ set cts(hold_options) {-max_buffer_percent 60}
 # Routing
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
-# Sign-off read the routed top up to 31 ps worse in setup and 1 ps in hold than
-# the flow, so the repairs on routed wires keep a small margin.
-set route(setup_margin) 5
+# Sign-off reads link 3's path to tile 3 about 16 ps slower than the flow's
+# extraction does, so the repairs on routed wires keep a margin beyond that.
+set route(setup_margin) 20
 set route(hold_margin) 2
 set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
 set route(detail_iterations) 64
