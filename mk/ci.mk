@@ -59,5 +59,5 @@ signoff: layouts
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
