@@ -268,3 +268,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 2574 (36.1%)
      - :doc:`partition-signoff-1`, a471c80
+   * - node-signoff-fix
+     - mrn_node
+     - fill, sign-off electrical, parasitics, slack, routing
+     - 3.8 (sign-off)
+     - 0.0
+     - 3.8 (sign-off)
+     - 6
+     - 0
+     - 4064
+     - :doc:`node_signoff_fix`
