@@ -10,8 +10,7 @@ repair_timing -setup -skip_buffering -skip_gate_cloning
 # drives it, so the legalizer would drag repeaters on the links back into the
 # port-stage regions or overfill a bank. The legalizer also evicts, often far,
 # any cell that lies in a region it does not belong to. So every cell but the
-# bank buffers joins the region in which it stands now, or none. The port
-# buffers are kept from repairs too, but belong to no bank and join as well.
+# bank buffers joins the region in which it stands now, or none.
 set block [ord::get_db_block]
 set boxes {}
 foreach group [$block getGroups] {
@@ -23,7 +22,7 @@ foreach group [$block getGroups] {
 }
 set moved 0
 foreach inst [$block getInsts] {
-  if {([$inst isDoNotTouch] && [$inst getGroup] ne "NULL") || [[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
   lassign [$inst getLocation] x y
   set home "NULL"
   foreach box $boxes {
