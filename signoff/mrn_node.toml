@@ -79,3 +79,8 @@ scheme = "qualified"
 from = ["u_apb.addr_q", "u_apb.wdata_q", "u_apb.write_q", "u_regs.resp_q"]
 modes = ["func"]
 reason = "held while req or ack is high, and copied through clock gates whose enables follow the synchronized req or ack"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the two low address bits are ignored, as the interface specification's register map states"
