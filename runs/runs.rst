@@ -278,3 +278,33 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4064
      - :doc:`node_signoff_fix`
+   * - release-1 tile
+     - mrn_tile
+     - sign-off (PASS)
+     - 44.6
+     - 0.0
+     - 4.5
+     - 
+     - 0
+     - 5126 (68.2%)
+     - :doc:`release-1`, 37d6819
+   * - release-1 switch
+     - mrn_switch
+     - sign-off (PASS)
+     - 57.0
+     - 0.0
+     - 6.4
+     - 
+     - 0
+     - 2570 (36.5%)
+     - :doc:`release-1`, 3fb5efe
+   * - release-1 node
+     - mrn_node
+     - sign-off (FAIL: ir)
+     - 3.8
+     - 0.0
+     - 3.8
+     - 
+     - 0
+     - 4064 (58.7%)
+     - :doc:`release-1`, 51bf837
