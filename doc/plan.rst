@@ -597,11 +597,12 @@ and its figures (slow corner, global-route wires) are these.
      - 389 to 454
      - 233 to 261
 
-Insertion is at most 489 ps against the 600 ps limit. The skew over the whole
-block is 119 ps against the 100 ps limit, which is not met. Most of it is the
-tile's own tree, which spans 190 to 300 ps in its latest view, because the
-last SRAM of the row sits at the end of a long branch (tile-cts-2). The top
-cannot close this alone. The ``apb_clk`` tree reaches only the APB side near
+Insertion is at most 489 ps against the 600 ps limit. On the views of
+node_clock the skew over the whole block read 119 ps, mostly from the tile's
+own tree, whose last SRAM sat at the end of a long branch (tile-cts-2). With
+each SRAM on its own clock buffer, the flat clock check of the routed node in
+run release-1 reads 352 to 412 ps of insertion and 60 ps of skew at SS, which
+meets both limits. The ``apb_clk`` tree reaches only the APB side near
 the north edge (189 to 206 ps).
 
 Power
@@ -1239,13 +1240,13 @@ Sizes and margins
      - below 231.3 um
      - 8.9 um
    * - Clock insertion
-     - at most 489 ps (node_clock)
+     - at most 412 ps (release-1)
      - 600 ps
-     - 111 ps
+     - 188 ps
    * - Clock skew
-     - 119 ps over the block (node_clock)
+     - 60 ps over the block (release-1)
      - 100 ps
-     - 19 ps over, not met
+     - 40 ps
    * - IR drop
      - 0.6% + 1.4%
      - 2%
