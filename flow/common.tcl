@@ -1,6 +1,7 @@
 # Session set-up shared by every stage
 
 set level    $::env(FLOW_LEVEL)
+set design   [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : $level}]
 set stage    $::env(FLOW_STAGE)
 set results  $::env(FLOW_RESULTS)
 set flow_dir [file normalize [file dirname [info script]]]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 read_libraries [dict keys $timing_corners]
 read_physical
 read_verilog $::env(FLOW_NETLIST)
-link_design $level
+link_design $design
 read_constraints
 
 set block [ord::get_db_block]

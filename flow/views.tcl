@@ -11,10 +11,10 @@ if {[regexp {^(\d+)_} $source -> number] && $number >= 7} { set ::clock_tree_bui
 if {$corner eq "abstract"} {
   read_physical
   read_db $results/$source.odb
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  write_verilog $views/$level.v
-  file delete -force $views/$level.spef
-  if {[file exists $spef]} { file copy $spef $views/$level.spef }
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/$design.v
+  file delete -force $views/$design.spef
+  if {[file exists $spef]} { file copy $spef $views/$design.spef }
   exit
 }
 
@@ -33,4 +33,4 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

@@ -5,12 +5,18 @@
 # only when it differs.
 
 FLOW_BUILD := $(BUILD)/flow
-FLOW_LEVELS := tile switch node
+FLOW_LEVELS := tile switch node switch_revb node_revb
 FLOW_STAGES := floorplan scan_swap pdn global_place repair_design detail_place \
 	cts global_route detail_route fill
 FLOW_COMMON := flow/common.tcl
 
 flow_level = mrn_$(1)
+
+# Rev B levels build the Rev A modules under their own settings and folders
+flow_design_switch_revb := mrn_switch
+flow_design_node_revb := mrn_node
+flow_design = $(or $(flow_design_$(1)),mrn_$(1))
+flow_settings = flow/settings/$(call flow_level,$(1)).tcl $(if $(flow_design_$(1)),flow/settings/$(flow_design_$(1)).tcl)
 
 # Database and predecessor of each stage
 flow_db_floorplan := 1_floorplan
@@ -36,17 +42,17 @@ flow_prev_fill := detail_route
 # Scripts that a stage sources besides its own
 flow_extra_global_place := flow/scan_stitch.tcl
 
-flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_level,$(1))/synth.v)
-flow_sdc_files = $(sort $(wildcard constraints/$(call flow_level,$(1)).*.sdc)) constraints/mrn_variation.sdc
+flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)
+flow_sdc_files = $(sort $(wildcard constraints/$(call flow_design,$(1)).*.sdc)) constraints/mrn_variation.sdc
 
-flow_env = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_STAGE=$(2) \
+flow_env = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_DESIGN=$(call flow_design,$(1)) FLOW_STAGE=$(2) \
 	FLOW_RESULTS=$(abspath $(FLOW_BUILD)/$(call flow_level,$(1))) \
 	FLOW_THREADS=$(PNR_THREADS) \
 	FLOW_NETLIST=$(abspath $(call flow_netlist,$(1))) \
-	FLOW_SDC=$(abspath constraints/$(call flow_level,$(1)).func.sdc)
+	FLOW_SDC=$(abspath constraints/$(call flow_design,$(1)).func.sdc)
 
 # Inputs of a stage, by content
-flow_inputs = flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(call flow_level,$(1)).tcl \
+flow_inputs = flow/$(2).tcl $(FLOW_COMMON) $(call flow_settings,$(1)) \
 	$(flow_extra_$(2)) $(call flow_sdc_files,$(1)) \
 	$(if $(flow_prev_$(2)),$(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(flow_prev_$(2))).odb,$(call flow_netlist,$(1)))
 
@@ -85,9 +91,9 @@ FLOW_VIEW_FROM ?= 10_fill
 
 define flow_view_rule
 $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/views.sha: FORCE flow/views.tcl $(FLOW_COMMON) \
-		flow/settings/$(call flow_level,$(1)).tcl $(call flow_sdc_files,$(1)) \
+		$(call flow_settings,$(1)) $(call flow_sdc_files,$(1)) \
 		$(FLOW_BUILD)/$(call flow_level,$(1))/$(FLOW_VIEW_FROM).odb
-	$$(call flow_stamp,flow/views.tcl $(FLOW_COMMON) flow/settings/$(call flow_level,$(1)).tcl \
+	$$(call flow_stamp,flow/views.tcl $(FLOW_COMMON) $(call flow_settings,$(1)) \
 		$(call flow_sdc_files,$(1)) $(FLOW_BUILD)/$(call flow_level,$(1))/$(FLOW_VIEW_FROM).odb)
 
 $(FLOW_BUILD)/$(call flow_level,$(1))/views/done: $(FLOW_BUILD)/$(call flow_level,$(1))/stamps/views.sha
@@ -104,12 +110,13 @@ $(FLOW_BUILD)/$(call flow_level,$(1))/views/done: $(FLOW_BUILD)/$(call flow_leve
 views-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/views/done
 endef
 
-$(foreach level,tile switch,$(eval $(call flow_view_rule,$(level))))
+FLOW_PARTITION_LEVELS := tile switch switch_revb
+$(foreach level,$(FLOW_PARTITION_LEVELS),$(eval $(call flow_view_rule,$(level))))
 
-# Each view file is made by its partition's views run
+# Each view file is made by its partition's views run, and named by its module
 flow_view_files = $(foreach kind,.lef _slow.lib _typical.lib _fast.lib .v .spef,\
-	$(FLOW_BUILD)/mrn_$(1)/views/mrn_$(1)$(kind))
-$(foreach level,tile switch,$(eval $(call flow_view_files,$(level)): $(FLOW_BUILD)/mrn_$(level)/views/done ;))
+	$(FLOW_BUILD)/mrn_$(1)/views/$(call flow_design,$(1))$(kind))
+$(foreach level,$(FLOW_PARTITION_LEVELS),$(eval $(call flow_view_files,$(level)): $(FLOW_BUILD)/mrn_$(level)/views/done ;))
 
 # GDS: the filled DEF streamed with the kit's cell layouts, and a level's own
 # hardened blocks (FLOW_GDS_EXTRA_LEFS_level, FLOW_GDS_EXTRA_CELLS_level). The
@@ -154,7 +161,7 @@ check-floorplan-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/6_detail_place.odb
 	python3 scripts/check_floorplan.py --level $(call flow_level,$(1)) \
 	  --def $(FLOW_BUILD)/$(call flow_level,$(1))/6_detail_place.def \
 	  --settings flow/settings/$(call flow_level,$(1)).tcl --known flow/known_misses.txt \
-	  $(if $(filter node,$(1)),$(foreach p,mrn_tile mrn_switch,--lef $(FLOW_BUILD)/$(p)/views/$(p).lef))
+	  $(foreach lef,$(FLOW_GDS_EXTRA_LEFS_$(1)),--lef $(lef))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rule,$(level))))

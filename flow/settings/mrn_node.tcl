@@ -10,29 +10,38 @@ set macros {}
 set dont_use {*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7*
   O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# Hardened partitions, read from the views that their own flow writes
-set partitions {mrn_tile mrn_switch}
-set partition_dir [expr {[info exists ::env(FLOW_PARTITION_VIEWS)] ? $::env(FLOW_PARTITION_VIEWS) : "build/flow"}]
-set partition_lefs {}
-set partition_libs {}
-foreach partition $partitions {
-  lappend partition_lefs $partition_dir/$partition/views/$partition.lef
-  foreach corner [dict keys $timing_corners] {
-    dict lappend partition_libs $corner $partition_dir/$partition/views/${partition}_$corner.lib
-  }
-}
-
 # Revision
 # Rev B gives the north neighbour a strip off the north edge and takes a smaller
 # switch. Tiles, west, south and east pins stay where Rev A has them.
-set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "A"}]
+if {![info exists revision]} { set revision A }
+
+# Hardened partitions, read from the views that their own flow writes
+# Rev B takes Rev A's tile and its own switch.
+set partitions {mrn_tile mrn_switch}
+set partition_dir [expr {[info exists ::env(FLOW_PARTITION_VIEWS)] ? $::env(FLOW_PARTITION_VIEWS) : "build/flow"}]
+set partition_folder(mrn_tile) $partition_dir/mrn_tile
+set partition_folder(mrn_switch) $partition_dir/mrn_switch
+if {$revision eq "B"} {
+  set partition_folder(mrn_switch) $partition_dir/mrn_switch_revb
+}
+set partition_lefs {}
+set partition_libs {}
+foreach partition $partitions {
+  lappend partition_lefs $partition_folder($partition)/views/$partition.lef
+  foreach corner [dict keys $timing_corners] {
+    dict lappend partition_libs $corner $partition_folder($partition)/views/${partition}_$corner.lib
+  }
+}
 
 # Partition outlines
-# The floorplan step stops when a view differs from these.
+# The floorplan step stops when a view differs from these. Rev B's switch keeps
+# the Rev A height, so both faces still span the tiles' windows, and gives up 8%
+# of its area in width.
 set partition_size(mrn_tile) {115.074 100.44}
 set partition_size(mrn_switch) {60.048 122.04}
+set rev_a_switch_w [lindex $partition_size(mrn_switch) 0]
 if {$revision eq "B"} {
-  set partition_size(mrn_switch) {60.048 112.32}
+  set partition_size(mrn_switch) {55.188 122.04}
 }
 
 # Regions around the partitions
@@ -51,6 +60,8 @@ set channel(gap) 6.048
 set channel(lane) 24.3
 lassign $partition_size(mrn_tile) tile_w tile_h
 lassign $partition_size(mrn_switch) switch_w switch_h
+# The narrower Rev B switch stays centred, so the gaps beside it widen.
+set channel(gap) [expr {$channel(gap) + ($rev_a_switch_w - $switch_w) / 2.0}]
 set rev_b_height [expr {$channel(south) + 2 * $tile_h + $channel(mid) + $channel(lane)}]
 set channel(rev_b_strip) [expr {0.54 * ceil(0.06 * $rev_b_height / 0.94 / 0.54)}]
 set channel(north) [expr {$channel(lane) + $channel(rev_b_strip)}]

@@ -1,0 +1,9 @@
+# Rev B switch: Rev A's settings in an outline 8% smaller in area
+source [file dirname [info script]]/mrn_switch.tcl
+
+# Floorplan
+# The height stays, so each face still spans both tile windows at the Rev A pin
+# heights. The width drops from 60.048 to 55.188 um (6,735 um2 against 7,328, 8.1%
+# less), which leaves the crossbar's cut across the midline about 88% of the M3
+# and M5 tracks.
+set floorplan(core_size) {54.108 120.96}
