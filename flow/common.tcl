@@ -8,7 +8,8 @@ set flow_dir [file normalize [file dirname [info script]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 
-source $flow_dir/settings/$level.tcl
+# FLOW_SETTINGS names another settings file, for a trial run in a folder of its own
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings/$level.tcl"}]
 
 # Kit files
 set tech_lef    $platform/lef/asap7_tech_1x_201209.lef
