@@ -1,4 +1,4 @@
-# Views of a partition for the top: abstract, netlist, parasitics and one Liberty a session
+# Views of a level for the level above: abstract, netlist, parasitics and one Liberty a session
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(FLOW_VIEW_CORNER)
@@ -22,6 +22,14 @@ if {$corner eq "abstract"} {
 # The SDC is read without its input drivers, which the top's own cells provide.
 set view_corners {slow SS typical TT fast FF}
 set timing_corners [list $corner [dict get $view_corners $corner]]
+
+# A top reads its partitions' Liberty at the view's corner, which its stages may not load
+if {[info exists partitions]} {
+  set partition_libs [dict create $corner {}]
+  foreach partition $partitions {
+    dict lappend partition_libs $corner $partition_folder($partition)/views/${partition}_$corner.lib
+  }
+}
 read_libraries [list $corner]
 read_physical
 read_db $results/$source.odb

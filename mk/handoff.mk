@@ -1,32 +1,87 @@
-# Hand-off views of every level, collected in build/handoff/<level>/: GDS, the final
-# DEF (pins), netlist, SPEF and SDC by mode, and for a partition its abstract LEF and
-# a Liberty view at each corner. The top's own LEF and Liberty are not written yet.
+# Hand-off views of every level of both revisions, in build/handoff/<level>/
+#
+# Each file is named by its module: GDS, final DEF, abstract LEF, Liberty at each
+# corner, netlist, SPEF, the pin table, and the constraints of each mode in
+# constraints/. A Rev B level hands off its module's Rev A constraints.
 
 HANDOFF_BUILD := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typical fast
+HANDOFF_LEVELS := tile switch node switch_revb node_revb
 
-handoff_views = $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).v \
-	$(FLOW_BUILD)/$(1)/views/$(1).spef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib)
-handoff_files = $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.def \
-	$(if $(filter mrn_node,$(1)),$(FLOW_BUILD)/$(1)/10_fill.v $(FLOW_BUILD)/$(1)/10_fill.spef,$(call handoff_views,$(1)))
+# The top's own views
+# Written by the partitions' script, one session for the abstract and one a
+# corner, from the filled layout and with every corner's partition views read.
+handoff_switch_node := switch
+handoff_switch_node_revb := switch_revb
 
-define handoff_rule
-.PHONY: handoff-$(2)
-handoff-$(2): $(FLOW_BUILD)/$(1)/final.gds $(if $(filter mrn_node,$(1)),,$(FLOW_BUILD)/$(1)/views/done)
-	@rm -rf $(HANDOFF_BUILD)/$(1)
-	@mkdir -p $(HANDOFF_BUILD)/$(1)/constraints
-	@for file in $$(call handoff_files,$(1)); do \
-	  test -s $$$$file || { echo "handoff: missing $$$$file"; exit 1; }; \
-	  cp $$$$file $(HANDOFF_BUILD)/$(1)/; \
+define handoff_top_view_rule
+handoff_partition_views_$(1) = $(foreach part,tile $(2),$(NODE_VIEWS)/mrn_$(part)/views/$(call flow_design,$(part)).lef \
+	$(foreach corner,$(FLOW_VIEW_CORNERS),$(NODE_VIEWS)/mrn_$(part)/views/$(call flow_design,$(part))_$(corner).lib))
+handoff_view_inputs_$(1) = flow/views.tcl $(FLOW_COMMON) $(call flow_settings,$(1)) $(call flow_sdc_files,$(1)) \
+	$(FLOW_BUILD)/mrn_$(1)/10_fill.odb $$(handoff_partition_views_$(1))
+
+$(FLOW_BUILD)/mrn_$(1)/stamps/top_views.sha: FORCE $$(handoff_view_inputs_$(1))
+	$$(call flow_stamp,$$(handoff_view_inputs_$(1)))
+
+$(FLOW_BUILD)/mrn_$(1)/views/done: $(FLOW_BUILD)/mrn_$(1)/stamps/top_views.sha
+	@mkdir -p $(FLOW_BUILD)/mrn_$(1)/views $(FLOW_BUILD)/mrn_$(1)/logs
+	@rm -f $$@
+	@for corner in abstract $(FLOW_VIEW_CORNERS); do \
+	  echo "flow: mrn_$(1) views $$$$corner"; \
+	  $(call flow_env,$(1),views) FLOW_VIEW_FROM=10_fill FLOW_VIEW_CORNER=$$$$corner \
+	    FLOW_PARTITION_VIEWS=$(abspath $(NODE_VIEWS)) \
+	    $$(call pnr_session,flow/views.tcl,$(FLOW_BUILD)/mrn_$(1)/logs/views_$$$$corner.log); \
 	done
-	@cp constraints/$(1).*.sdc constraints/mrn_variation.sdc $(HANDOFF_BUILD)/$(1)/constraints/
-	@ls $(HANDOFF_BUILD)/$(1)
+	@echo 10_fill > $$@
+
+$(foreach kind,.lef _slow.lib _typical.lib _fast.lib .v .spef,$(FLOW_BUILD)/mrn_$(1)/views/$(call flow_design,$(1))$(kind)): \
+	$(FLOW_BUILD)/mrn_$(1)/views/done ;
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_BUILD)/mrn_$(1)/views/done
 endef
 
-$(eval $(call handoff_rule,mrn_tile,tile))
-$(eval $(call handoff_rule,mrn_switch,switch))
-$(eval $(call handoff_rule,mrn_node,node))
+$(foreach level,node node_revb,$(eval $(call handoff_top_view_rule,$(level),$(handoff_switch_$(level)))))
+
+# Collected files of a level
+# The final DEF is written with the filled database, so its copy and the pin table
+# follow that database.
+define handoff_level_rule
+handoff_dir_$(1) := $(HANDOFF_BUILD)/mrn_$(1)
+handoff_design_$(1) := $(call flow_design,$(1))
+handoff_sdc_$(1) := $(wildcard constraints/$(call flow_design,$(1)).*.sdc) constraints/mrn_variation.sdc
+handoff_files_$(1) := $$(addprefix $$(handoff_dir_$(1))/$$(handoff_design_$(1)),.gds .def _pins.csv \
+	.lef _slow.lib _typical.lib _fast.lib .v .spef) \
+	$$(addprefix $$(handoff_dir_$(1))/,$$(handoff_sdc_$(1)))
+
+$$(handoff_dir_$(1))/$$(handoff_design_$(1)).gds: $(FLOW_BUILD)/mrn_$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$$(handoff_dir_$(1))/$$(handoff_design_$(1)).def: $(FLOW_BUILD)/mrn_$(1)/10_fill.odb
+	@mkdir -p $$(dir $$@)
+	@test -s $(FLOW_BUILD)/mrn_$(1)/final.def || { echo "handoff: missing $(FLOW_BUILD)/mrn_$(1)/final.def"; exit 1; }
+	cp $(FLOW_BUILD)/mrn_$(1)/final.def $$@
+
+$$(handoff_dir_$(1))/$$(handoff_design_$(1))_pins.csv: $(FLOW_BUILD)/mrn_$(1)/10_fill.odb scripts/pin_table.py
+	@mkdir -p $$(dir $$@)
+	python3 scripts/pin_table.py --def $(FLOW_BUILD)/mrn_$(1)/final.def --out $$@.tmp || { rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+
+$$(handoff_dir_$(1))/$$(handoff_design_$(1))%: $(FLOW_BUILD)/mrn_$(1)/views/$$(handoff_design_$(1))%
+	@mkdir -p $$(dir $$@)
+	@test -s $$< || { echo "handoff: missing $$<"; exit 1; }
+	cp $$< $$@
+
+$$(handoff_dir_$(1))/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(handoff_files_$(1))
+	@echo "handoff: mrn_$(1) in $$(handoff_dir_$(1))"
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(level))))
 
 .PHONY: handoff
-handoff: handoff-tile handoff-switch handoff-node
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
