@@ -21,12 +21,8 @@ Clocks
      - Notes
    * - ``core_clk``
      - 943 ps (1.06 GHz)
-     - Drives every link port. Insertion from the pin to every flop and SRAM
-       is at most 600 ps with at most 100 ps of skew, to match the
-       neighbouring nodes. The link budgets assume the neighbours' clocks
-       arrive with the same insertion. The latest layout reads at most
-       489 ps of insertion but 119 ps of skew over the block, which misses
-       the 100 ps (record node_clock).
+     - Drives every link port. Its insertion and skew limits are given
+       under Integration limits.
    * - ``apb_clk``
      - 5 ns (200 MHz)
      - Asynchronous to ``core_clk``. Drives only the APB ports.
@@ -34,35 +30,6 @@ Clocks
      - 10 ns (100 MHz) in shift mode
      - With ``scan_en`` high. ``scan_en`` must be held low in functional
        mode.
-
-.. list-table:: External delays at the pins
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Ports
-     - Clock
-     - Delay
-   * - ``upK_valid``, ``upK_flit``
-     - ``core_clk``
-     - input 420 ps
-   * - ``upK_credit``, ``upK_ack_valid``, ``upK_ack_tag``
-     - ``core_clk``
-     - output 380 ps
-   * - ``brJ_valid``, ``brJ_flit``
-     - ``core_clk``
-     - output 470 ps
-   * - ``brJ_credit``, ``brJ_ack_valid``, ``brJ_ack_port``, ``brJ_ack_tag``
-     - ``core_clk``
-     - input 470 ps
-   * - APB inputs and outputs
-     - ``apb_clk``
-     - 2.0 ns each way
-   * - ``scan_in``, ``scan_out``
-     - shift clock
-     - 4 ns each way
-
-Every link port is registered beside its pin inside the block, so the chip
-sees one register, the pin budget and its own wire on each link.
 
 Resets
 ------
@@ -98,10 +65,10 @@ Link integration rules
 
 * Every link neighbour (the four upstream senders and the four branch
   receivers) must be reset together with ``core_rst_n``, and each end's logic
-  must leave reset within 32 ``core_clk`` cycles of the other's. A neighbour
-  outside that window loses its initial credits, and a neighbour that is not
-  reset with the block ends up with a wrong credit count. The interface
-  specification lists what the block does in each case. The block's first
+  must leave reset within the release spread given under Integration limits.
+  A neighbour outside that window loses its initial credits, and a neighbour
+  that is not reset with the block ends up with a wrong credit count. The
+  interface specification lists what the block does in each case. The block's first
   credit comes 38 cycles after ``core_rst_n`` is sampled high. In the
   testbench, neighbours released up to 31 cycles after the block and
   downstreams released 25 cycles before it keep every credit
@@ -122,13 +89,107 @@ Link integration rules
 * Branch ranges are set through APB while no flit is inside the block, for
   example after reset before the first flit.
 
+Integration limits
+------------------
+
+The limits below come from the requirements through the plan (Clock tree,
+Power) and the interface specification (Integration rule). The right-hand
+column gives where the block stood in run release-1 (commit 51bf837, recorded
+in ``runs/release-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Limit
+     - Value
+     - Release-1
+   * - Reset release spread
+     - Both ends of every link are reset together, and their logic leaves
+       reset within 32 ``core_clk`` cycles of each other.
+     - Run in the testbench (``+test=reset_traffic`` and
+       ``+test=link_rules``, see Link integration rules)
+   * - ``core_clk`` insertion
+     - At most 600 ps from the ``core_clk`` pin to every flop and SRAM
+     - 352 to 412 ps at SS (flat clock check)
+   * - ``core_clk`` skew
+     - At most 100 ps over the whole block
+     - 60 ps at SS (flat clock check)
+   * - Neighbours' clocks
+     - The link budgets assume that each neighbour's clock arrives with the
+       same insertion as the block's.
+     -
+   * - Port budgets
+     - The external delays in the table below, the same in both modes
+     - Sign-off passes the top with +3.8 ps of setup at SS. The project's
+       flat timing reads -8.2 ps on ``br0_flit[555]`` (listed in
+       ``signoff/pending``).
+   * - Static IR drop
+     - At most 2% a rail inside the block, split as 0.6% in a partition and
+       1.4% in the top
+     - Tile 0.29%, switch 0.28%, top 3.35% on VSS (not met)
+
+.. list-table:: Port budgets (external delays at the pins)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Clock
+     - Delay
+   * - ``upK_valid``, ``upK_flit``
+     - ``core_clk``
+     - input 420 ps
+   * - ``upK_credit``, ``upK_ack_valid``, ``upK_ack_tag``
+     - ``core_clk``
+     - output 380 ps
+   * - ``brJ_valid``, ``brJ_flit``
+     - ``core_clk``
+     - output 470 ps
+   * - ``brJ_credit``, ``brJ_ack_valid``, ``brJ_ack_port``, ``brJ_ack_tag``
+     - ``core_clk``
+     - input 470 ps
+   * - APB inputs and outputs
+     - ``apb_clk``
+     - 2.0 ns each way
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain
+     - half the period each way (5 ns in shift mode)
+
+Every link port is registered beside its pin inside the block, so the chip
+sees one register, the pin budget and its own wire on each link. The
+constraints count each budget from the register nearest the block's mean
+clock arrival. They get that register from the sign-off command's SDC helpers
+(``/opt/signoff/sdc.tcl``), so a flow that reads the handed-off constraints
+must provide that file or its own ``at_mean_arrival``.
+
+A partition's views are timed against the partition budgets in the plan
+(Partition port budgets). Those budgets hold only inside this block's top,
+whose timing closes the abutted connections between the tiles and the switch.
+
+Supply pins and grid
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top's supply pins are
+its M7 straps, which cross the whole die from south to north. In release-1
+there are 32 straps of each net, 0.544 um wide, one VDD and one VSS strap in
+every 10.8 um, each running from 0.531 to 289.449 um. The top routes to M7
+only, so the chip's grid meets these straps from the layers above.
+
+Inside the block the top feeds each partition from its M7 straps through the
+partition's own M6 straps, which are the partition's supply pins. Both
+partitions carry horizontal M6 straps of 0.288 um at a 5.4 um pitch for each
+net. The drop limits of the block and of each level are given under
+Integration limits.
+
 Pins
 ----
 
 The Rev A die is 342.252 x 289.98 um and the Rev B die 342.252 x 272.16 um.
-Positions are measured from the south-west corner along each edge, as the
-layout places them. West and east pins use M4 and M6, south and north pins
-M5 and M7.
+Positions are measured from the south-west corner along each edge, and the
+table gives the window of each group as the settings place it. West and east
+pins use M4 and M6, south and north pins M5 and M7. The pin table of each
+level (``<module>_pins.csv`` in its hand-off folder) gives every signal pin
+as placed.
 
 .. list-table::
    :header-rows: 1
@@ -190,70 +251,197 @@ not recorded yet.
 Hand-off views
 --------------
 
-The layout flow writes every level's results under ``build/flow/<level>``
-(``build/flow/mrn_node_revb`` for the Rev B top). A partition's views for the
-top are written by ``make views-tile`` and ``make views-switch`` into
-``build/flow/<level>/views``, from the stage that ``FLOW_VIEW_FROM`` names
-(detailed placement unless set; the current views come from the filled
-layout). Timing views are written at the slow (SS), typical (TT) and fast (FF)
-corners. Figures that rest on the SRAM's typical-only model are estimates.
+``make handoff`` writes one folder a level under ``build/handoff/``, and
+``make handoff-<level>`` (``tile``, ``switch``, ``node``, ``switch_revb`` or
+``node_revb``) writes one. Each folder comes from that level's filled layout
+under ``build/flow/mrn_<level>``, and its files are named by the module, so the
+Rev B folders hold ``mrn_switch`` and ``mrn_node`` files. Rev B builds the
+Rev A modules in its own outlines and reuses the Rev A tile, so there is no
+Rev B tile folder.
 
-.. list-table::
+.. list-table:: Hand-off folders
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 24 16 12 48
+
+   * - Folder
+     - Module
+     - Revision
+     - Partitions read by the top's views
+   * - ``mrn_tile``
+     - ``mrn_tile``
+     - A and B
+     -
+   * - ``mrn_switch``
+     - ``mrn_switch``
+     - A
+     -
+   * - ``mrn_node``
+     - ``mrn_node``
+     - A
+     - ``mrn_tile``, ``mrn_switch``
+   * - ``mrn_switch_revb``
+     - ``mrn_switch``
+     - B
+     -
+   * - ``mrn_node_revb``
+     - ``mrn_node``
+     - B
+     - ``mrn_tile``, ``mrn_switch_revb``
+
+.. list-table:: Files of each folder, for a module ``M``
+   :header-rows: 1
+   :widths: 14 34 52
 
    * - View
-     - ``mrn_node``
-     - ``mrn_tile``
-     - ``mrn_switch``
+     - File
+     - Written from
    * - GDS
-     - ``final.gds``, merged with the partitions' own GDS
-     - ``final.gds``, with its nine SRAMs as empty cells
-     - ``final.gds``, standard cells only
+     - ``M.gds``
+     - The final DEF streamed with the kit's cell layouts. The top takes in
+       the partitions' own GDS.
    * - DEF
-     - ``final.def``
-     - ``final.def``
-     - ``final.def``
-   * - LEF
-     - not written yet
-     - ``views/mrn_tile.lef``, abstract to M6
-     - ``views/mrn_switch.lef``, abstract to M6
+     - ``M.def``
+     - The filled layout
+   * - Pin table
+     - ``M_pins.csv``
+     - The final DEF, by ``scripts/pin_table.py``. One row a signal pin
+       (``name``, ``edge``, ``layer``, ``x_um``, ``y_um``, the centre of its
+       shape), ordered along each edge from the south-west corner. Supply
+       pins are area pins and are given in the LEF.
+   * - Abstract
+     - ``M.lef``
+     - The filled layout. A partition's abstract reaches M6 and the top's M7.
    * - Liberty
-     - not written yet
-     - ``views/mrn_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``views/mrn_switch_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``M_slow.lib``, ``M_typical.lib``, ``M_fast.lib``
+     - The filled layout with its extracted parasitics, in the functional
+       mode, at SS, TT and FF. The top's views read the partitions' Liberty
+       of the same corner.
    * - Netlist
-     - ``10_fill.v``, partitions as instances
-     - ``views/mrn_tile.v``, scan stitched
-     - ``views/mrn_switch.v``, scan stitched
+     - ``M.v``
+     - The filled layout, scan stitched. The top holds its partitions as
+       instances.
    * - SPEF
-     - not written yet
-     - ``views/mrn_tile.spef`` (copied from ``10_fill.spef``)
-     - ``views/mrn_switch.spef`` (copied from ``10_fill.spef``)
-   * - SDC
-     - ``constraints/mrn_node.func.sdc``, ``.shift.sdc``
-     - ``constraints/mrn_tile.func.sdc``, ``.shift.sdc``
-     - ``constraints/mrn_switch.func.sdc``, ``.shift.sdc``
-   * - Pin placement
-     - in the DEF, and by edge in the Pins table above
-     - in the LEF
-     - in the LEF
+     - ``M.spef``
+     - Extraction of the filled layout
+   * - Constraints
+     - ``constraints/M.func.sdc``, ``M.shift.sdc``, with ``M.ports.sdc`` and
+       ``mrn_variation.sdc``, which both modes read
+     - The repository's constraints of the module. The Rev B folders take
+       the Rev A files, since the budgets and modes do not change.
 
-The register file's kit ships no layout, so its GDS cell is empty at every
-level. The Rev B target (``make floorplan-node-revb``) runs to the power grid,
-and the Rev B switch has no layout yet.
+Every level's views are written by ``flow/views.tcl`` (``make views-tile``,
+``views-switch``, ``views-switch_revb``, ``views-node`` and
+``views-node_revb``), in one session for the abstract, netlist and parasitics
+and one session for each corner. Each corner gets a session of its own
+because, with several corners loaded, the fast view took the slow
+clock-to-output. A partition's Liberty is written without input drivers, since
+the top's cells drive those pins. The timing models leave out the
+exceptions that name ``-through`` or ``-to`` points, such as the bounds of the
+APB crossing, so they may be tighter than the block's own timing. The register
+file's kit ships no layout, so its GDS cell is empty at every level. Figures
+that rest on the SRAM's typical-only model are estimates.
 
 What moves in Rev B
 -------------------
 
 Rev B gives the north neighbour a full-width strip of 17.82 um along the
-north edge (6% of the Rev A height, rounded up to whole row pairs), so the
-die is 342.252 x 272.16 um. The port tiles keep their Rev A layouts and
-positions, and the APB block moves into the centre column above the switch.
-West, south and east pins keep their Rev A positions, and the north pins move
-down with the new north edge in the same order. Every target of Rev A must
-stand in Rev B, and both revisions are handed off with the same views.
+north edge (6% of the Rev A height, rounded up to whole row pairs), so the die
+is 342.252 x 272.16 um. The port tiles keep their Rev A layouts and positions,
+link 3's lane keeps its place under the new north edge, and west, south and
+east pins stay where they are. Rev B builds like Rev A, with
+``make flow-switch_revb-<stage>``, ``make flow-node_revb-<stage>`` and
+``make gds-node_revb``. Every target of Rev A stands in Rev B, and both
+revisions are handed off with the same views.
 
-The switch is to be laid out again in an outline 8% smaller, 60.048 x
-112.32 um. Its faces need 120 um to meet the tiles' 50 um windows across the
-mid channel, so how the Rev B switch meets them is still open.
+.. note::
+
+   The Rev B figures below come from the settings
+   (``flow/settings/mrn_node.tcl`` and ``mrn_switch_revb.tcl``) until the
+   Rev B final DEFs exist. The Rev A figures come from the settings and, where
+   a row says so, from the final DEF of run release-1.
+
+.. list-table:: Switch
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - Rev A
+     - Rev B
+   * - Outline (um)
+     - 60.048 x 122.04
+     - 55.188 x 122.04
+   * - Core (um)
+     - 58.92 x 120.96
+     - 54.108 x 120.96
+   * - Area (um2)
+     - 7,328
+     - 6,735 (8.1% less)
+   * - Pin heights on each face
+     - as set for Rev A
+     - the same
+   * - Place of the lower-left corner (um)
+     - (141.102, 76.41); (141.168, 76.416) in the release-1 DEF
+     - (143.532, 76.41)
+   * - Plain gap on each side (um)
+     - 6.048; 6.078 west and 6.006 east in the release-1 DEF
+     - 8.478
+
+The switch keeps its height, so each face still spans both tile windows at
+the Rev A pin heights, and it stays centred, so the gaps beside it widen by
+half the width it gives up. The layout then moves each partition by less than
+one track period (0.192 um) to bring its pins onto the top's tracks, which
+gives the as-placed release-1 figures.
+
+.. list-table:: Blocks moved out of the strip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Instances
+     - Rev A region (um)
+     - Rev B region (um)
+   * - APB block (``u_apb``, ``u_regs``) and reset synchronizers
+       (``u_reset``)
+     - North band above link 3's lane, x 111.126 to 231.126,
+       y 272.16 to 289.44
+     - Centre column above the switch, x 143.532 to 198.72,
+       y 198.45 to 247.86
+
+The ``core_clk`` root stays 4 um under the north edge (y 285.98 in Rev A and
+268.16 in Rev B), so it follows the pin down with the edge.
+
+.. list-table:: North pins
+   :header-rows: 1
+   :widths: 34 10 24 16 16
+
+   * - Ports
+     - Pins
+     - x (um), both revisions
+     - y Rev A (um)
+     - y Rev B (um)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 49
+     - 111.132 to 162.156
+     - 289.938 on M5, 289.945 on M7
+     - 272.118 on M5, 272.125 on M7
+   * - ``core_clk``
+     - 1
+     - 170.640
+     - 289.945 on M7
+     - 272.125 on M7
+   * - ``core_rst_n``, ``apb_rst_n``, ``apb_clk`` and the APB ports
+     - 84
+     - 179.148 to 250.064
+     - 289.938 on M5, 289.945 on M7
+     - 272.118 on M5, 272.125 on M7
+
+The x positions and the Rev A y are the pin centres in the release-1 DEF.
+Rev B keeps every x, and every north pin moves down by the 17.82 um of the
+strip in the same order.
+
+Power grid
+~~~~~~~~~~
+
+.. note::
+
+   The grid changes of Rev B are not settled. This section follows the final
+   Rev B run.
