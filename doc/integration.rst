@@ -68,9 +68,9 @@ Link integration rules
   must leave reset within the release spread given under Integration limits.
   A neighbour outside that window loses its initial credits, and a neighbour
   that is not reset with the block ends up with a wrong credit count. The
-  interface specification lists what the block does in each case. The block's first
-  credit comes 38 cycles after ``core_rst_n`` is sampled high. In the
-  testbench, neighbours released up to 31 cycles after the block and
+  interface specification lists what the block does in each case. The
+  block's first credit comes 38 cycles after ``core_rst_n`` is sampled high.
+  In the testbench, neighbours released up to 31 cycles after the block and
   downstreams released 25 cycles before it keep every credit
   (``+test=reset_traffic``), and a sender released 40 cycles after the block
   loses the credits sent before its release (``+test=link_rules``).
