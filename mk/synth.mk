@@ -1,6 +1,6 @@
 # Synthesis, early sign-off and equivalence, by level
 
-SYNTH_OUT := build/synth
+SYNTH_OUT := $(BUILD)/synth
 
 # Sources of each level, the package first
 mrn_tile_RTL := rtl/mrn_pkg.sv rtl/mrn_clock_gate.sv rtl/mrn_sram_128x64.sv \
