@@ -96,6 +96,25 @@ proc read_constraints {} {
   }
 }
 
+# Extraction takes the cut resistances from the technology, whose LEF gives none,
+# so every via would count as a short. They are set from the kit's own RC values
+# (kilohms there) before each extraction. Without them the flow read link 3's
+# path to tile 3 20 ps faster than the sign-off extraction.
+proc set_cut_resistances {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set count 0
+  set channel [open $platform/setRC.tcl]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} { error "no cut resistance found in $platform/setRC.tcl" }
+}
+
 proc load_stage {previous} {
   global results timing_corners
   read_libraries [dict keys $timing_corners]

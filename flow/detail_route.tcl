@@ -9,10 +9,14 @@ detailed_route -output_drc $results/reports/9_detail_route.drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer) \
   -droute_end_iter $route(detail_iterations)
 
-# Repairs on extracted wires, each round routed again
+# Repairs on extracted wires, each round routed again. The router's own step
+# does this; FLOW_ROUTED_REPAIR names the script that calls it.
+set_cut_resistances
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
-  -extract_args $extraction -route_args [list -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)]
+if {![info exists ::env(FLOW_ROUTED_REPAIR)] || ![file exists $::env(FLOW_ROUTED_REPAIR)]} {
+  error "detail route: no routed repair step (FLOW_ROUTED_REPAIR)"
+}
+source $::env(FLOW_ROUTED_REPAIR)
 
 # The markers that count are those left after the repair rounds. A further
 # call goes on from the wires that are there, and may clear a last knot.

@@ -11,6 +11,7 @@ check_placement -verbose
 save_stage 10_fill
 write_def $results/final.def
 write_verilog $results/10_fill.v
+set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/10_fill.spef
 read_spef $results/10_fill.spef

@@ -197,12 +197,13 @@ proc strap_zones {layer} {
   global pdn core_lx core_ly
   set zones {}
   foreach strap $pdn(straps) {
-    lassign $strap strap_layer width spacing pitch offset
+    lassign $strap strap_layer width spacing pitch offset count
     if {$strap_layer ne $layer} { continue }
     set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
     set origin [expr {$direction eq "HORIZONTAL" ? $core_ly : $core_lx}]
-    for {set k 0} {$k < 200} {incr k} {
-      set low [expr {$origin + $offset + $k * $pitch - 0.1}]
+    if {$count eq ""} { set count 200 }
+    for {set k 0} {$k < $count} {incr k} {
+      set low [expr {$origin + $offset + $k * $pitch - $width / 2.0 - 0.1}]
       lappend zones [list $low [expr {$low + 2 * $width + $spacing + 0.2}]]
     }
   }

@@ -19,9 +19,13 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins $pdn(pin_layer)
 foreach layer $pdn(rail_layers) {
   add_pdn_stripe -grid core_grid -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
 }
+# A strap entry may end with a count of pairs and the net that starts each pair
 foreach strap $pdn(straps) {
-  lassign $strap layer width spacing pitch offset
-  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  lassign $strap layer width spacing pitch offset count first
+  set options {}
+  if {$count ne ""} { lappend options -number_of_straps $count }
+  if {$first ne ""} { lappend options -starts_with $first }
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$options
 }
 foreach connect $pdn(connects) {
   lassign $connect lower upper cut_pitch

@@ -41,6 +41,7 @@ flow_prev_fill := detail_route
 
 # Scripts that a stage sources besides its own
 flow_extra_global_place := flow/scan_stitch.tcl
+flow_extra_detail_route := tools/hooks/routed_repair.tcl
 
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)
 flow_sdc_files = $(sort $(wildcard constraints/$(call flow_design,$(1)).*.sdc)) constraints/mrn_variation.sdc

@@ -120,16 +120,29 @@ set pin_layers(vertical) {M5 M7}
 # Over a partition only M7 is free, so the M7 straps cross the partitions and
 # meet their M6 pins. In the top's own regions the rails climb through sparse
 # M5 and M6 straps, which leave most of M5 to the vertical link runs.
+# The drop analysis draws a partition's whole current from the point of each of
+# its M6 supply pins that lies at the partition's centre, and the M6 between
+# that point and the nearest M7 strap then sets the drop. The tile columns'
+# centres lie 187.206 um apart and the switch's halfway between, so an M7 pitch
+# of 10.4 um puts a VSS and VDD pair 0.32 um either side of every partition's
+# centre, and a second pair per column, VDD and VSS the other way round, 1.04 um
+# out, gives each rail a second path. The grid builder drops a strap that comes
+# nearer than about 0.15 um to one of another pattern. Each M6 and M7 crossing takes as many cuts
+# as the cut spacing rule allows.
 set pdn(rail_layers) {M1 M2}
-set pdn(straps) {
-  {M5 0.12 0.072 10.8 2.0}
-  {M6 0.288 0.096 10.8 2.0}
-  {M7 0.544 0.352 10.8 2.0}
-}
+lassign $partition_size(mrn_tile) tile_w
+set partition_centre [expr {$channel(west) + $tile_w / 2.0}]
+set pdn(m7_pitch) 10.4
+set pdn(straps) [list \
+  {M5 0.12 0.072 10.8 2.0} \
+  {M6 0.288 0.096 10.8 2.0} \
+  [list M7 0.544 0.096 $pdn(m7_pitch) [expr {fmod($partition_centre - 0.32 - 0.54, $pdn(m7_pitch))}]] \
+  [list M7 0.544 1.536 [expr {9 * $pdn(m7_pitch)}] [expr {$partition_centre - 1.04 - 0.54}] 3 POWER] \
+]
 set pdn(pin_layer) M7
-set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 {0.34 0.08}}}
+set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 {0.078 0.08}}}
 set pdn(macro_connects) {}
-set pdn(partition_connects) {{M6 M7 {0.34 0.08}}}
+set pdn(partition_connects) {{M6 M7 {0.078 0.08}}}
 
 # Scan
 # The top's own chains are 20 to 23, the APB clock's last.
@@ -143,9 +156,11 @@ set scan(scan_flop) SDFHx1_ASAP7_75t_R
 # Each port stage is held in a region beside its pins: instance prefix, then the
 # region's corners. A stage keeps out of the lanes that links run along, since
 # its flops' vias block the tracks that a passing link needs. Branch 0's stage
-# sits beside tile 0's branch window, where the link crosses the west strip, and
-# drives its pins down the strip. Branch 1's sits in the bottom rows of the south
-# strip, under link 2's lane and beside its pins. The APB block and the reset
+# sits in the south-west corner beside its pins, so that its outputs see only a
+# clock-to-output delay and a short wire, and the long run down the west strip
+# from tile 0's branch window ends at its registers. Link 2's wires pass over it
+# from their west pins. Branch 1's sits in the bottom rows of the south strip,
+# under link 2's lane and beside its pins. The APB block and the reset
 # synchronizers take the part of the north band that Rev B gives away, above
 # link 3's lane, and move into the centre column above the switch in Rev B.
 set upper_top [expr {$upper_bottom + $tile_h}]
@@ -156,7 +171,7 @@ set port_regions [list \
   [list u_up0 0.54 [expr {$lower_top - 52.0}] $channel(west) [expr {$lower_top - 25.5}]] \
   [list u_up1 0.54 [expr {$upper_bottom + 25.5}] $channel(west) [expr {$upper_bottom + 50.25}]] \
   [list u_up3 0.54 [expr {$upper_bottom + 50.25}] $channel(west) [expr {$upper_bottom + 80.0}]] \
-  [list u_br0 0.54 [expr {$lower_top - 25.5}] $channel(west) [expr {$lower_top + 4.0}]] \
+  [list u_br0 0.54 0.54 $channel(west) $channel(south)] \
   [list u_br1 [expr {$channel(west) + 35.0}] 0.54 [expr {$channel(west) + 95.0}] 10.26] \
   [list u_br2 $east_x [expr {$lower_top - 30.0}] [expr {$node_w - 0.54}] [expr {$lower_top + 4.5}]] \
   [list u_br3 $east_x [expr {$upper_bottom - 4.5}] [expr {$node_w - 0.54}] [expr {$upper_bottom + 30.0}]] \
@@ -214,9 +229,9 @@ set cts(root_y) [expr {$node_h - 4.0}]
 set cts(tap_offset) 2.0
 set cts(switch_stages) 7
 set cts(port_groups) {
-  west  {u_up0 u_br0 u_up1}
+  west  {u_up0 u_up1}
   link3 {u_up3}
-  south {u_up2 u_br1}
+  south {u_up2 u_br0 u_br1}
   east  {u_br2 u_br3}
   north {u_regs u_reset}
 }
@@ -249,9 +264,9 @@ set cts(hold_options) {-max_buffer_percent 60}
 # Routing
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
-# Sign-off reads link 3's path to tile 3 about 16 ps slower than the flow's
-# extraction does, so the repairs on routed wires keep a margin beyond that.
-set route(setup_margin) 20
+# The flow's extraction now counts the via resistances as sign-off's does, and the
+# two read link 3's path to tile 3 alike; the margin covers what rounding is left.
+set route(setup_margin) 10
 set route(hold_margin) 2
 set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
 set route(detail_iterations) 64
