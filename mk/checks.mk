@@ -1,4 +1,5 @@
-# The project's own sign-off checks: flat timing, clock tree, SLVT share and scan shift
+# The project's own sign-off checks: flat timing, clock tree, SLVT share, scan shift
+# and the final floorplan
 
 # Final netlists and parasitics
 # The flow's fill stage extracts one set of parasitics, which serves both corners because the
@@ -105,10 +106,37 @@ endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
 
+# Levels of both revisions, by module, and each top's switch
+CHECK_ALL_LEVELS := tile switch node switch_revb node_revb
+check_module_switch_revb := mrn_switch
+check_module_node_revb := mrn_node
+check_module = $(or $(check_module_$(1)),mrn_$(1))
+check_switch_node := switch
+check_switch_node_revb := switch_revb
+check_views = $(or $(NODE_VIEWS),$(BUILD)/flow)
+
+# Floorplan check on the final layouts
+# A partition's starting utilization is read from its floorplan, and a top reads its
+# partitions' abstracts.
+check_final_def = $(or $(CHECK_DEF_$(1)),$(BUILD)/flow/mrn_$(1)/final.def)
+
+define floorplan_final_rule
+.PHONY: floorplan-final-$(1)
+floorplan-final-$(1):
+	@python3 scripts/check_floorplan.py --level mrn_$(1) --def $(call check_final_def,$(1)) \
+	  --settings flow/settings/mrn_$(1).tcl --known flow/known_misses.txt \
+	  $(if $(check_switch_$(1)),--lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
+	    --lef $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.lef,\
+	    --start-def $(BUILD)/flow/mrn_$(1)/1_floorplan.def)
+endef
+
+$(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call floorplan_final_rule,$(level))))
+
 # Whole checks: the hierarchy for timing and the clock tree, every level for the rest
-.PHONY: flat-timing clock-tree slvt-share scan-shift checks
+.PHONY: flat-timing clock-tree slvt-share scan-shift floorplan-final checks
 flat-timing: flat-timing-node
 clock-tree: clock-tree-node
 slvt-share: $(foreach level,$(CHECK_LEVELS),slvt-share-$(level))
 scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
-checks: flat-timing clock-tree slvt-share scan-shift
+floorplan-final: $(foreach level,$(CHECK_ALL_LEVELS),floorplan-final-$(level))
+checks: flat-timing clock-tree slvt-share scan-shift floorplan-final

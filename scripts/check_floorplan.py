@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or final DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import json
@@ -10,14 +10,22 @@ import sys
 from pathlib import Path
 
 # Targets from the requirements (Targets, Floorplan)
-UTILIZATION_TARGET = {"mrn_tile": 53.0, "mrn_switch": 48.0}
+UTILIZATION_TARGET = {"mrn_tile": 53.0, "mrn_switch": 48.0, "mrn_switch_revb": 52.0}
 UTILIZATION_GROWTH = 12.0
-TOP_LAYER = {"mrn_tile": "M6", "mrn_switch": "M6", "mrn_node": "M7"}
-SCAN_CHAINS = {"mrn_tile": 4, "mrn_switch": 4, "mrn_node": 24}
+TOP_LAYER = {"mrn_tile": "M6", "mrn_switch": "M6", "mrn_node": "M7",
+             "mrn_switch_revb": "M6", "mrn_node_revb": "M7"}
+SCAN_CHAINS = {"mrn_tile": 4, "mrn_switch": 4, "mrn_node": 24,
+               "mrn_switch_revb": 4, "mrn_node_revb": 24}
+TOPS = {"mrn_node": "A", "mrn_node_revb": "B"}
 OWN_CHAINS = 4
-SIDE_PIN_SHARE = 0.80
+# West and east pins stay in the southern 85% of the edge. Rev A keeps the tighter
+# line of its own floorplan, 80% of its height.
+SIDE_PIN_SHARE = {"A": 0.80, "B": 0.85}
 PLAIN_CHANNEL_MAX = 12.0
-LINK_CHANNEL_MIN = 20.0
+# The narrowest link region is 74 rows, enough for one 577-bit link. Partitions are
+# placed on the row grid, so a placed channel may come out up to a row narrower.
+LINK_CHANNEL_MIN = 19.98
+ROW_HEIGHT = 0.27
 MACRO_CHANNEL_MIN = 4.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
@@ -32,7 +40,7 @@ def read_settings(path):
     """Source the Tcl settings and return the variables that the check needs."""
     script = r"""
 source [lindex $argv 0]
-foreach name {pin_groups pin_layers floorplan pdn scan} {
+foreach name {revision pin_groups pin_layers floorplan pdn scan} {
   if {[array exists $name]} {
     foreach key [lsort [array names $name]] {
       puts "${name}($key)\t[string map {\n \x01} [set ${name}($key)]]"
@@ -158,6 +166,47 @@ def read_def(path):
             "nets": nets, "wire_layers": wire_layers}
 
 
+def area_of(design, sizes, classes, failures, placed):
+    """Cell area without taps and fill, and the macros as placed."""
+    cell_area, macros = 0.0, []
+    for name, (master, x, y, orient) in design["components"].items():
+        if master not in sizes:
+            failures.append(f"lef: no size for {master}")
+            continue
+        if x is None and placed:
+            failures.append(f"placement: {name} is not placed")
+            continue
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        w, h = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            w, h = h, w
+        cell_area += w * h
+        if classes.get(master) == "BLOCK" and x is not None:
+            macros.append((name, master, x, y, x + w, y + h, orient))
+    return cell_area, macros
+
+
+def channels(macros):
+    """Gaps between facing macros with no third macro between them, as (gap, first, second)."""
+    found = []
+    for a in macros:
+        for b in macros:
+            for along, across in ((2, 3), (3, 2)):
+                gap = b[along] - a[along + 2]
+                if gap < -1e-6:
+                    continue
+                low = max(a[across], b[across])
+                high = min(a[across + 2], b[across + 2])
+                if high - low <= 1e-6:
+                    continue
+                between = any(c is not a and c is not b and c[along] < b[along] - 1e-6 and c[along + 2] > a[along + 2] + 1e-6
+                              and c[across] < high - 1e-6 and c[across + 2] > low + 1e-6 for c in macros)
+                if not between:
+                    found.append((gap, a[0], b[0]))
+    return found
+
+
 def layer_index(layer):
     return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else len(LAYER_ORDER)
 
@@ -166,6 +215,10 @@ def check(args):
     failures, notes = [], []
     level = args.level
     settings = read_settings(args.settings)
+    is_top = level in TOPS
+    revision = settings.get("revision", "A")
+    if is_top and revision != TOPS[level]:
+        raise Failure(f"settings: {args.settings} build Rev {revision}, {level} is Rev {TOPS[level]}")
     known = {}
     if args.known:
         for line in Path(args.known).read_text().splitlines():
@@ -189,33 +242,27 @@ def check(args):
     notes.append(f"die {die_w:.3f} x {die_h:.3f} um, core {core[2]-core[0]:.3f} x {core[3]-core[1]:.3f} um")
 
     # Utilization
-    cell_area, macros = 0.0, []
-    for name, (master, x, y, orient) in design["components"].items():
-        if master not in sizes:
-            failures.append(f"lef: no size for {master}")
-            continue
-        if x is None:
-            failures.append(f"placement: {name} is not placed")
-            continue
-        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
-            continue
-        w, h = sizes[master]
-        if orient in ("W", "E", "FW", "FE"):
-            w, h = h, w
-        cell_area += w * h
-        if classes.get(master) == "BLOCK":
-            macros.append((name, master, x, y, x + w, y + h, orient))
+    cell_area, macros = area_of(design, sizes, classes, failures, placed=True)
     utilization = 100.0 * cell_area / core_area
     if level in UTILIZATION_TARGET:
         target = UTILIZATION_TARGET[level]
-        notes.append(f"utilization {utilization:.1f}% against a starting target of {target:.0f}%")
+        start = utilization
+        if args.start_def:
+            # A final layout holds clock, repair and hold cells, so the starting
+            # utilization is read from the floorplan.
+            start_area, _ = area_of(read_def(args.start_def), sizes, classes, failures, placed=False)
+            start = 100.0 * start_area / core_area
+            notes.append(f"utilization {utilization:.1f}% final, {start:.1f}% at the start "
+                         f"against a target of {target:.0f}%")
+        else:
+            notes.append(f"utilization {utilization:.1f}% against a starting target of {target:.0f}%")
         key = f"{level}:utilization"
-        if utilization < target - 1.0:
+        if start < target - 1.0:
             if key in known:
                 notes.append(f"known miss {key}: {known[key]}")
             else:
-                failures.append(f"utilization: {utilization:.1f}% is under the {target:.0f}% target")
-        if utilization > target + UTILIZATION_GROWTH:
+                failures.append(f"utilization: {start:.1f}% is under the {target:.0f}% target")
+        if not args.start_def and utilization > target + UTILIZATION_GROWTH:
             failures.append(f"utilization: {utilization:.1f}% leaves no room over the {target:.0f}% start")
 
     # Macros and keep-outs
@@ -244,22 +291,16 @@ def check(args):
             failures.append(f"keep-outs: {intruders} cells inside the {halo} um macro halo")
         notes.append(f"{len(macros)} macros, halo {halo} um")
 
-    # Channels between macros of one row
-    rows = {}
-    for macro in macros:
-        rows.setdefault(round(macro[3], 3), []).append(macro)
-    for row in rows.values():
-        row.sort(key=lambda macro: macro[2])
-        for left, right in zip(row, row[1:]):
-            gap = right[2] - left[4]
-            if level == "mrn_node":
-                if PLAIN_CHANNEL_MAX < gap < LINK_CHANNEL_MIN:
-                    failures.append(f"channels: {gap:.2f} um between {left[0]} and {right[0]} is neither plain nor a link region")
-            elif 1e-3 < gap < MACRO_CHANNEL_MIN:
-                failures.append(f"channels: {gap:.2f} um between {left[0]} and {right[0]} is too narrow for pin access")
-        if len(row) > 1:
-            gaps = sorted({round(b[2] - a[4], 2) for a, b in zip(row, row[1:])})
-            notes.append(f"macro channels {', '.join(f'{g:.2f}' for g in gaps)} um")
+    # Channels between facing macros
+    gaps = channels(macros)
+    for gap, first, second in gaps:
+        if is_top:
+            if PLAIN_CHANNEL_MAX + 1e-3 < gap < LINK_CHANNEL_MIN - ROW_HEIGHT:
+                failures.append(f"channels: {gap:.3f} um between {first} and {second} is neither plain nor a link region")
+        elif 1e-3 < gap < MACRO_CHANNEL_MIN:
+            failures.append(f"channels: {gap:.3f} um between {first} and {second} is too narrow for pin access")
+    if gaps:
+        notes.append(f"macro channels {', '.join(f'{g:.3f}' for g in sorted({round(g[0], 3) for g in gaps}))} um")
 
     # Pins by edge and window
     groups = tcl_list(settings.get("pin_groups", ""))
@@ -302,8 +343,8 @@ def check(args):
             continue
         if name not in script_ports:
             failures.append(f"pins: {name} belongs to no group")
-    if level == "mrn_node":
-        limit = die_ly + SIDE_PIN_SHARE * die_h
+    if is_top:
+        limit = die_ly + SIDE_PIN_SHARE[revision] * die_h
         high_pins = [n for n, p in design["pins"].items() if p["y"] is not None and p["use"] == "SIGNAL"
                      and (abs(p["x"] - die_lx) < 0.5 or abs(p["x"] - die_ux) < 0.5) and p["y"] > limit]
         if high_pins:
@@ -319,7 +360,7 @@ def check(args):
     above = [layer for layer in design["wire_layers"] if layer_index(layer) > layer_index(top)]
     if above:
         failures.append(f"layers: signal wires on {', '.join(sorted(above))} above {top}")
-    if level != "mrn_node" and settings.get("pdn(pin_layer)") != "M6":
+    if not is_top and settings.get("pdn(pin_layer)") != "M6":
         failures.append("layers: the partition's supply pins are not on M6")
 
     # Scan chains, traced from each scan_in through QN to SI, across buffers and inverters
@@ -411,9 +452,11 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--known", help="known misses: one 'level:check reason' a line")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--start-def", help="the level's floorplan, for the starting utilization of a final DEF")
     args = parser.parse_args()
     try:
-        for path in [args.def_file, args.settings] + ([args.known] if args.known else []):
+        for path in [args.def_file, args.settings] + ([args.known] if args.known else []) + \
+                ([args.start_def] if args.start_def else []):
             if not Path(path).is_file():
                 raise Failure(f"missing file {path}")
         failures, notes = check(args)
