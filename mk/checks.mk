@@ -1,5 +1,5 @@
-# The project's own sign-off checks: flat timing, clock tree, SLVT share, scan shift
-# and the final floorplan
+# The project's own sign-off checks: flat timing, clock tree, SLVT share, scan shift,
+# reset unknowns and the final floorplan
 
 # Final netlists and parasitics
 # The flow's fill stage extracts one set of parasitics, which serves both corners because the
@@ -115,6 +115,48 @@ check_switch_node := switch
 check_switch_node_revb := switch_revb
 check_views = $(or $(NODE_VIEWS),$(BUILD)/flow)
 
+# Four-state reset check
+# A partition's netlist runs with every input but its clock and reset held low, and
+# fails on an unknown control output in any cycle after the release. A top runs the
+# bench's register test on its netlist and its partitions' netlists, which fails on an
+# unknown credit, ack, valid or APB output from the release on. The top's scan_out
+# shows the last flop of each chain, which has no reset and is read only in shift
+# mode, so a shell holds it low.
+CHECK_XCHECK_CYCLES := 200
+CHECK_CONTROLS_tile := up_credit up_ack_valid up_ack_tag tq_valid tq_targets fifo_credit br_valid err
+CHECK_CONTROLS_switch := grant out0_valid out1_valid out2_valid out3_valid err_credit
+CHECK_CONTROLS_switch_revb := $(CHECK_CONTROLS_switch)
+CHECK_XCHECK_TEST := +test=registers +seed=9 +period_ns=$(BENCH_PERIOD_NS)
+
+reset_xcheck_netlists = $(call check_netlist,$(1)) $(if $(check_switch_$(1)),\
+	$(call check_views)/mrn_tile/views/mrn_tile.v $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.v)
+
+define reset_xcheck_rule
+.PHONY: reset-xcheck-$(1)
+reset-xcheck-$(1):
+	@for model in $(CHECK_CELL_MODELS); do test -f $$$$model || { echo "reset xcheck: missing $$$$model"; exit 1; }; done
+	@dir=$(CHECK_BUILD)/reset_xcheck/mrn_$(1); rm -rf $$$$dir; mkdir -p $$$$dir; \
+	python3 scripts/reset_xcheck.py $(addprefix --netlist ,$(call reset_xcheck_netlists,$(1))) --out $$$$dir \
+	  $(if $(check_switch_$(1)),--shell $(call check_module,$(1)) --tie scan_out,--top $(call check_module,$(1)) \
+	  --clock core_clk --reset rst_n $(addprefix --control ,$(CHECK_CONTROLS_$(1)))) || exit 1; \
+	{ printf "%s\n" $(CHECK_CELL_MODELS) tb/fakeregfile_128x64.sv $(if $(check_switch_$(1)),rtl/mrn_pkg.sv); \
+	  cat $$$$dir/netlists.f; \
+	  printf "%s\n" $(if $(check_switch_$(1)),$$$$dir/shell.sv tb/mrn_tb.sv,$$$$dir/xcheck_dut.sv tb/reset_xcheck_tb.sv); } > $$$$dir/files.f; \
+	$(if $(check_switch_$(1)),\
+	  $(call check_netlist_sim,$$$$dir/files.f,mrn_tb,$(CHECK_XCHECK_TEST),$$$$dir/sim.log); rc=$$$$?; \
+	  last=$$$$(grep -v '^- ' $$$$dir/sim.log | tail -n 1); verdict="BENCH PASS"; failed="BENCH FAIL";,\
+	  width=$$$$(awk 'END { print $$$$2 + 1 }' $$$$dir/control.txt); \
+	  $(call check_netlist_sim,$$$$dir/files.f,reset_xcheck_tb,-GWIDTH=$$$$width -GRUN_CYCLES=$(CHECK_XCHECK_CYCLES) +names=$$$$dir/control.txt,$$$$dir/sim.log); rc=$$$$?; \
+	  last=$$$$(tail -n 1 $$$$dir/sim.log); verdict="XCHECK PASS"; failed="XCHECK FAIL";) \
+	if [ $$$$rc -ne 0 ] || [ "$$$$last" != "$$$$verdict" ] || grep -q "$$$$failed" $$$$dir/sim.log; then \
+	  grep -m 10 "ERROR\|after the release\|FAIL" $$$$dir/sim.log; tail -n 3 $$$$dir/sim.log; \
+	  echo "reset xcheck mrn_$(1): FAIL (exit $$$$rc, $$$$dir/sim.log)"; exit 1; \
+	fi; \
+	echo "reset xcheck mrn_$(1): PASS"
+endef
+
+$(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call reset_xcheck_rule,$(level))))
+
 # Floorplan check on the final layouts
 # A partition's starting utilization is read from its floorplan, and a top reads its
 # partitions' abstracts.
@@ -133,10 +175,11 @@ endef
 $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call floorplan_final_rule,$(level))))
 
 # Whole checks: the hierarchy for timing and the clock tree, every level for the rest
-.PHONY: flat-timing clock-tree slvt-share scan-shift floorplan-final checks
+.PHONY: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final checks
 flat-timing: flat-timing-node
 clock-tree: clock-tree-node
 slvt-share: $(foreach level,$(CHECK_LEVELS),slvt-share-$(level))
 scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+reset-xcheck: $(foreach level,$(CHECK_ALL_LEVELS),reset-xcheck-$(level))
 floorplan-final: $(foreach level,$(CHECK_ALL_LEVELS),floorplan-final-$(level))
-checks: flat-timing clock-tree slvt-share scan-shift floorplan-final
+checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final
