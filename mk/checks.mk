@@ -1,5 +1,5 @@
 # The project's own sign-off checks: flat timing, clock tree, SLVT share, scan shift,
-# reset unknowns and the final floorplan
+# reset unknowns, the final floorplan and the ties between the revisions
 
 # Final netlists and parasitics
 # The flow's fill stage extracts one set of parasitics, which serves both corners because the
@@ -174,6 +174,17 @@ endef
 
 $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call floorplan_final_rule,$(level))))
 
+# Ties between the revisions
+# Rev B's tiles must be Rev A's layouts and abstract, its west, south and east pins
+# must keep their Rev A shapes, and its north pins their order on the new edge.
+.PHONY: revision-tie
+revision-tie:
+	@python3 scripts/revision_tie.py \
+	  --def-a $(call check_final_def,node) --def-b $(call check_final_def,node_revb) \
+	  --gds-a $(BUILD)/flow/mrn_node/final.gds --gds-b $(BUILD)/flow/mrn_node_revb/final.gds --cell mrn_tile \
+	  --lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
+	  --stamp $(BUILD)/flow/mrn_node/stamps/views.sha --stamp $(BUILD)/flow/mrn_node_revb/stamps/views.sha
+
 # Whole checks: the hierarchy for timing and the clock tree, every level for the rest
 .PHONY: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final checks
 flat-timing: flat-timing-node
@@ -182,4 +193,4 @@ slvt-share: $(foreach level,$(CHECK_LEVELS),slvt-share-$(level))
 scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
 reset-xcheck: $(foreach level,$(CHECK_ALL_LEVELS),reset-xcheck-$(level))
 floorplan-final: $(foreach level,$(CHECK_ALL_LEVELS),floorplan-final-$(level))
-checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final
+checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie
