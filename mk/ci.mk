@@ -44,14 +44,16 @@ ci-early-switch: synth-switch
 ci-early-node: synth-node
 	signoff run signoff/mrn_node.toml --early $(BUILD)/synth/mrn_node/synth.v --out $(CI_BUILD)/early_node
 
-# Whole sign-off: every level from its sources to GDS, one whole run at a time,
-# then the project's own checks. A level's run stops nothing: every level is run
-# and the target fails at the end if any verdict is below OPEN.
-SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node
+# Whole sign-off: every level of both revisions from its sources to GDS, one whole
+# run at a time, then the project's own checks once both tops exist. A level's run
+# or a check stops nothing: everything is run and the target fails at the end if any
+# verdict is below OPEN or any check fails.
+SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node mrn_switch_revb mrn_node_revb
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie
 
 .PHONY: signoff layouts
-layouts: gds-tile gds-switch gds-node
+layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb
 
 signoff: layouts
 	@status=0; \
@@ -59,5 +61,5 @@ signoff: layouts
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
