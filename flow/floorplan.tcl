@@ -156,6 +156,7 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
+level_step taps
 
 # Pins
 proc port_bits {block pattern} {

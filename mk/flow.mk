@@ -43,6 +43,15 @@ flow_prev_fill := detail_route
 flow_extra_global_place := flow/scan_stitch.tcl
 flow_extra_detail_route := tools/hooks/routed_repair.tcl
 
+# The top's own steps, by the stage that sources them
+flow_node_steps_floorplan := flow/node/partitions.tcl flow/node/gaps.tcl
+flow_node_steps_pdn := flow/node/pdn.tcl
+flow_node_steps_global_place := flow/node/regions.tcl flow/node/scan_order.tcl
+flow_node_steps_repair_design := flow/node/repair_timing.tcl
+flow_node_steps_cts := flow/node/clock_trunk.tcl
+flow_node_steps_global_route := flow/node/port_buffers.tcl
+flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2)))
+
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)
 flow_sdc_files = $(sort $(wildcard constraints/$(call flow_design,$(1)).*.sdc)) constraints/mrn_variation.sdc
 
@@ -54,7 +63,7 @@ flow_env = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_DESIGN=$(call flow_design,$(1
 
 # Inputs of a stage, by content
 flow_inputs = flow/$(2).tcl $(FLOW_COMMON) $(call flow_settings,$(1)) \
-	$(flow_extra_$(2)) $(call flow_sdc_files,$(1)) \
+	$(call flow_extra,$(1),$(2)) $(call flow_sdc_files,$(1)) \
 	$(if $(flow_prev_$(2)),$(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(flow_prev_$(2))).odb,$(call flow_netlist,$(1)))
 
 # Rewrites the stamp only when the hash differs, so make sees a change of content alone

@@ -21,12 +21,6 @@ $(FLOW_BUILD)/mrn_$(1)/stamps/views.sha: FORCE $$(node_view_files_$(1))
 
 $$(NODE_DBS_$(1)): export FLOW_PARTITION_VIEWS = $(abspath $(NODE_VIEWS))
 $$(NODE_DBS_$(1)): $(FLOW_BUILD)/mrn_$(1)/stamps/views.sha
-$(FLOW_BUILD)/mrn_$(1)/1_floorplan.odb: flow/node/partitions.tcl
-$(FLOW_BUILD)/mrn_$(1)/3_pdn.odb: flow/node/pdn.tcl
-$(FLOW_BUILD)/mrn_$(1)/4_global_place.odb: flow/node/regions.tcl flow/node/scan_order.tcl
-$(FLOW_BUILD)/mrn_$(1)/5_repair_design.odb: flow/node/repair_timing.tcl
-$(FLOW_BUILD)/mrn_$(1)/7_cts.odb: flow/node/clock_trunk.tcl
-$(FLOW_BUILD)/mrn_$(1)/8_global_route.odb: flow/node/port_buffers.tcl
 
 # The GDS takes the partitions' own layouts
 FLOW_GDS_EXTRA_LEFS_$(1) = $(abspath $(NODE_VIEWS)/mrn_tile/views/mrn_tile.lef $(NODE_VIEWS)/mrn_$(2)/views/mrn_switch.lef)

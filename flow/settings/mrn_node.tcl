@@ -60,7 +60,11 @@ set channel(gap) 6.048
 set channel(lane) 24.3
 lassign $partition_size(mrn_tile) tile_w tile_h
 lassign $partition_size(mrn_switch) switch_w switch_h
-# The narrower Rev B switch stays centred, so the gaps beside it widen.
+# The halo is half the Rev A gap, so the gaps beside the Rev A switch hold no rows
+# and carry only the straight wires between the tiles' and the switch's faces.
+# The narrower Rev B switch stays centred, so the gaps beside it widen, and the
+# rows left in them are taken out after the taps (flow/node/gaps.tcl).
+set floorplan(macro_halo) [expr {$channel(gap) / 2.0}]
 set channel(gap) [expr {$channel(gap) + ($rev_a_switch_w - $switch_w) / 2.0}]
 set rev_b_height [expr {$channel(south) + 2 * $tile_h + $channel(mid) + $channel(lane)}]
 set channel(rev_b_strip) [expr {0.54 * ceil(0.06 * $rev_b_height / 0.94 / 0.54)}]
@@ -77,9 +81,6 @@ set floorplan(core_space) 0.54
 # off to keep a sum of exact sizes from gaining a site.
 set floorplan(core_size) [list [expr {$node_w - 2 * $floorplan(core_space) - 0.001}] [expr {$node_h - 2 * $floorplan(core_space) - 0.001}]]
 set floorplan(max_layer) M7
-# The halo is half a plain gap, so the gaps beside the switch hold no rows and
-# carry only the straight wires between the tiles' and the switch's faces.
-set floorplan(macro_halo) [expr {$channel(gap) / 2.0}]
 
 # Partition places: column, row and orientation
 # Tiles sit at the corners of a 2x2 grid with their inner corners toward the
@@ -118,8 +119,12 @@ set pin_layers(vertical) {M5 M7}
 
 # Power grid
 # Over a partition only M7 is free, so the M7 straps cross the partitions and
-# meet their M6 pins. In the top's own regions the rails climb through sparse
-# M5 and M6 straps, which leave most of M5 to the vertical link runs.
+# meet their M6 pins. In the top's own regions the rails climb through M5 straps
+# every 5.4 um and M6 straps every 10.8 um, which leave most of M5 to the
+# vertical link runs. At a 10.8 um M5 pitch the cells midway between two straps
+# in the west strip dropped 1.37% on VDD, over the rails alone. The 63 M5 pitches
+# are centred on the core, so that no cell lies more than 0.5 um beyond the last
+# strap at either edge, where the east strip's port stages sit.
 # The drop analysis draws a partition's whole current from the point of each of
 # its M6 supply pins that lies at the partition's centre, and the M6 between
 # that point and the nearest M7 strap then sets the drop. The tile columns'
@@ -134,7 +139,7 @@ lassign $partition_size(mrn_tile) tile_w
 set partition_centre [expr {$channel(west) + $tile_w / 2.0}]
 set pdn(m7_pitch) 10.4
 set pdn(straps) [list \
-  {M5 0.12 0.072 10.8 2.0} \
+  {M5 0.12 0.072 5.4 0.486} \
   {M6 0.288 0.096 10.8 2.0} \
   [list M7 0.544 0.096 $pdn(m7_pitch) [expr {fmod($partition_centre - 0.32 - 0.54, $pdn(m7_pitch))}]] \
   [list M7 0.544 1.536 [expr {9 * $pdn(m7_pitch)}] [expr {$partition_centre - 1.04 - 0.54}] 3 POWER] \
@@ -171,7 +176,7 @@ set port_regions [list \
   [list u_up0 0.54 [expr {$lower_top - 52.0}] $channel(west) [expr {$lower_top - 25.5}]] \
   [list u_up1 0.54 [expr {$upper_bottom + 25.5}] $channel(west) [expr {$upper_bottom + 50.25}]] \
   [list u_up3 0.54 [expr {$upper_bottom + 50.25}] $channel(west) [expr {$upper_bottom + 80.0}]] \
-  [list u_br0 0.54 0.54 $channel(west) $channel(south)] \
+  [list u_br0 0.54 0.54 $channel(west) [expr {$channel(south) + 13.0}]] \
   [list u_br1 [expr {$channel(west) + 35.0}] 0.54 [expr {$channel(west) + 95.0}] 10.26] \
   [list u_br2 $east_x [expr {$lower_top - 30.0}] [expr {$node_w - 0.54}] [expr {$lower_top + 4.5}]] \
   [list u_br3 $east_x [expr {$upper_bottom - 4.5}] [expr {$node_w - 0.54}] [expr {$upper_bottom + 30.0}]] \
@@ -280,6 +285,7 @@ set fill(cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L 
 
 # Steps of the top's own
 set level_steps(macros) [file dirname [info script]]/../node/partitions.tcl
+set level_steps(taps) [file dirname [info script]]/../node/gaps.tcl
 set level_steps(pdn) [file dirname [info script]]/../node/pdn.tcl
 set level_steps(global_place) [file dirname [info script]]/../node/regions.tcl
 set level_steps(scan_order) [file dirname [info script]]/../node/scan_order.tcl
