@@ -8,8 +8,14 @@
 
 CHECK_BUILD := $(BUILD)/checks
 CHECK_FROM ?= flow
-CHECK_LEVELS := tile switch node
 CHECK_CORNERS := SS FF
+
+# Levels of both revisions, by module, and the tops
+CHECK_ALL_LEVELS := tile switch node switch_revb node_revb
+CHECK_TOPS := node node_revb
+check_module_switch_revb := mrn_switch
+check_module_node_revb := mrn_node
+check_module = $(or $(check_module_$(1)),mrn_$(1))
 
 check_netlist = $(or $(CHECK_NETLIST_$(1)),$(if $(filter signoff,$(CHECK_FROM)),$(BUILD)/signoff/mrn_$(1)/layout/final.v,$(BUILD)/flow/mrn_$(1)/10_fill.v))
 check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(if $(filter signoff,$(CHECK_FROM)),$(BUILD)/signoff/mrn_$(1)/parasitics/$(2).spef,$(BUILD)/flow/mrn_$(1)/10_fill.spef))
@@ -17,6 +23,8 @@ check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(if $(filter signoff,$(CHECK_FROM)),$
 # Partition instances of each level, as instance=level
 CHECK_PARTS_node := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_switch=switch
 CHECK_PART_LEVELS_node := tile switch
+CHECK_PARTS_node_revb := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_switch=switch_revb
+CHECK_PART_LEVELS_node_revb := tile switch_revb
 
 check_netlists = $(call check_netlist,$(1)) $(foreach part,$(CHECK_PART_LEVELS_$(1)),$(call check_netlist,$(part)))
 check_spefs = . $(call check_spef,$(1),$(2)) $(foreach part,$(CHECK_PARTS_$(1)),$(word 1,$(subst =, ,$(part))) $(call check_spef,$(word 2,$(subst =, ,$(part))),$(2)))
@@ -31,6 +39,12 @@ CHECK_CHAINS_node := 24
 CHECK_OWN_CHAINS_tile := 4
 CHECK_OWN_CHAINS_switch := 4
 CHECK_OWN_CHAINS_node := 4
+CHECK_CLOCKS_switch_revb := $(CHECK_CLOCKS_switch)
+CHECK_CLOCKS_node_revb := $(CHECK_CLOCKS_node)
+CHECK_CHAINS_switch_revb := $(CHECK_CHAINS_switch)
+CHECK_CHAINS_node_revb := $(CHECK_CHAINS_node)
+CHECK_OWN_CHAINS_switch_revb := $(CHECK_OWN_CHAINS_switch)
+CHECK_OWN_CHAINS_node_revb := $(CHECK_OWN_CHAINS_node)
 CHECK_MAX_LATENCY_PS ?= 600
 CHECK_MAX_SKEW_PS ?= 100
 CHECK_SLVT_MAX_PCT ?= 35
@@ -50,7 +64,8 @@ check_verdict = verdict=$$$$(grep "^$(1):" $(2) | tail -n 1); \
 # $(call check_session,SCRIPT,KIND,LEVEL,MODE,CORNER,EXTRA ENVIRONMENT)
 define check_session
 log=$(CHECK_BUILD)/$(2)/mrn_$(3)/$(4)_$(5).log; \
-$(6) CHECK_TOP=mrn_$(3) CHECK_MODE=$(4) CHECK_CORNER=$(5) CHECK_SDC=constraints/mrn_$(3).$(4).sdc \
+$(6) CHECK_TOP=$(call check_module,$(3)) CHECK_MODE=$(4) CHECK_CORNER=$(5) \
+  CHECK_SDC=constraints/$(call check_module,$(3)).$(4).sdc \
   CHECK_NETLISTS="$(call check_netlists,$(3))" CHECK_SPEFS="$(call check_spefs,$(3),$(5))" \
   CHECK_OUT=$(CHECK_BUILD)/$(2)/mrn_$(3) CHECK_THREADS=$(CHECK_THREADS) \
   $(call check_timing_session,$(1),$$$$log); rc=$$$$?; \
@@ -80,7 +95,7 @@ clock-tree-$(1):
 	exit $$$$status
 
 slvt-share-$(1):
-	@python3 scripts/slvt_share.py --top mrn_$(1) $(addprefix --netlist ,$(call check_netlists,$(1))) \
+	@python3 scripts/slvt_share.py --top $(call check_module,$(1)) $(addprefix --netlist ,$(call check_netlists,$(1))) \
 	  $(addprefix --macro ,$(CHECK_MACROS)) --max-pct $(CHECK_SLVT_MAX_PCT)
 
 # Chains traced in the netlist give each chain's length; the simulation then shifts a random
@@ -88,7 +103,7 @@ slvt-share-$(1):
 scan-shift-$(1):
 	@for model in $(CHECK_CELL_MODELS); do test -f $$$$model || { echo "scan shift: missing $$$$model"; exit 1; }; done
 	@mkdir -p $(CHECK_BUILD)/scan_shift/mrn_$(1)
-	@python3 scripts/scan_chains.py --top mrn_$(1) $(addprefix --netlist ,$(call check_netlists,$(1))) \
+	@python3 scripts/scan_chains.py --top $(call check_module,$(1)) $(addprefix --netlist ,$(call check_netlists,$(1))) \
 	  --chains $(CHECK_CHAINS_$(1)) --own-chains $(CHECK_OWN_CHAINS_$(1)) $(addprefix --clock ,$(CHECK_CLOCKS_$(1))) \
 	  --out $(CHECK_BUILD)/scan_shift/mrn_$(1)
 	@dir=$(CHECK_BUILD)/scan_shift/mrn_$(1); \
@@ -104,13 +119,9 @@ scan-shift-$(1):
 	echo "scan shift mrn_$(1): PASS"
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
+$(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call check_level_rules,$(level))))
 
-# Levels of both revisions, by module, and each top's switch
-CHECK_ALL_LEVELS := tile switch node switch_revb node_revb
-check_module_switch_revb := mrn_switch
-check_module_node_revb := mrn_node
-check_module = $(or $(check_module_$(1)),mrn_$(1))
+# Each top's switch and the partitions' views
 check_switch_node := switch
 check_switch_node_revb := switch_revb
 check_views = $(or $(NODE_VIEWS),$(BUILD)/flow)
@@ -185,12 +196,12 @@ revision-tie:
 	  --lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
 	  --stamp $(BUILD)/flow/mrn_node/stamps/views.sha --stamp $(BUILD)/flow/mrn_node_revb/stamps/views.sha
 
-# Whole checks: the hierarchy for timing and the clock tree, every level for the rest
+# Whole checks: each top's hierarchy for timing and the clock tree, every level for the rest
 .PHONY: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final checks
-flat-timing: flat-timing-node
-clock-tree: clock-tree-node
-slvt-share: $(foreach level,$(CHECK_LEVELS),slvt-share-$(level))
-scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
+flat-timing: $(foreach level,$(CHECK_TOPS),flat-timing-$(level))
+clock-tree: $(foreach level,$(CHECK_TOPS),clock-tree-$(level))
+slvt-share: $(foreach level,$(CHECK_ALL_LEVELS),slvt-share-$(level))
+scan-shift: $(foreach level,$(CHECK_ALL_LEVELS),scan-shift-$(level))
 reset-xcheck: $(foreach level,$(CHECK_ALL_LEVELS),reset-xcheck-$(level))
 floorplan-final: $(foreach level,$(CHECK_ALL_LEVELS),floorplan-final-$(level))
 checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie
