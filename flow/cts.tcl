@@ -100,6 +100,9 @@ if {[llength $macro_clocks] > 0} {
   detailed_placement
 }
 
+# Steps of a level's own on the built tree, ahead of the repairs
+level_step tree_built
+
 # Port budgets now count from the tree's mean arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1

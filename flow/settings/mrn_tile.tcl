@@ -55,6 +55,7 @@ set pdn(macro_connects) {{M4 M5 {}} {M5 M6 {}}}
 set scan(chains) 4
 set scan(flop_pattern) DFFHQN*
 set scan(scan_flop) SDFHx1_ASAP7_75t_R
+set scan(reorder_clock) core_clk
 
 # Timing
 set timing(case_free_ports) {scan_en}
@@ -79,6 +80,9 @@ set cts(macro_clock_levels) 1
 set cts(macro_clock_buffer) BUFx16f_ASAP7_75t_L
 set cts(setup_margin) 10
 set cts(hold_margin) 10
+# Once the tree stands, the chains are ordered along it, so that a hop between
+# flops of different clock gates is rare and hold repair has little to pad.
+set level_steps(tree_built) [file dirname [info script]]/../scan_reorder.tcl
 
 # Routing
 set route(clock_min_layer) M4
