@@ -21,10 +21,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["tb/fakeregfile_128x64.sv"]
 
-# Port budgets, as shares of the period, as the constraints set them
+# Port budgets, as shares of the period, as the constraints set them. The inputs'
+# minimum of 28 ps lies within 3% of the functional period (28.3 ps).
 [[timing.port]]
 name = ["up_valid", "up_flit*", "ack_valid*", "ack_tag*", "br_credit", "rst_n", "tile_id*", "range_lo*", "range_hi*"]
-input_pct = [0, 60]
+input_pct = [3, 60]
 
 [[timing.port]]
 name = ["up_credit", "up_ack_valid", "up_ack_tag*", "br_valid", "br_flit*", "err*"]
@@ -36,11 +37,11 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = "grant"
-input_pct = [0, 30]
+input_pct = [3, 30]
 
 [[timing.port]]
 name = ["xb_valid", "xb_flit*", "scan_in*"]
-input_pct = [0, 50]
+input_pct = [3, 50]
 
 [[timing.port]]
 name = "*"
