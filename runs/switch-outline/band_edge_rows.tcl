@@ -6,11 +6,11 @@ if {$stage eq "global_place"} {
   set core [$block getCoreArea]
   set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
   lassign $place(band_edge_strips) half_band strip density
-  set x1 [expr {[$core xMin] / double($dbu)}]
-  set x2 [expr {[$core xMax] / double($dbu)}]
   foreach {y1 y2} [list [expr {$middle - $half_band - $strip}] [expr {$middle - $half_band}] \
                         [expr {$middle + $half_band}] [expr {$middle + $half_band + $strip}]] {
-    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+    set blockage [odb::dbBlockage_create $block [$core xMin] [expr {round($y1 * $dbu)}] \
+      [$core xMax] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $density
     puts [format "place: at most %s%% of the rows from %.2f to %.2f um" $density $y1 $y2]
   }
 } else {
