@@ -50,7 +50,9 @@ flow_node_steps_global_place := flow/node/regions.tcl flow/node/scan_order.tcl
 flow_node_steps_repair_design := flow/node/repair_timing.tcl
 flow_node_steps_cts := flow/node/clock_trunk.tcl
 flow_node_steps_global_route := flow/node/port_buffers.tcl
-flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2)))
+# A partition's own steps, by level and stage
+flow_steps_tile_cts := flow/scan_reorder.tcl
+flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
 
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)
 flow_sdc_files = $(sort $(wildcard constraints/$(call flow_design,$(1)).*.sdc)) constraints/mrn_variation.sdc
