@@ -10,19 +10,20 @@ import sys
 RULES = [
     ("fill and tap", None, r"(FILLER|TAPCELL|DECAP)"),
     ("macros", None, r"fakeregfile_"),
+    ("partitions", r"u_(tile\d|switch)$", r"mrn_(tile|switch)$"),
     ("flops", None, r"(SDF|DFF|DHL|ASYNC_DFF)"),
     ("clock tree", None, r"ICG"),
-    ("clock tree", r"(clkbuf_|clkload|sram_clock_buffer_)", r"(BUF|INV|CKINV)"),
+    ("clock tree", r"(clkbuf_|clkload|sram_clock_buffer_|clock_)", r"(BUF|INV|CKINV)"),
     ("hold and delay", r"hold\d+$", r"(BUF|INV|HB)"),
-    ("port buffers", r"(input\d+|output\d+|scan_out_buffer_\d+)$", r"BUF"),
-    ("repeaters", r"wire\d+$", r"(BUF|INV|CKINV)"),
-    ("repair buffers", r"(rebuffer|load_slew|max_cap|max_length|split|fanout)\d+$", r"(BUF|INV|CKINV)"),
+    ("port buffers", r"(input\d+|output\d+|scan_out_buffer_\d+|port_buffer_\S+)$", r"BUF"),
+    ("repeaters", r"(wire\d+|bank_\d+_\d+)$", r"(BUF|INV|CKINV|HB)"),
+    ("repair buffers", r"(rebuffer|load_slew|max_cap|max_length|split|fanout)\d+$", r"(BUF|INV|CKINV|HB)"),
     ("tie cells", None, r"TIE(HI|LO)"),
     ("logic", r"(_\d+_|remap\d+|clone\d+)$", None),
 ]
 
 KINDS = ["logic", "flops", "clock tree", "hold and delay", "repair buffers", "port buffers",
-         "repeaters", "tie cells", "macros"]
+         "repeaters", "tie cells", "macros", "partitions"]
 
 COMPILED = [(kind, re.compile(name) if name else None, re.compile(master) if master else None)
             for kind, name, master in RULES]
