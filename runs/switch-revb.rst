@@ -5,8 +5,9 @@ The Rev B switch (``mrn_switch_revb``) is the Rev A netlist in a die of
 55.188 x 122.04 um: the Rev A height, the same face pins in the same tile
 windows, the same 20.4 um band without rows across the midline, and 4.86 um
 less width. The level was built with ``make flow-switch_revb-detail_route``
-(``BUILD=/var/cache/kaolin-h1``, three threads) on commit 1df9ef8. It does not
-route, so no GDS, views or sign-off run exist for it, and the rows below are
+(``BUILD=/var/cache/kaolin-h1``, three threads) on commit 1df9ef8, and again
+on cb2ec81, whose settings differ only in a comment, with the same figures. It
+does not route, so no GDS, views or sign-off run exist for it, and the rows below are
 the stage reports.
 
 ==================  ==========  ==========  ==========  ==================
@@ -140,5 +141,9 @@ share of tracks that Rev A gives it, which at the Rev A height is a die of
 about 58.3 um, 2.9% less area than Rev A, against the 8.1% asked for. The
 Rev B outline stays open: it needs either the wider switch (and the Rev B
 top's switch size with it), another vertical layer in the band, or other
-windows. Not run: the whole sign-off of the Rev B switch, its views and GDS,
-and the function and project groups of the 58.32 um trial.
+windows. The 58.32 um trial also passed the function group (design, bench,
+coverage, mutants, gate simulation) and the lock check. Its record check,
+run alone, had no figure to compare and failed, and no whole sign-off of the
+trial was run, so the trial is not signed off. Not run
+for the 55.188 um switch: views, GDS and any sign-off group, since it has no
+routed layout.
