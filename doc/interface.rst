@@ -46,9 +46,12 @@ Ports
 
 All link ports are sampled and driven on the rising edge of ``core_clk``. The
 APB ports belong to ``apb_clk``. Budgets are the external delays from the
-requirements, measured from the clock edge at the pin. An input budget is the
-time after the edge at which the input arrives, and an output budget is the
-time that the outside needs before the next edge. Ports named with ``K`` exist
+requirements. They count from the node's clock as a neighbour sees it, which
+is the mean clock arrival over every register of the node, the partitions'
+registers included. An input budget is the time after that edge at which the
+input arrives, and an output budget is the time that the outside needs before
+the next edge. Every port stage register sits beside its pins, so that an
+output path is a clock-to-output delay and a short wire. Ports named with ``K`` exist
 for K = 0 to 3, and those named with ``J`` for J = 0 to 3.
 
 .. list-table:: Top ports of ``mrn_node``

@@ -35,13 +35,12 @@ foreach partition $partitions {
 
 # Partition outlines
 # The floorplan step stops when a view differs from these. Rev B's switch keeps
-# the Rev A height, so both faces still span the tiles' windows, and gives up 8%
-# of its area in width.
+# the Rev A height, so both faces still span the tiles' windows, and is narrower.
 set partition_size(mrn_tile) {115.074 100.44}
 set partition_size(mrn_switch) {60.048 122.04}
 set rev_a_switch_w [lindex $partition_size(mrn_switch) 0]
 if {$revision eq "B"} {
-  set partition_size(mrn_switch) {55.188 122.04}
+  set partition_size(mrn_switch) {58.32 122.04}
 }
 
 # Regions around the partitions
@@ -119,9 +118,9 @@ set pin_layers(vertical) {M5 M7}
 
 # Power grid
 # Over a partition only M7 is free, so the M7 straps cross the partitions and
-# meet their M6 pins. In the top's own regions the rails climb through M5 straps
-# every 5.4 um and M6 straps every 10.8 um, which leave most of M5 to the
-# vertical link runs. At a 10.8 um M5 pitch the cells midway between two straps
+# meet their M6 pins. In the top's own regions the rails climb through M5 and M6
+# straps every 5.4 um, which leave most of M5 and M6 to the link runs. With M6
+# at 10.8 um, branch 1's repeater bank in the west strip dropped 1.36% on VSS. At a 10.8 um M5 pitch the cells midway between two straps
 # in the west strip dropped 1.37% on VDD, over the rails alone. The 63 M5 pitches
 # are centred on the core, so that no cell lies more than 0.5 um beyond the last
 # strap at either edge, where the east strip's port stages sit.
@@ -140,7 +139,7 @@ set partition_centre [expr {$channel(west) + $tile_w / 2.0}]
 set pdn(m7_pitch) 10.4
 set pdn(straps) [list \
   {M5 0.12 0.072 5.4 0.486} \
-  {M6 0.288 0.096 10.8 2.0} \
+  {M6 0.288 0.096 5.4 2.0} \
   [list M7 0.544 0.096 $pdn(m7_pitch) [expr {fmod($partition_centre - 0.32 - 0.54, $pdn(m7_pitch))}]] \
   [list M7 0.544 1.536 [expr {9 * $pdn(m7_pitch)}] [expr {$partition_centre - 1.04 - 0.54}] 3 POWER] \
 ]

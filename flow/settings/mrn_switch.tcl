@@ -59,6 +59,7 @@ set pdn(macro_connects) {}
 set scan(chains) 4
 set scan(flop_pattern) DFFHQN*
 set scan(scan_flop) SDFHx1_ASAP7_75t_R
+set scan(reorder_clock) core_clk
 
 # Timing
 set timing(case_free_ports) {scan_en}
@@ -82,6 +83,10 @@ set cts(macro_clock_pins) {}
 set cts(macro_clock_levels) 1
 set cts(setup_margin) 10
 set cts(hold_margin) 10
+# Once the tree stands, the chains are ordered along it and each ends beside its
+# scan_out pin. Stitched by location, chain 1 ended far from its pin, and the flat
+# timing of the node missed by 1.0 ps at SS on scan_out[17].
+set level_steps(tree_built) [file dirname [info script]]/../scan_reorder.tcl
 
 # Routing
 set route(clock_min_layer) M4

@@ -1,10 +1,10 @@
-# Rev B switch: Rev A's settings in an outline 8% smaller in area
+# Rev B switch: Rev A's settings in a narrower outline
 source [file dirname [info script]]/mrn_switch.tcl
 
 # Floorplan
 # The height stays, so each face still spans both tile windows at the Rev A pin
-# heights. The width drops from 60.048 to 55.188 um (6,735 um2 against 7,328, 8.1%
-# less). The 2,419 nets across the midline then take about 94% of the M3 and M5
-# tracks, against 86% in Rev A, and the rows beside the band do not route at that
-# share (record switch-revb-1).
-set floorplan(core_size) {54.108 120.96}
+# heights. About 2,420 nets cross the midline, 2,304 of them flit bits that must,
+# and they need about the share of M3 and M5 tracks that Rev A gives them. At
+# 55.188 um (8.1% less area) they take 94% and the rows beside the band never
+# routed; 58.32 um (7,117 um2, 2.9% less) routes clean (record switch-revb-1).
+set floorplan(core_size) {57.24 120.96}
