@@ -6,9 +6,10 @@ requirements and the plan, and each finding below came with a failing case.
 A second review worked the reset and protocol cases again after the first
 fixes, and the change of the allocator to an age-ranked rule was reviewed in
 turn by working the starvation cases through it. Each row gives the case, its
-severity, the fix or the reason for none, and the run that covers it. Runs
-marked planned do not exist yet. The others are existing testbench runs or
-model checks.
+severity, the fix or the reason for none, and the testbench run, model check,
+project check or layout run that covers it. The change of the Rev B switch
+outline was reviewed in the same way, and the layouts added findings of their
+own.
 
 First review of the plan
 ------------------------
@@ -82,7 +83,8 @@ First review of the plan
      - Every west and east pin stays below 80% of the Rev A height, and the
        outer link windows lie within 50 um of the tile's inner corner. The
        highest west pin is now 7 um below that line.
-     - floorplan check in CI for both revisions (planned)
+     - floorplan check of the placed and the final layout of both tops
+       (Rev A below 80% of its height, Rev B within its southern 85%)
    * - 1.7
      - A 12 um channel gives 437 tracks on M4 and M6 for 587 wires, so Rev
        B's north band cannot carry link 3 and a plain mid channel cannot
@@ -92,8 +94,8 @@ First review of the plan
        at 75% use gives 21.5 um for 589 wires, not the plan's 20 um, so link
        channels are 22 um and vertical link strips 17 um. The north band
        keeps 22 um for link 3 in Rev B.
-     - global route of the top with no overflow in both revisions, channel
-       widths in the floorplan check (planned)
+     - global route of both tops (node-ir-1, release-1.0), channel widths
+       between every pair of facing partitions in the floorplan check
    * - 1.8
      - Each switch face needs two tile windows across the mid channel and
        2,304 crossbar wires cross its midline. At 13,000 cells and 48% the
@@ -238,9 +240,13 @@ names the run that shows it.
        the link's tracks.
      - serious
      - The south strip is 27 um (100 rows) and holds branch 1's stage under
-       link 2's lane. No port stage lies in a lane that a link runs along,
-       so branch 0's stage moved beside tile 0's branch window.
-     - node-route-plan (9,299 markers), node-route-1 (0 markers)
+       link 2's lane. Branch 0's stage first moved beside tile 0's branch
+       window, and then, so that its outputs leave from beside their pins,
+       into the south-west corner with 13 um of the west strip above it,
+       where link 2's wires pass over it.
+     - node-route-plan (9,299 markers), node-route-1 (0 markers), node-ir-1
+       (corner stage, 3 to 9 markers at global route, 0 after detailed
+       route)
    * - 4.2
      - Links 2 and 3 need repeaters, as the plan says, but link 3's lane was
        given room for its wires only. With repeater banks in a 20 um lane
@@ -255,7 +261,68 @@ names the run that shows it.
        margin, and the tiles' windows as built are 50 um, so a face needs
        120 um. The last 4.5 um of each window would face the plain gap.
      - serious
-     - Open. The Rev B switch is not laid out. The Rev B top was routed with
-       a throw-away abstract whose tile-facing pins are pressed into 10.5 to
-       55.5 um off the midline.
-     - node-revb-1 (one marker at global route, on that abstract)
+     - The Rev B switch keeps the Rev A height and pin heights and gives up
+       width instead (review of the Rev B switch outline, below).
+     - switch-revb-1, release-1.0
+
+Review of the Rev B switch outline
+----------------------------------
+
+The decision to keep the tiles' windows and take the Rev B switch's 8% from its
+width (55.188 x 122.04 um) was reviewed against the requirements and the plan
+before the switch was laid out again. The reviewer worked the face pins (1,160
+a window), the crossbar cut, the gaps, the grid, the clock and the pin lines
+through it, and found two serious and three minor faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 5.1
+     - The requirements set 48% for Rev A and 52% for Rev B as targets. The
+       synthesized switch area (1,660.6 um2) gives 25.4% in the 55.188 um
+       core; 52% would need a 26.4 um wide core, 1,283 tracks for 2,304
+       crossing wires.
+     - serious
+     - None possible with these faces and this crossbar, and no logic is added
+       to reach a size. The miss stands in signoff/pending and in the
+       floorplan check's known misses, with the figure of the outline taken.
+     - floorplan check of mrn_switch_revb (known miss), release-1.0
+   * - 5.2
+     - At 55.188 um the cut needs 2,304 / (0.75 x 48.61) = 63.2 um by the
+       plan's own sizing, and takes 88% to 90% of the M3 and M5 tracks, with
+       no routed evidence beside Rev A's 80%.
+     - serious
+     - Shown: the 55.188 um switch stopped at 2,721 violations in the rows
+       beside the band, and six settings changes did not close it. The Rev B
+       switch is 58.32 um wide (2.9% smaller) and routes clean; the 8%
+       target stands in signoff/pending.
+     - switch-revb-1, switch-outline
+   * - 5.3
+     - With 8.478 um gaps and the halo at half a gap, either rows remain in
+       the gaps or the halo shrinks the mid channel and strips by 17%.
+     - minor
+     - The halo stays half the Rev A gap, and a step after the taps takes
+       the rows left in the gaps beside the switch out (752 rows in the
+       first Rev B build).
+     - floorplan log of mrn_node_revb (``gaps:`` line)
+   * - 5.4
+     - Starting utilization is over the core, which shrinks 8.25% where the
+       die shrinks 8.09%.
+     - minor
+     - Accepted. The figures are over the core.
+     - floorplan check
+   * - 5.5
+     - The plan's Rev B section, sizes and margins, regions and clock
+       padding still describe the 112.32 um switch.
+     - minor
+     - Rewritten for the outline taken. The trunk's switch leg is built by
+       the same script against the Rev B switch's own tree, and the flat
+       clock check runs on the Rev B top.
+     - clock tree check of mrn_node_revb, release-1.0
+

@@ -635,13 +635,30 @@ slow corner, not on the workload.
      - 0.40% VDD, 0.27% VSS
      - switch-route-1b
    * - top
-     - M5, M6 and M7 at 10.8 um
-     - not run
-     -
+     - M5 and M6 at 5.4 um in the top's own regions, M7 at 10.4 um with a
+       VSS and VDD pair at each partition's centre, 21 cuts at every M6 and M7
+       crossing
+     - 1.20% VDD, 1.36% VSS (M6 at 10.8 um)
+     - node-ir-1
 
 The tile first read 0.96% with a 5.4 um M5 pitch, with its worst spots at the
 top of the SRAM channels. Halving the pitch and giving each SRAM straps of its
 own brought it within the partition's 0.6%.
+
+The top's grid is set by how the drop analysis sees a partition. It draws the
+partition's whole current from one node on each of its M6 supply pins, at the
+partition's centre x, and the M6 between that node and the nearest crossing
+M7 strap, with that crossing's cuts, sets the partition's drop. With M7 at a
+10.8 um pitch the nearest strap crossed tiles 2 and 3 3.0 um from their centre,
+and they read 3.35% (release-1). The tile columns' centres lie 187.206 um apart
+and the switch's halfway between, so at a 10.4 um pitch a VSS and VDD pair lies
+0.32 um either side of every centre. A second pair per column, the other way
+round, gives each rail a second path, and the tiles then read 0.29% on VDD and
+0.53% on VSS. The top's own cells set the rest: the M5 and M6 straps in the
+strips and channels are 5.4 um apart, and the 63 M5 pitches are centred on the
+core so that no cell at either edge is more than 0.5 um past a strap. Branch
+1's repeater bank beside tile 1's window is the densest load of the top's own
+(node-ir-1).
 
 Floorplan
 ---------
@@ -873,8 +890,10 @@ Link routes
 * Link 3 enters just above link 1's pins, rises in the west strip, runs east
   in its lane in the north band and comes down the east strip to tile 3.
 * Branches 2 and 3 leave straight east beside their windows near mid-height.
-* Branch 0's stage sits beside tile 0's branch window and drives its pins
-  down the west strip to the south-west corner.
+* Branch 0 runs from tile 0's branch window down the west strip to its stage
+  in the south-west corner, beside its pins, so that the stage's outputs see
+  a clock-to-output delay and a short wire (node-ir-1). Link 2's wires pass
+  over the stage from their west pins.
 * Branch 1 leaves tile 1 through a repeater bank beside its window, turns
   into the mid channel at a second bank and goes down over tile 0 on M7 to
   the south pins under tile 0, in a band of 55 um.
@@ -947,20 +966,53 @@ Rev B
 
 Rev B gives the north neighbour a full-width strip of 6% of the height. Six
 percent of the Rev A height is 17.40 um, rounded up to 17.82 um so that both
-cores keep whole row pairs. The tiles keep their Rev A layouts and positions,
-and the north band gives up the strip and keeps link 3's lane. The APB block
-and the reset synchronizers move into the centre column above the switch. West,
-south and east pins keep their places, and the north pins keep their x and
-follow the new edge.
+cores keep whole row pairs, and the Rev B die is 342.252 x 272.16 um. The tiles
+keep their Rev A layouts and positions, and the north band gives up the strip
+and keeps link 3's lane. The APB block and the reset synchronizers move into the
+centre column above the switch. West, south and east pins keep their places, and
+the north pins keep their x and order and follow the new edge.
 
-The switch is to be laid out again in an outline 8% smaller, 60.048 x
-112.32 um. That outline cannot span the tiles' windows. A face needs 120 um
-(10.5 to 60 um each side of the midline), and Rev B gives 112.32 um, so the
-last 4.5 um of each tile window would face the plain gap beside the switch's
-corners. The Rev B run used a throw-away abstract with the tile-facing pins
-pressed into 10.5 to 55.5 um off the midline, and its global route left one
-marker (node-revb-1). The Rev B switch layout does not exist yet, and how its
-faces meet the 50 um windows is open.
+The Rev A switch outline, the tiles' switch windows and the Rev B switch were
+decided together. The tiles' windows stay as laid out (0.5 to 50 um from each
+inner corner), so a switch face needs the Rev A height of 122.04 um, and the
+Rev B switch can only give up width. Every flit bit crosses the switch's
+horizontal midline, and about 2,420 nets cross it in all, 2,304 of them flit
+bits that cannot be moved off it. At the Rev A width they take 86% of the M3
+and M5 tracks, and the switch routes with a 20.4 um band free of rows along the
+midline. The outline 8% smaller in area, 55.188 um wide, puts them at 94%. Its
+band routes, but the rows beside the band, which every crossing still passes and
+whose cells take M3 for their pins, stopped at 2,721 violations, and none of
+six settings changes closed them (switch-revb-1). At 58.32 um (7,117 um2, 2.9%
+less area than Rev A) the switch routes clean, and Rev B takes that outline.
+The 8% target is not met, and the Rev B switch starts at 24.0% utilization
+against the requirements' 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rev A
+     - Rev B
+   * - die (um)
+     - 342.252 x 289.98
+     - 342.252 x 272.16
+   * - north band (um)
+     - 42.12 (24.3 lane, 17.82 strip)
+     - 24.3 (lane)
+   * - switch outline (um)
+     - 60.048 x 122.04
+     - 58.32 x 122.04
+   * - gaps beside the switch (um)
+     - 6.048
+     - 6.912
+   * - APB block and reset synchronizers
+     - north band, above link 3's lane
+     - centre column, above the switch
+
+The switch stays centred on the centre column and on the mid channel, so its
+faces meet the tiles' windows at the Rev A pin heights, and the gaps beside it
+widen. The halo stays half the Rev A gap, and a step after the taps takes the
+rows that the wider gaps leave out of them.
 
 Partition port budgets
 ----------------------
