@@ -72,14 +72,21 @@ Fix
    * - so_ir3
      - as so_ir2, M5 pitches centred
      - 1.20%
-     - see README
+     - 1.36%
      - 0.29% / 0.53%
-     - link 1's repeater bank (16.6, 166.6)
+     - branch 1's repeater bank (16.6, 166.6)
+   * - so_ir4
+     - as so_ir3, M6 5.4
+     - 0.88%
+     - 0.93%
+     - 0.29% / 0.53%
+     - 
 
 so_ir3 also holds branch 0's new place (below), whose repeaters and hold buffers
-moved, and its worst spot is now a dense repeater bank in the west strip, 1.1 um
-from an M7 pair and 2 um from an M6 strap. Every reading is within the top's
-1.4%; the whole sign-off of the release run gives the figure of record.
+moved, and its worst spot is branch 1's repeater bank beside tile 1's window in
+the west strip, 1.1 um from an M7 pair and 2 um from an M6 strap. With M6 every
+5.4 um as well (so_ir4, commit a80f1cf) the top reads 0.88% and 0.93%. The whole
+sign-off of the release run gives the figure of record.
 
 Branch 0's port stage
 ---------------------

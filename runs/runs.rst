@@ -308,3 +308,73 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4064 (58.7%)
      - :doc:`release-1`, 51bf837
+   * - tile-hold-1
+     - mrn_tile
+     - sign-off groups (PASS, 12 of 12)
+     - 65.0
+     - 0.0
+     - 14.3
+     - 
+     - 0
+     - 4883 (27,335 cells)
+     - :doc:`tile-hold-1`, 3d55032
+   * - switch-revb-1 (55.188 um)
+     - mrn_switch_revb
+     - detail route (stalled)
+     - 36.2
+     - 0.0
+     - 3.1
+     - 9,476 markers
+     - 2,721
+     - (25.4% start)
+     - :doc:`switch-revb`, 1df9ef8
+   * - switch-revb-1 (58.32 um)
+     - mrn_switch_revb
+     - sign-off groups (PASS)
+     - 32.7
+     - 0.0
+     - 4.8
+     - 
+     - 0
+     - 2594 (24.0% start)
+     - :doc:`switch-revb`, 49e164c
+   * - switch-outline-2
+     - mrn_switch
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - GRT-0116
+     - 
+     - (40.9% start)
+     - :doc:`switch-outline`, 1df9ef8
+   * - switch-outline-3
+     - mrn_switch
+     - global route
+     - -9.0
+     - 
+     - 8.2
+     - 
+     - 
+     - (23.3% start)
+     - :doc:`switch-outline`, 1df9ef8
+   * - node-ir-1 (so_ir3)
+     - mrn_node
+     - fill, sign-off ir
+     - 11.2
+     - 0.0
+     - 5.5
+     - 7 markers
+     - 0
+     - 4094
+     - :doc:`node-ir-1`, 5e638a9
+   * - node-ir-1 (so_ir4)
+     - mrn_node
+     - fill, sign-off ir
+     - 10.0
+     - 0.0
+     - 4.4
+     - 9 markers
+     - 0
+     - 
+     - :doc:`node-ir-1`, a80f1cf
