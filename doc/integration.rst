@@ -170,15 +170,19 @@ Supply pins and grid
 --------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``. The top's supply pins are
-its M7 straps, which cross the whole die from south to north. In release-1
-there are 32 straps of each net, 0.544 um wide, one VDD and one VSS strap in
-every 10.8 um, each running from 0.531 to 289.449 um. The top routes to M7
-only, so the chip's grid meets these straps from the layers above.
+its M7 straps, which cross the whole die from south to north, 36 of each net,
+0.544 um wide. 33 of each lie at a 10.4 um pitch, a VSS and VDD pair 0.64 um
+apart, placed so that a pair straddles the centre of every partition column,
+and three more of each net stand 1.04 um out from those centres. They run from
+0.531 um above the south edge to 0.531 um below the north edge in both
+revisions. The top routes to
+M7 only, so the chip's grid meets these straps from the layers above.
 
 Inside the block the top feeds each partition from its M7 straps through the
-partition's own M6 straps, which are the partition's supply pins. Both
-partitions carry horizontal M6 straps of 0.288 um at a 5.4 um pitch for each
-net. The drop limits of the block and of each level are given under
+partition's own M6 straps, which are the partition's supply pins, with 21 cuts
+at every crossing. Both partitions carry horizontal M6 straps of 0.288 um at a
+5.4 um pitch for each net. In the top's own regions the rails reach M7 through
+M5 and M6 straps every 5.4 um. The drop limits of the block and of each level are given under
 Integration limits.
 
 Pins
@@ -353,12 +357,8 @@ east pins stay where they are. Rev B builds like Rev A, with
 ``make gds-node_revb``. Every target of Rev A stands in Rev B, and both
 revisions are handed off with the same views.
 
-.. note::
-
-   The Rev B figures below come from the settings
-   (``flow/settings/mrn_node.tcl`` and ``mrn_switch_revb.tcl``) until the
-   Rev B final DEFs exist. The Rev A figures come from the settings and, where
-   a row says so, from the final DEF of run release-1.
+The figures below come from the settings and, where a row says so, from the
+final DEFs of the two tops.
 
 .. list-table:: Switch
    :header-rows: 1
@@ -369,28 +369,28 @@ revisions are handed off with the same views.
      - Rev B
    * - Outline (um)
      - 60.048 x 122.04
-     - 55.188 x 122.04
+     - 58.32 x 122.04
    * - Core (um)
      - 58.92 x 120.96
-     - 54.108 x 120.96
+     - 57.24 x 120.96
    * - Area (um2)
      - 7,328
-     - 6,735 (8.1% less)
+     - 7,117 (2.9% less; the 8% asked for did not route)
    * - Pin heights on each face
      - as set for Rev A
      - the same
    * - Place of the lower-left corner (um)
-     - (141.102, 76.41); (141.168, 76.416) in the release-1 DEF
-     - (143.532, 76.41)
+     - (141.102, 76.41); (141.168, 76.416) as placed
+     - (141.966, 76.41); (141.984, 76.416) as placed
    * - Plain gap on each side (um)
-     - 6.048; 6.078 west and 6.006 east in the release-1 DEF
-     - 8.478
+     - 6.048; 6.078 west and 6.006 east as placed
+     - 6.912, with the rows in the gaps taken out
 
 The switch keeps its height, so each face still spans both tile windows at
 the Rev A pin heights, and it stays centred, so the gaps beside it widen by
 half the width it gives up. The layout then moves each partition by less than
 one track period (0.192 um) to bring its pins onto the top's tracks, which
-gives the as-placed release-1 figures.
+gives the as-placed figures.
 
 .. list-table:: Blocks moved out of the strip
    :header-rows: 1
@@ -403,7 +403,7 @@ gives the as-placed release-1 figures.
        (``u_reset``)
      - North band above link 3's lane, x 111.126 to 231.126,
        y 272.16 to 289.44
-     - Centre column above the switch, x 143.532 to 198.72,
+     - Centre column above the switch, x 141.966 to 200.286,
        y 198.45 to 247.86
 
 The ``core_clk`` root stays 4 um under the north edge (y 285.98 in Rev A and
@@ -441,7 +441,8 @@ strip in the same order.
 Power grid
 ~~~~~~~~~~
 
-.. note::
-
-   The grid changes of Rev B are not settled. This section follows the final
-   Rev B run.
+The grid of Rev B is Rev A's. The M7 straps keep their x and pitch and end
+0.531 um below the new north edge, so each supply pin is 17.82 um shorter. The
+switch's centre stays within 0.07 um of Rev A's, so the pair that straddles it
+serves both revisions. The M5 and M6 straps of the top's own regions keep their
+pitch, and the strip holds no strap of the block.
