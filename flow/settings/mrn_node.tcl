@@ -121,9 +121,13 @@ set pin_layers(vertical) {M5 M7}
 # meet their M6 pins. In the top's own regions the rails climb through M5 and M6
 # straps every 5.4 um, which leave most of M5 and M6 to the link runs. With M6
 # at 10.8 um, branch 1's repeater bank in the west strip dropped 1.36% on VSS. At a 10.8 um M5 pitch the cells midway between two straps
-# in the west strip dropped 1.37% on VDD, over the rails alone. The 63 M5 pitches
-# are centred on the core, so that no cell lies more than 0.5 um beyond the last
-# strap at either edge, where the east strip's port stages sit.
+# in the west strip dropped 1.37% on VDD, over the rails alone. The rows of each
+# strip end 3.024 um short of the tiles, inside the partitions' halo, so an M5
+# strap there meets no rail and the cells beside the tiles' outer faces were fed
+# from one side over 4.9 um of rail (1.28% at branch 1's bank). Each strip
+# therefore gets M5 pairs at both ends of its rows: four at 5.35 um in the west
+# strip, and from 25.2 um on a 5.36 um pitch that ends at both edges of the
+# east strip's rows.
 # The drop analysis draws a partition's whole current from the point of each of
 # its M6 supply pins that lies at the partition's centre, and the M6 between
 # that point and the nearest M7 strap then sets the drop. The tile columns'
@@ -138,7 +142,8 @@ lassign $partition_size(mrn_tile) tile_w
 set partition_centre [expr {$channel(west) + $tile_w / 2.0}]
 set pdn(m7_pitch) 10.4
 set pdn(straps) [list \
-  {M5 0.12 0.072 5.4 0.486} \
+  {M5 0.12 0.072 5.35 0.08 4 GROUND} \
+  {M5 0.12 0.072 5.36 24.66 60 GROUND} \
   {M6 0.288 0.096 5.4 2.0} \
   [list M7 0.544 0.096 $pdn(m7_pitch) [expr {fmod($partition_centre - 0.32 - 0.54, $pdn(m7_pitch))}]] \
   [list M7 0.544 1.536 [expr {9 * $pdn(m7_pitch)}] [expr {$partition_centre - 1.04 - 0.54}] 3 POWER] \
