@@ -276,7 +276,11 @@ set route(adjustments) {{M2-M7 0.25}}
 # The flow's extraction now counts the via resistances as sign-off's does, and the
 # two read link 3's path to tile 3 alike; the margin covers what rounding is left.
 set route(setup_margin) 10
-set route(hold_margin) 2
+# The flat check counts the port budgets from the mean clock arrival over every
+# register of the node, which at FF lies before the top's own mean, so an input
+# port's hold reads a few ps worse flat than here (Rev B missed by 1.5 ps at
+# br1_ack_port[1] with a 2 ps margin).
+set route(hold_margin) 6
 set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
 set route(detail_iterations) 64
 # A buffer for each port still without one once hold repair has run. Before
