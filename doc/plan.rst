@@ -878,7 +878,7 @@ south strip (27.0), tile 0 (100.44), the mid channel (19.98), tile 1
 (115.074), a gap (6.048), the switch (60.048), a gap (6.048), a tile
 (115.074) and the east strip (19.98), 342.252 um in all. The Rev A die is
 342.252 x 289.98 um, a ratio of 1.18 (node-route-1), and the Rev B die
-342.252 x 272.16 um (node-revb-1). The plan's first estimate was
+342.252 x 272.16 um (release-1.0). The plan's first estimate was
 354 x 283 um.
 
 Link routes
@@ -956,10 +956,11 @@ as the settings place them.
      - 179.13 to 251.13
 
 The highest west pin is at 222.42 um, 76.7% of the Rev A height and 81.7% of
-the Rev B height (node-revb-1), so it lies 8.9 um below the tighter of the two
-limits. The floorplan check in CI fails on any west or east pin above 80% of
-the Rev A height. Run on Rev B it fails 107 pins above 217.7 um, because it
-holds Rev B to 80% of its own height, which is stricter than the requirement.
+the Rev B height, so it lies 8.9 um below the tighter of the two limits. The
+floorplan check holds Rev A's west and east pins below 80% of the Rev A height
+and Rev B's within the southern 85% of the Rev B edge, on the placed and on the
+final layout, and the revision check holds every west, south and east pin of
+Rev B to its Rev A place.
 
 Rev B
 ~~~~~
@@ -1240,6 +1241,104 @@ cover the scan shift simulation through all 24 chains, a four-state
 simulation in which no control output is unknown after reset, flat timing
 across the hierarchy and the floorplan check.
 
+Placed cells
+------------
+
+The requirements plan about 110,000 placed cells in all (19,000 a tile,
+22,000 for the switch and 12,000 of the top's own), and call every size an
+estimate. Release-1.0 places 159,705 in Rev A. The table counts each level's
+final layout by kind (``scripts/cell_kinds.py``, which fails on a cell that
+fits no kind); fill and tap cells are left out.
+
+.. list-table:: Placed cells by kind, release-1.0
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13
+
+   * - Kind
+     - tile
+     - switch
+     - top own
+     - switch Rev B
+     - top own Rev B
+   * - logic
+     - 9,042
+     - 8,586
+     - 5,270
+     - 8,595
+     - 5,271
+   * - flops
+     - 8,694
+     - 2,717
+     - 4,975
+     - 2,717
+     - 4,975
+   * - clock tree
+     - 558
+     - 151
+     - 362
+     - 148
+     - 358
+   * - hold and delay
+     - 3,387
+     - 1,652
+     - 6,065
+     - 1,542
+     - 6,350
+   * - repair buffers
+     - 2,653
+     - 1,926
+     - 8,431
+     - 1,949
+     - 8,355
+   * - port buffers
+     - 2,414
+     - 4,650
+     - 36
+     - 4,650
+     - 29
+   * - repeaters
+     - 0
+     - 0
+     - 5,536
+     - 0
+     - 5,350
+   * - tie cells and macros
+     - 587
+     - 0
+     - 8
+     - 0
+     - 8
+   * - placed
+     - 27,335
+     - 19,682
+     - 30,683
+     - 19,601
+     - 30,696
+
+Each kind has its cause.
+
+* Logic and flops are the synthesized netlist. The top's flops are mostly its
+  ten port stages of 577 or more bits.
+* The tile's hold cells pad ``fin_q`` into the SRAMs' write data (about
+  2,400), whose clock comes late by design (tile-cts-2), and the inputs
+  against their 28 ps minimum budget (about 960). Scan hops no longer need
+  any, since the chains follow the clock tree (tile-hold-1).
+* The switch's hold cells sit behind its input buffers (472) and behind
+  logic (1,179), since its inputs keep a minimum budget of 0; the tile's
+  derived budget was not carried over to the switch.
+* The top's hold cells sit mostly in front of its port stages (5,097). The
+  stages are clocked as late as the partitions' registers, while the locked
+  minimum input budget of the links is 0 at the node's mean clock arrival, so
+  every link input bit needs one or two.
+* Repair buffers fix slew, capacitance and setup on the long nets, most of
+  them in the top, whose nets cross the die.
+* Each partition buffers every port (the switch has 4,650 ports), and the
+  top's repeaters are its link banks and the repeaters between them.
+
+From these counts the planned sizes are corrected to about 27,300 a tile,
+19,700 for the switch and 30,700 of the top's own, 159,700 in all. No logic is
+added or removed to reach a size.
+
 Sizes and margins
 -----------------
 
@@ -1284,9 +1383,13 @@ Sizes and margins
      - 63 um at 75% use
      - none, about 80% use, detailed route closed (switch-route-1b)
    * - Switch height, Rev A and Rev B
-     - 122.04 um, 112.32 um
+     - 122.04 um in both
      - 120 um for the faces
-     - 2.04 um in Rev A, 7.68 um short in Rev B (open)
+     - 2.04 um
+   * - Switch width, Rev B
+     - 58.32 um
+     - about 58.3 um for the cut beside the band (switch-revb-1)
+     - none; 55.188 um (8% less area) did not route
    * - Highest west pin
      - 222.42 um
      - below 231.3 um
@@ -1319,14 +1422,16 @@ Figures set after runs
      - 64 (Levels and names)
    * - Die outline
      - Rev A 342.252 x 289.98 um (node-route-1), Rev B 342.252 x 272.16 um
-       (node-revb-1)
+       (release-1.0)
    * - Partition outlines and utilizations
-     - tile 115.074 x 100.44 um, switch 60.048 x 122.04 um in Rev A
-       (Partitions). The Rev B switch is not laid out.
+     - tile 115.074 x 100.44 um, switch 60.048 x 122.04 um in Rev A and
+       58.32 x 122.04 um in Rev B (Partitions, Rev B)
    * - Scan chain lengths
      - tile and switch at placement (Scan). The top's own chains are not
        recorded.
    * - Strap pitch and static drop
-     - partitions (Power). The top is not run.
+     - every level (Power, node-ir-1, release-1.0)
+   * - Placed cells by kind
+     - every level (Placed cells, release-1.0)
    * - Cell power
      - not read yet
