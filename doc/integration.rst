@@ -94,8 +94,8 @@ Integration limits
 
 The limits below come from the requirements through the plan (Clock tree,
 Power) and the interface specification (Integration rule). The right-hand
-column gives where the block stood in run release-1 (commit 51bf837, recorded
-in ``runs/release-1.rst``).
+column gives where the block stood in run release-1.0 (commit 34ef614,
+recorded in ``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ in ``runs/release-1.rst``).
 
    * - Limit
      - Value
-     - Release-1
+     - Release-1.0
    * - Reset release spread
      - Both ends of every link are reset together, and their logic leaves
        reset within 32 ``core_clk`` cycles of each other.
@@ -111,23 +111,24 @@ in ``runs/release-1.rst``).
        ``+test=link_rules``, see Link integration rules)
    * - ``core_clk`` insertion
      - At most 600 ps from the ``core_clk`` pin to every flop and SRAM
-     - 352 to 412 ps at SS (flat clock check)
+     - 357.7 to 420.5 ps (Rev A) and 355.7 to 417.9 ps (Rev B) at SS
+       (flat clock check)
    * - ``core_clk`` skew
      - At most 100 ps over the whole block
-     - 60 ps at SS (flat clock check)
+     - 62.7 ps (Rev A) and 62.2 ps (Rev B) at SS (flat clock check)
    * - Neighbours' clocks
      - The link budgets assume that each neighbour's clock arrives with the
        same insertion as the block's.
      -
    * - Port budgets
      - The external delays in the table below, the same in both modes
-     - Sign-off passes the top with +3.8 ps of setup at SS. The project's
-       flat timing reads -8.2 ps on ``br0_flit[555]`` (listed in
-       ``signoff/pending``).
+     - Sign-off passes the top with +16.5 ps of setup at SS. The project's
+       flat timing passes with +13.5 ps of setup at SS and +2.8 ps of hold
+       at FF (Rev A), +17.2 ps and +4.8 ps (Rev B).
    * - Static IR drop
      - At most 2% a rail inside the block, split as 0.6% in a partition and
        1.4% in the top
-     - Tile 0.29%, switch 0.28%, top 3.35% on VSS (not met)
+     - Tile 0.39%, switch 0.27% (Rev B 0.31%), top 0.55% (Rev B 0.56%)
 
 .. list-table:: Port budgets (external delays at the pins)
    :header-rows: 1

@@ -147,3 +147,14 @@ run alone, had no figure to compare and failed, and no whole sign-off of the
 trial was run, so the trial is not signed off. Not run
 for the 55.188 um switch: views, GDS and any sign-off group, since it has no
 routed layout.
+
+Decision
+--------
+
+The Rev B switch takes the 58.32 um outline (commit a80f1cf), and the Rev B
+top's settings take its size. The Rev B top then routed globally with 9
+overflow markers and +52.6 ps of setup, and detailed routing left none (the
+first Rev B top build on that commit). The 8% target stands open in
+``signoff/pending``. Release-1.0 later moved the switch's far port buffers
+beside their pins (commit 34ef614, record release-1.0), and the whole sign-off
+of both Rev B levels is recorded there.
