@@ -111,11 +111,11 @@ recorded in ``runs/release-1.0.rst``).
        ``+test=link_rules``, see Link integration rules)
    * - ``core_clk`` insertion
      - At most 600 ps from the ``core_clk`` pin to every flop and SRAM
-     - 357.7 to 420.5 ps (Rev A) and 355.7 to 417.9 ps (Rev B) at SS
+     - 357.7 to 420.5 ps (Rev A) and 356.8 to 423.4 ps (Rev B) at SS
        (flat clock check)
    * - ``core_clk`` skew
      - At most 100 ps over the whole block
-     - 62.7 ps (Rev A) and 62.2 ps (Rev B) at SS (flat clock check)
+     - 62.7 ps (Rev A) and 66.5 ps (Rev B) at SS (flat clock check)
    * - Neighbours' clocks
      - The link budgets assume that each neighbour's clock arrives with the
        same insertion as the block's.
@@ -124,11 +124,11 @@ recorded in ``runs/release-1.0.rst``).
      - The external delays in the table below, the same in both modes
      - Sign-off passes the top with +16.5 ps of setup at SS. The project's
        flat timing passes with +13.5 ps of setup at SS and +2.8 ps of hold
-       at FF (Rev A), +17.2 ps and +4.8 ps (Rev B).
+       at FF (Rev A), +13.3 ps and +2.0 ps (Rev B).
    * - Static IR drop
      - At most 2% a rail inside the block, split as 0.6% in a partition and
        1.4% in the top
-     - Tile 0.39%, switch 0.27% (Rev B 0.31%), top 0.55% (Rev B 0.56%)
+     - Tile 0.39%, switch 0.27% (Rev B 0.33%), top 0.55% (Rev B 0.54%)
 
 .. list-table:: Port budgets (external delays at the pins)
    :header-rows: 1

@@ -1246,7 +1246,7 @@ Placed cells
 
 The requirements plan about 110,000 placed cells in all (19,000 a tile,
 22,000 for the switch and 12,000 of the top's own), and call every size an
-estimate. Release-1.0 places 159,705 in Rev A. The table counts each level's
+estimate. Release-1.0 places 159,705 in Rev A and 158,446 in Rev B. The table counts each level's
 final layout by kind (``scripts/cell_kinds.py``, which fails on a cell that
 fits no kind); fill and tap cells are left out.
 
@@ -1264,7 +1264,7 @@ fits no kind); fill and tap cells are left out.
      - 9,042
      - 8,586
      - 5,270
-     - 8,595
+     - 8,590
      - 5,271
    * - flops
      - 8,694
@@ -1277,31 +1277,31 @@ fits no kind); fill and tap cells are left out.
      - 151
      - 362
      - 148
-     - 358
+     - 361
    * - hold and delay
      - 3,387
      - 1,652
      - 6,065
-     - 1,542
-     - 6,350
+     - 1,561
+     - 5,797
    * - repair buffers
      - 2,653
      - 1,926
      - 8,431
-     - 1,949
-     - 8,355
+     - 2,072
+     - 7,569
    * - port buffers
      - 2,414
      - 4,650
      - 36
      - 4,650
-     - 29
+     - 34
    * - repeaters
      - 0
      - 0
      - 5,536
      - 0
-     - 5,350
+     - 5,353
    * - tie cells and macros
      - 587
      - 0
@@ -1312,8 +1312,8 @@ fits no kind); fill and tap cells are left out.
      - 27,335
      - 19,682
      - 30,683
-     - 19,601
-     - 30,696
+     - 19,738
+     - 29,368
 
 Each kind has its cause.
 

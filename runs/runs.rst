@@ -378,3 +378,63 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 
      - :doc:`node-ir-1`, a80f1cf
+   * - release-1.0 tile
+     - mrn_tile
+     - sign-off (PASS)
+     - 65.0
+     - 0.0
+     - 14.3
+     - 
+     - 0
+     - 4883 (66.0%)
+     - :doc:`release-1.0`, 34ef614
+   * - release-1.0 switch
+     - mrn_switch
+     - sign-off (PASS)
+     - 25.0
+     - 0.0
+     - 11.1
+     - 
+     - 0
+     - (36.6%)
+     - :doc:`release-1.0`, 34ef614
+   * - release-1.0 node
+     - mrn_node
+     - sign-off (PASS)
+     - 16.5
+     - 0.0
+     - 7.6
+     - 
+     - 0
+     - (58.8%)
+     - :doc:`release-1.0`, 34ef614
+   * - release-1.0 switch Rev B
+     - mrn_switch_revb
+     - sign-off (PASS)
+     - 40.3
+     - 0.0
+     - 9.1
+     - 
+     - 0
+     - (37.9%)
+     - :doc:`release-1.0`, 34ef614
+   * - release-1.0 node Rev B
+     - mrn_node_revb
+     - sign-off (PASS)
+     - 15.1
+     - 0.0
+     - 0.6
+     - 
+     - 0
+     - (62.3%)
+     - :doc:`release-1.0`, 34ef614
+   * - release-1.0 first run, node Rev B
+     - mrn_node_revb
+     - sign-off (FAIL: electrical)
+     - 17.3
+     - 0.0
+     - 5.4
+     - 
+     - 0
+     - (62.4%)
+     - :doc:`release-1.0`, fcbeef1

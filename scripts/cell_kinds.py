@@ -15,7 +15,7 @@ RULES = [
     ("clock tree", None, r"ICG"),
     ("clock tree", r"(clkbuf_|clkload|sram_clock_buffer_|clock_)", r"(BUF|INV|CKINV)"),
     ("hold and delay", r"hold\d+$", r"(BUF|INV|HB)"),
-    ("port buffers", r"(input\d+|output\d+|scan_out_buffer_\d+|port_buffer_\S+)$", r"BUF"),
+    ("port buffers", r"(input\d+|output\d+|scan_out_buffer_\d+|port_buffer_\S+)$", r"(BUF|HB)"),
     ("repeaters", r"(wire\d+|bank_\d+_\d+)$", r"(BUF|INV|CKINV|HB)"),
     ("repair buffers", r"(rebuffer|load_slew|max_cap|max_length|split|fanout)\d+$", r"(BUF|INV|CKINV|HB)"),
     ("tie cells", None, r"TIE(HI|LO)"),
