@@ -51,31 +51,31 @@ Fix
      - VSS
      - Tiles (VDD / VSS)
      - Worst spot
-   * - release-1
+   * - release-1 (51bf837)
      - M7 10.8, 6 cuts, M5 10.8
      - 2.86%
      - 3.35%
      - 2.86% / 3.35% (tile 2)
      - tile 2 and 3 centres
-   * - so_ir1
+   * - so_ir1 (1e5bdf7)
      - M7 10.4 with pairs at the centres, 21 cuts, M5 10.8
      - 1.37%
      - 1.58%
      - 0.29% / 0.53%
      - west strip (8.6, 75), east edge
-   * - so_ir2
+   * - so_ir2 (uncommitted step)
      - as so_ir1, M5 5.4 from 2.54 um
      - 1.06%
      - 1.12%
      - 0.29% / 0.53%
      - east edge (341.7, 110 to 170)
-   * - so_ir3
+   * - so_ir3 (5e638a9)
      - as so_ir2, M5 pitches centred
      - 1.20%
      - 1.36%
      - 0.29% / 0.53%
      - branch 1's repeater bank (16.6, 166.6)
-   * - so_ir4
+   * - so_ir4 (a80f1cf)
      - as so_ir3, M6 5.4
      - 0.88%
      - 0.93%
@@ -139,3 +139,8 @@ Not done here
 The partitions were not rebuilt with the corrected extraction in these runs;
 their layouts, and so the figures above, change once they are. The drop was read
 with ``--only ir``, not in a whole sign-off run.
+
+so_ir2 ran on a settings step that was never committed (M5 at 5.4 um from
+2.54 um); so_ir3 replaced it. Release-1.0 (commit 34ef614) gives the drop of
+record: 0.55% in Rev A and 0.54% in Rev B.
+
