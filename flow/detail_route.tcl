@@ -3,10 +3,10 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 load_stage 8_global_route
 
-set_routing_layers -signal M2-$floorplan(max_layer) -clock $route(clock_min_layer)-$floorplan(max_layer)
+set_routing_layers -signal $route(signal_min_layer)-$floorplan(max_layer) -clock $route(clock_min_layer)-$floorplan(max_layer)
 read_guides $results/8_global_route.guide
 detailed_route -output_drc $results/reports/9_detail_route.drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer) \
+  -bottom_routing_layer $route(signal_min_layer) -top_routing_layer $floorplan(max_layer) \
   -droute_end_iter $route(detail_iterations)
 
 # Repairs on extracted wires, each round routed again. The router's own step
@@ -30,7 +30,7 @@ proc route_markers {file} {
   return $count
 }
 set drc_report $results/reports/9_detail_route.drc.rpt
-set layers [list -bottom_routing_layer M2 -top_routing_layer $floorplan(max_layer)]
+set layers [list -bottom_routing_layer $route(signal_min_layer) -top_routing_layer $floorplan(max_layer)]
 detailed_route -check_only -output_drc $drc_report {*}$layers
 set extra_calls [expr {[info exists route(extra_calls)] ? $route(extra_calls) : 0}]
 for {set call 0} {$call < $extra_calls && [route_markers $drc_report] > 0} {incr call} {
@@ -38,6 +38,8 @@ for {set call 0} {$call < $extra_calls && [route_markers $drc_report] > 0} {incr
   detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)
   detailed_route -check_only -output_drc $drc_report {*}$layers
 }
+
+level_step routed
 
 save_stage 9_detail_route
 extract_parasitics -for_timing {*}$extraction

@@ -3,9 +3,30 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 load_stage 7_cts
 
-set_routing_layers -signal M2-$floorplan(max_layer) -clock $route(clock_min_layer)-$floorplan(max_layer)
+set_routing_layers -signal $route(signal_min_layer)-$floorplan(max_layer) -clock $route(clock_min_layer)-$floorplan(max_layer)
 foreach adjustment $route(adjustments) {
   set_global_routing_layer_adjustment {*}$adjustment
+}
+
+# A level may give signals M1 inside its keep-outs, which hold no rows and so no
+# rails or pins. Everywhere else that layer is closed to the global router, so
+# the detailed router finds no guide on it there.
+if {$route(signal_min_layer) ne "M2"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die_w [expr {[[$block getDieArea] dx] / double($dbu)}]
+  set die_h [expr {[[$block getDieArea] dy] / double($dbu)}]
+  set open_bottom 0.0
+  foreach box [lsort -real -index 1 [lmap box $floorplan(keep_outs) {lmap value $box {expr $value}}]] {
+    lassign $box x1 y1 x2 y2
+    if {$y1 > $open_bottom} {
+      set_global_routing_region_adjustment [list 0 $open_bottom $die_w $y1] \
+        -layer $route(signal_min_layer) -adjustment 1.0
+    }
+    set open_bottom $y2
+  }
+  set_global_routing_region_adjustment [list 0 $open_bottom $die_w $die_h] \
+    -layer $route(signal_min_layer) -adjustment 1.0
 }
 global_route -allow_congestion -congestion_iterations 100 \
   -congestion_report_file $results/reports/8_global_route.congestion.rpt

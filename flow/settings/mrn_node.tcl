@@ -271,6 +271,7 @@ set cts(hold_margin) 10
 set cts(hold_options) {-max_buffer_percent 60}
 
 # Routing
+set route(signal_min_layer) M2
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
 # The flow's extraction now counts the via resistances as sign-off's does, and the

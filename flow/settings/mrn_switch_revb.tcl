@@ -6,7 +6,8 @@ source [file dirname [info script]]/mrn_switch.tcl
 # heights. About 2,420 nets cross the midline, 2,304 of them flit bits that must,
 # and they need about the share of M3 and M5 tracks that Rev A gives them. At
 # 55.188 um (8.1% less area) they take 94% and the rows beside the band never
-# routed; 58.32 um (7,117 um2, 2.9% less) routes clean (record switch-revb-1).
+# routed, with M1 given to them inside the band as well; 58.32 um (7,117 um2,
+# 2.9% less) routes clean (records switch-revb-1 and switch-revb-2).
 set floorplan(core_size) {57.24 120.96}
 
 # Placement
@@ -16,4 +17,3 @@ set floorplan(core_size) {57.24 120.96}
 # After the electrical repair each such buffer moves beside its pin.
 set place(port_buffer_reach) 10.0
 set level_steps(repair_design) [file dirname [info script]]/../port_buffer_pins.tcl
-

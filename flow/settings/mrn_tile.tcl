@@ -85,6 +85,7 @@ set cts(hold_margin) 10
 set level_steps(tree_built) [file dirname [info script]]/../scan_reorder.tcl
 
 # Routing
+set route(signal_min_layer) M2
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M6 0.25}}
 set route(setup_margin) 0
