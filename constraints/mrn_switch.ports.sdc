@@ -14,10 +14,21 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Target queue entries, popped flits and FIFO credits from the tiles' registers
-set tiles_in [get_ports {tq_valid* tq_targets* in0_flit* in1_flit* in2_flit* in3_flit* fifo_credit*}]
+# Earliest input arrivals, in ps. Rev A takes none; the Rev B constraints set
+# them from the Rev B node before they read this file.
+foreach name {flit_input_min input_min} {
+  if {![info exists $name]} { set $name 0 }
+}
+
+# Target queue entries and FIFO credits from the tiles' registers
+set tiles_in [get_ports {tq_valid* tq_targets* fifo_credit*}]
 set_input_delay {*}$core -max [expr {0.40 * $period}] $tiles_in
-set_input_delay {*}$core -min 0 $tiles_in
+set_input_delay {*}$core -min $input_min $tiles_in
+
+# Popped flits, registered in the tiles' input links
+set flits_in [get_ports {in0_flit* in1_flit* in2_flit* in3_flit*}]
+set_input_delay {*}$core -max [expr {0.40 * $period}] $flits_in
+set_input_delay {*}$core -min $flit_input_min $flits_in
 
 # Grants and crossbar outputs toward the tiles, and credit errors toward the top
 set tiles_out [get_ports {grant* out0_* out1_* out2_* out3_* err_credit*}]
@@ -27,7 +38,7 @@ set_output_delay {*}$core -min 0 $tiles_out
 # Reset from the top's reset tree, registered on entry
 set reset_in [get_ports rst_n]
 set_input_delay {*}$core -max [expr {0.60 * $period}] $reset_in
-set_input_delay {*}$core -min 0 $reset_in
+set_input_delay {*}$core -min $input_min $reset_in
 
 # Scan chains, reached from the north pins through the top
 set_input_delay {*}$core -max [expr {0.50 * $period}] [get_ports scan_in*]

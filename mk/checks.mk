@@ -16,6 +16,8 @@ CHECK_TOPS := node node_revb
 check_module_switch_revb := mrn_switch
 check_module_node_revb := mrn_node
 check_module = $(or $(check_module_$(1)),mrn_$(1))
+# A level with constraints of its own reads those
+check_sdc_module = $(if $(wildcard constraints/mrn_$(1).func.sdc),mrn_$(1),$(call check_module,$(1)))
 
 check_netlist = $(or $(CHECK_NETLIST_$(1)),$(if $(filter signoff,$(CHECK_FROM)),$(BUILD)/signoff/mrn_$(1)/layout/final.v,$(BUILD)/flow/mrn_$(1)/10_fill.v))
 check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(if $(filter signoff,$(CHECK_FROM)),$(BUILD)/signoff/mrn_$(1)/parasitics/$(2).spef,$(BUILD)/flow/mrn_$(1)/10_fill.spef))
@@ -65,7 +67,7 @@ check_verdict = verdict=$$$$(grep "^$(1):" $(2) | tail -n 1); \
 define check_session
 log=$(CHECK_BUILD)/$(2)/mrn_$(3)/$(4)_$(5).log; \
 $(6) CHECK_TOP=$(call check_module,$(3)) CHECK_MODE=$(4) CHECK_CORNER=$(5) \
-  CHECK_SDC=constraints/$(call check_module,$(3)).$(4).sdc \
+  CHECK_SDC=constraints/$(call check_sdc_module,$(3)).$(4).sdc \
   CHECK_NETLISTS="$(call check_netlists,$(3))" CHECK_SPEFS="$(call check_spefs,$(3),$(5))" \
   CHECK_OUT=$(CHECK_BUILD)/$(2)/mrn_$(3) CHECK_THREADS=$(CHECK_THREADS) \
   $(call check_timing_session,$(1),$$$$log); rc=$$$$?; \

@@ -56,13 +56,17 @@ flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
 flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
 
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)
-flow_sdc_files = $(sort $(wildcard constraints/$(call flow_design,$(1)).*.sdc)) constraints/mrn_variation.sdc
+# A level with constraints of its own (constraints/<level>.func.sdc) reads those,
+# which may read its module's
+flow_sdc_module = $(if $(wildcard constraints/$(call flow_level,$(1)).func.sdc),$(call flow_level,$(1)),$(call flow_design,$(1)))
+flow_sdc_files = $(sort $(wildcard constraints/$(call flow_design,$(1)).*.sdc constraints/$(call flow_level,$(1)).*.sdc)) \
+	constraints/mrn_variation.sdc
 
 flow_env = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_DESIGN=$(call flow_design,$(1)) FLOW_STAGE=$(2) \
 	FLOW_RESULTS=$(abspath $(FLOW_BUILD)/$(call flow_level,$(1))) \
 	FLOW_THREADS=$(PNR_THREADS) \
 	FLOW_NETLIST=$(abspath $(call flow_netlist,$(1))) \
-	FLOW_SDC=$(abspath constraints/$(call flow_design,$(1)).func.sdc)
+	FLOW_SDC=$(abspath constraints/$(call flow_sdc_module,$(1)).func.sdc)
 
 # Inputs of a stage, by content
 flow_inputs = flow/$(2).tcl $(FLOW_COMMON) $(call flow_settings,$(1)) \

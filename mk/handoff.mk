@@ -48,7 +48,7 @@ $(foreach level,node node_revb,$(eval $(call handoff_top_view_rule,$(level),$(ha
 define handoff_level_rule
 handoff_dir_$(1) := $(HANDOFF_BUILD)/mrn_$(1)
 handoff_design_$(1) := $(call flow_design,$(1))
-handoff_sdc_$(1) := $(wildcard constraints/$(call flow_design,$(1)).*.sdc) constraints/mrn_variation.sdc
+handoff_sdc_$(1) := $(call flow_sdc_files,$(1))
 handoff_files_$(1) := $$(addprefix $$(handoff_dir_$(1))/$$(handoff_design_$(1)),.gds .def _pins.csv \
 	.lef _slow.lib _typical.lib _fast.lib .v .spef) \
 	$$(addprefix $$(handoff_dir_$(1))/,$$(handoff_sdc_$(1)))
