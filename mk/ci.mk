@@ -50,7 +50,10 @@ ci-early-node: synth-node
 # verdict is below OPEN or any check fails.
 SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node mrn_switch_revb mrn_node_revb
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie
+# The timing checks read the netlists and parasitics that sign-off writes, since
+# the router's extraction read the Rev B top's south port stages 20 ps early at FF.
+SIGNOFF_TIMING_CHECKS := flat-timing clock-tree
+SIGNOFF_CHECKS := slvt-share scan-shift reset-xcheck floorplan-final revision-tie
 
 .PHONY: signoff layouts
 layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb
@@ -61,5 +64,6 @@ signoff: layouts
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \
 	done; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_TIMING_CHECKS) CHECK_FROM=signoff || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status

@@ -53,6 +53,7 @@ flow_node_steps_global_route := flow/node/port_buffers.tcl
 # A partition's own steps, by level and stage
 flow_steps_tile_cts := flow/scan_reorder.tcl
 flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
+flow_steps_node_revb_detail_route := flow/node/hold_eco.tcl flow/open_extract.tcl
 flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
 
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)

@@ -283,6 +283,14 @@ set route(setup_margin) 10
 # br1_ack_port[1] with a 2 ps margin).
 set route(hold_margin) 6
 set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
+# Rev B's last hold repair runs on the open extractor's parasitics, which put the
+# south port stages' clock 20 ps later at FF than the router's (record node-revb-hold).
+# The links are then timed from the node's mean clock arrival, 15.2 ps before the
+# top's own at FF in release-1.0.
+if {$revision eq "B"} {
+  set level_steps(routed) [file dirname [info script]]/../node/hold_eco.tcl
+  set route(eco_input_offset) 15
+}
 set route(detail_iterations) 64
 # A buffer for each port still without one once hold repair has run. Before
 # placement, a buffer on each of the 2,400 link ports crowded the west strip
