@@ -331,8 +331,10 @@ Rev B tile folder.
    * - Constraints
      - ``constraints/M.func.sdc``, ``M.shift.sdc``, with ``M.ports.sdc`` and
        ``mrn_variation.sdc``, which both modes read
-     - The repository's constraints of the module. The Rev B folders take
-       the Rev A files, since the budgets and modes do not change.
+     - The repository's constraints of the module. The Rev B top's folder
+       takes the Rev A files. The Rev B switch's folder also holds
+       ``mrn_switch_revb.func.sdc`` and ``.shift.sdc``, which set its inputs'
+       hold budgets and then read the Rev A files.
 
 Every level's views are written by ``flow/views.tcl`` (``make views-tile``,
 ``views-switch``, ``views-switch_revb``, ``views-node`` and

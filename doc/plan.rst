@@ -983,7 +983,11 @@ and M5 tracks, and the switch routes with a 20.4 um band free of rows along the
 midline. The outline 8% smaller in area, 55.188 um wide, puts them at 94%. Its
 band routes, but the rows beside the band, which every crossing still passes and
 whose cells take M3 for their pins, stopped at 2,721 violations, and none of
-six settings changes closed them (switch-revb-1). At 58.32 um (7,117 um2, 2.9%
+six settings changes closed them (switch-revb-1). A fourth attempt gave the
+crossing nets M1 inside the band as well. The band then routed with room, but
+the rows beside it still carry every crossing on M3 and M5 alone, and 47
+violations stayed in the first rows above the band near the faces
+(switch-revb-2). At 58.32 um (7,117 um2, 2.9%
 less area than Rev A) the switch routes clean, and Rev B takes that outline.
 The 8% target is not met, and the Rev B switch starts at 24.0% utilization
 against the requirements' 52%.
@@ -1104,6 +1108,17 @@ Their inside allowances therefore overlap, and a partition that meets its
 own budgets does not by itself close the connection. These paths are closed
 in the top's timing with the partitions' views, where tile to switch kept
 199.7 ps and switch to tile 218.6 ps after placement (node-route-1).
+
+Hold budgets count the same way, as the earliest arrival after the mean clock
+arrival, and are held in ps, since the shift period would scale a share. The
+tile's inputs take 28 ps, from their earliest arrival of 51 ps in the routed
+node at FF. The Rev A switch keeps 0 ps. The Rev B switch has constraints of its
+own (``mrn_switch_revb.func.sdc`` and ``.shift.sdc``), which set 15 ps on the
+flits and 28 ps on the queues, credits and reset before reading Rev A's. In the
+routed Rev B node of release-1.0 at FF the earliest flit bit came 30.4 ps after
+the switch's mean clock arrival (31.7 ps on sign-off's parasitics), the queues
+and credits 65.8 ps and the reset 49.1 ps. The scan inputs came after 4.7 ps and
+keep 0. The flat hold check at FF on the Rev B node proves these budgets.
 
 The scan ports get 50% of the period each way in both modes, 5 ns of the
 10 ns shift period. In functional mode ``scan_en`` is held at 0, and the
