@@ -1,13 +1,15 @@
-# Hold repair on the routed top with the open extractor's parasitics
+# Last timing repair of the routed top on the open extractor's parasitics
 #
 # The router's extraction spreads a long wire's coupling along it, and the open
-# extractor puts it at one end of each straight run. On the feed to the south
-# port stages, 17.8 fF of coupling to link 2's repeater wires then sits behind a
-# 1.5 kohm run on M7 over tile 0, and sign-off saw that clock 20 ps later at FF
-# than the routed repair did. The repair's 6 ps of hold margin shrank to 0.6 ps
-# at br0_ack_tag[2], and to -14.7 ps in the flat check on sign-off's parasitics.
-# This step times hold on the open extractor's parasitics and routes the cells
-# that it adds.
+# extractor puts it at one end of each straight run. The feed to the south port
+# stages runs 1.5 kohm on M7 over tile 0 beside branch 1's wires, with 17.8 fF of
+# coupling to them, and sign-off saw that clock 20 ps later at FF than the routed
+# repair did. The repair's 6 ps of hold margin shrank to 0.6 ps at
+# br0_ack_tag[2], and to -14.7 ps in the flat check on sign-off's parasitics.
+# Link 3's path to tile 3, whose clock feed is alike, read -0.8 ps of setup on
+# the open extractor's parasitics against the router's +14 ps. This step repairs
+# setup and hold on the open extractor's parasitics and routes the cells that it
+# changes.
 set eco_def $results/9_hold_eco.def
 set eco_spef $results/9_hold_eco.spef
 write_def $eco_def
@@ -29,6 +31,7 @@ if {[info exists route(eco_input_offset)]} {
 puts [format "hold eco: hold %.1f ps, setup %.1f ps before" [worst_slack -min] [worst_slack -max]]
 
 global_route -start_incremental
+repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) {*}$route(hold_options)
 detailed_placement
 global_route -end_incremental
