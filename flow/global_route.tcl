@@ -16,9 +16,13 @@ if {$route(signal_min_layer) ne "M2"} {
   set dbu [$block getDbUnitsPerMicron]
   set die_w [expr {[[$block getDieArea] dx] / double($dbu)}]
   set die_h [expr {[[$block getDieArea] dy] / double($dbu)}]
+  # An inset keeps the layer changes off the rows at the keep-out's edges
+  set inset [expr {[info exists route(signal_min_layer_inset)] ? $route(signal_min_layer_inset) : 0.0}]
   set open_bottom 0.0
   foreach box [lsort -real -index 1 [lmap box $floorplan(keep_outs) {lmap value $box {expr $value}}]] {
     lassign $box x1 y1 x2 y2
+    set y1 [expr {$y1 + $inset}]
+    set y2 [expr {$y2 - $inset}]
     if {$y1 > $open_bottom} {
       set_global_routing_region_adjustment [list 0 $open_bottom $die_w $y1] \
         -layer $route(signal_min_layer) -adjustment 1.0
