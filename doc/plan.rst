@@ -985,8 +985,8 @@ band routes, but the rows beside the band, which every crossing still passes and
 whose cells take M3 for their pins, stopped at 2,721 violations, and none of
 six settings changes closed them (switch-revb-1). A fourth attempt gave the
 crossing nets M1 inside the band as well. The band then routed with room, but
-the rows beside it still carry every crossing on M3 and M5 alone, and 47
-violations stayed in the first rows above the band near the faces
+the rows beside it still carry every crossing on M3 and M5 alone, and at best
+23 violations stayed in one corner just above the band at the east face
 (switch-revb-2). At 58.32 um (7,117 um2, 2.9%
 less area than Rev A) the switch routes clean, and Rev B takes that outline.
 The 8% target is not met, and the Rev B switch starts at 24.0% utilization

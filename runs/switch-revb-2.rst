@@ -66,11 +66,53 @@ where the router stops. A wider band would move the same count of crossings
 into rows farther out, where they still cross (92% of them 4 um out, record
 switch-revb-1), and it would leave the first pins of each window beside no row.
 
+Classes and trials
+------------------
+
+Each trial ran from the floorplan in a build folder of its own, at four
+threads, with its settings file in ``runs/switch-outline`` (commits 270231e and
+after). The global route figures are the gcell edges over the adjusted
+capacity; the last column is the count after the routed repair and the extra
+calls, or where the run was stopped.
+
+==========================  ==================================  ==============  ============================
+Trial                       Change                              Global route    Detailed route
+==========================  ==================================  ==============  ============================
+revb_band_m1                M1 in the band                      21,538 tracks   111, then 47 to 74 (stopped)
+revb_band_m1_inset          M1 kept 1.08 um inside the band     22,334 tracks   84, then 23 at the end
+revb_band_m1_corners        as inset, rows near the faces at    6,089 markers   1,185 (the router gave up)
+                            10% density for 2.7 um
+revb_band_m1_pins           as inset, upper windows' pins       21,062 tracks   97 after the first call
+                            1.0 um farther from the band                        (stopped)
+==========================  ==================================  ==============  ============================
+
+The layer changes from M1 to M3 and M5 first sat in the gcells over the first
+rows, where the via stacks add M3 end-of-line keep-outs. With the M1 region
+kept 1.08 um inside the band (``route(signal_min_layer_inset)``) the end-of-line
+class went away and the count fell to 23: 14 shorts on M5 and 9 on M3, every one
+between x = 45.3 and 54.8 um and y = 71.9 and 74.2 um, just above the band and
+within 10 um of the east face. They touch the first pins of the upper east
+window (``in3_flit[0]``, ``[1]``, ``[5]``, ``[8]``, ``[11]``, ``[13]``,
+``out3_flit[2]``, ``[3]``, ``[8]``, ``[10]``, ``out3_valid``), their port
+buffers and crossing nets. The global route shows nothing special there: the
+vertical congestion is the same on both sides of the band.
+
+Two causes were tried for that corner. Fewer cells in the rows near the faces
+beside the band pushed the port buffers and repair buffers into the rows above,
+and the route broke down there (1,185). The lower windows' first flit pins sit
+on M4 alone for 0.7 um, under a pair of M6 straps, and reach full density 11.5
+um from the midline; above the midline the M6 pair lies in the first 0.3 um
+and full density began 10.9 um out. Starting the upper groups 11.5 um out
+moved the pins but not the violations, which stayed just above the band, now at
+both faces. Routing the corner again on the inset trial's result with the pin
+nets first (``detailed_route -first_nets``) rose from 37 to 49 to 69 and was
+stopped.
+
 Outcome
 -------
 
-The fourth attempt does not route, and its best figure is 47 violations after
-the routed repair. The Rev B switch keeps the 58.32 um outline, and
-``signoff/pending`` lists the outline with this figure. The switch's own flow
-keeps M2 as the lowest layer. Not run for this outline: fill, views, GDS and any
-sign-off check.
+The fourth attempt does not route, and its best figure is 23 violations, all in
+one corner of 10 x 2.3 um beside the band at the east face. The Rev B switch
+keeps the 58.32 um outline, and ``signoff/pending`` lists the outline with this
+figure. The switch's own flow keeps M2 as the lowest layer. Not run for the
+55.188 um outline: fill, views, GDS and any sign-off check.
