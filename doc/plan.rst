@@ -1254,7 +1254,10 @@ bench checks, the flow through global placement and the early checks. ``make
 signoff`` rebuilds every level from a clean checkout to GDS. Our own scripts
 cover the scan shift simulation through all 24 chains, a four-state
 simulation in which no control output is unknown after reset, flat timing
-across the hierarchy and the floorplan check.
+across the hierarchy and the floorplan check. In ``make signoff`` the flat
+timing and flat clock checks read the netlists and parasitics that sign-off
+writes for each level, because the router's own extraction read the Rev B
+top's south port stages 20 ps early at FF (node-revb-hold).
 
 Placed cells
 ------------

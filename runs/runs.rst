@@ -378,6 +378,66 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 
      - :doc:`node-ir-1`, a80f1cf
+   * - switch-revb-2 (M1 in the band)
+     - mrn_switch_revb
+     - detail route (stopped)
+     - 10.4 (GR)
+     - 0.0
+     - 8.6 (GR)
+     - 6,162 markers
+     - 47 to 74
+     - (25.4% start)
+     - :doc:`switch-revb-2`, 3e3b33e
+   * - switch-revb-2 (M1 inset 1.08 um)
+     - mrn_switch_revb
+     - detail route
+     - 11.5
+     - 0.0
+     - 10.8
+     - 6,370 markers
+     - 23
+     - (37.9%)
+     - :doc:`switch-revb-2`, 270231e
+   * - switch-revb-2 (corner rows at 10%)
+     - mrn_switch_revb
+     - detail route
+     - 
+     - 
+     - 
+     - 6,089 markers
+     - 1,185
+     - 
+     - :doc:`switch-revb-2`, 270231e
+   * - switch-revb-2 (upper pins 1 um out)
+     - mrn_switch_revb
+     - detail route (stopped)
+     - 
+     - 
+     - 
+     - 6,044 markers
+     - 97 (first call)
+     - 
+     - :doc:`switch-revb-2`, 2acc38c
+   * - node-revb-hold (release-1.0 database)
+     - mrn_node_revb
+     - routed, hold repair on open parasitics
+     - 15.0
+     - 0.0
+     - 6.1
+     - 
+     - 0
+     - 
+     - :doc:`node-revb-hold`, 52728a0
+   * - node-revb-hold (rebuilt top)
+     - mrn_node_revb
+     - sign-off slack and electrical
+     - 10.6
+     - 0.0
+     - 6.3
+     - 
+     - 0
+     - (62.2%)
+     - :doc:`node-revb-hold`, f148585
    * - release-1.0 tile
      - mrn_tile
      - sign-off (PASS)
