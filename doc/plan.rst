@@ -1264,11 +1264,11 @@ Placed cells
 
 The requirements plan about 110,000 placed cells in all (19,000 a tile,
 22,000 for the switch and 12,000 of the top's own), and call every size an
-estimate. Release-1.0 places 159,705 in Rev A and 158,446 in Rev B. The table counts each level's
+estimate. Release-1.1 places 159,705 in Rev A and 158,864 in Rev B. The table counts each level's
 final layout by kind (``scripts/cell_kinds.py``, which fails on a cell that
 fits no kind); fill and tap cells are left out.
 
-.. list-table:: Placed cells by kind, release-1.0
+.. list-table:: Placed cells by kind, release-1.1
    :header-rows: 1
    :widths: 22 13 13 13 13 13
 
@@ -1282,8 +1282,8 @@ fits no kind); fill and tap cells are left out.
      - 9,042
      - 8,586
      - 5,270
-     - 8,590
-     - 5,271
+     - 8,580
+     - 5,274
    * - flops
      - 8,694
      - 2,717
@@ -1294,32 +1294,32 @@ fits no kind); fill and tap cells are left out.
      - 558
      - 151
      - 362
-     - 148
-     - 361
+     - 149
+     - 360
    * - hold and delay
      - 3,387
      - 1,652
      - 6,065
-     - 1,561
-     - 5,797
+     - 227
+     - 6,975
    * - repair buffers
      - 2,653
      - 1,926
      - 8,431
-     - 2,072
-     - 7,569
+     - 2,120
+     - 7,978
    * - port buffers
      - 2,414
      - 4,650
      - 36
      - 4,650
-     - 34
+     - 20
    * - repeaters
      - 0
      - 0
      - 5,536
      - 0
-     - 5,353
+     - 5,491
    * - tie cells and macros
      - 587
      - 0
@@ -1330,8 +1330,8 @@ fits no kind); fill and tap cells are left out.
      - 27,335
      - 19,682
      - 30,683
-     - 19,738
-     - 29,368
+     - 18,443
+     - 31,081
 
 Each kind has its cause.
 
@@ -1341,13 +1341,19 @@ Each kind has its cause.
   2,400), whose clock comes late by design (tile-cts-2), and the inputs
   against their 28 ps minimum budget (about 960). Scan hops no longer need
   any, since the chains follow the clock tree (tile-hold-1).
-* The switch's hold cells sit behind its input buffers (472) and behind
-  logic (1,179), since its inputs keep a minimum budget of 0; the tile's
-  derived budget was not carried over to the switch.
+* The Rev A switch's hold cells sit behind its input buffers (472) and behind
+  logic (1,179), since its inputs keep a minimum budget of 0. The Rev B
+  switch's inputs take the budgets derived from the Rev B node (15 ps on the
+  flits, 28 ps on the rest), and its hold cells fell from 1,561 in
+  release-1.0 to 227, its placed cells from 19,738 to 18,443. The top places
+  no hold cell in front of the switch's pins for it.
 * The top's hold cells sit mostly in front of its port stages (5,097). The
   stages are clocked as late as the partitions' registers, while the locked
   minimum input budget of the links is 0 at the node's mean clock arrival, so
-  every link input bit needs one or two.
+  every link input bit needs one or two. The Rev B top's last repair times the
+  links from the node's mean clock arrival on sign-off's parasitics
+  (node-revb-hold), and its hold cells rose from 5,797 in release-1.0 to
+  6,975.
 * Repair buffers fix slew, capacitance and setup on the long nets, most of
   them in the top, whose nets cross the die.
 * Each partition buffers every port (the switch has 4,650 ports), and the

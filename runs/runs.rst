@@ -498,3 +498,53 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - (62.4%)
      - :doc:`release-1.0`, fcbeef1
+   * - release-1.1 tile
+     - mrn_tile
+     - sign-off (PASS)
+     - 65.0
+     - 0.0
+     - 14.3
+     - 
+     - 0
+     - (66.0%)
+     - :doc:`release-1.1`, 89adfcc
+   * - release-1.1 switch
+     - mrn_switch
+     - sign-off (PASS)
+     - 25.0
+     - 0.0
+     - 11.1
+     - 
+     - 0
+     - (36.6%)
+     - :doc:`release-1.1`, 89adfcc
+   * - release-1.1 node
+     - mrn_node
+     - sign-off (PASS)
+     - 16.5
+     - 0.0
+     - 7.6
+     - 
+     - 0
+     - (58.8%)
+     - :doc:`release-1.1`, 89adfcc
+   * - release-1.1 switch Rev B
+     - mrn_switch_revb
+     - sign-off (PASS)
+     - 27.7
+     - 0.0
+     - 9.8
+     - 
+     - 0
+     - (36.2%)
+     - :doc:`release-1.1`, 89adfcc
+   * - release-1.1 node Rev B
+     - mrn_node_revb
+     - sign-off (PASS)
+     - 10.6
+     - 0.0
+     - 6.3
+     - 
+     - 0
+     - (62.4%)
+     - :doc:`release-1.1`, 89adfcc
