@@ -57,6 +57,18 @@ proc read_physical {} {
   }
 }
 
+# Options of a hold repair from a level's settings. A level that sets
+# route(hold_met_untouched) gets the router's own option that leaves ends which
+# already meet the margin alone; FLOW_HOLD_MET_OPTION names it.
+proc hold_repair_options {options} {
+  global route
+  if {[info exists route(hold_met_untouched)] && $route(hold_met_untouched)} {
+    if {![info exists ::env(FLOW_HOLD_MET_OPTION)]} { error "hold repair: FLOW_HOLD_MET_OPTION is not set" }
+    lappend options {*}$::env(FLOW_HOLD_MET_OPTION)
+  }
+  return $options
+}
+
 # Steps of a level's own, named in its settings by the point of a stage where they run
 proc level_step {point} {
   global level_steps

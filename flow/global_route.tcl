@@ -38,7 +38,7 @@ global_route -allow_congestion -congestion_iterations 100 \
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin)
 # A level with many port inputs may let hold repair add more buffers than the default
-set hold_options [expr {[info exists route(hold_options)] ? $route(hold_options) : {}}]
+set hold_options [hold_repair_options [expr {[info exists route(hold_options)] ? $route(hold_options) : {}}]]
 repair_timing -hold -hold_margin $route(hold_margin) {*}$hold_options
 level_step route_repair
 detailed_placement

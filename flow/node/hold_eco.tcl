@@ -32,7 +32,7 @@ puts [format "hold eco: hold %.1f ps, setup %.1f ps before" [worst_slack -min] [
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin) {*}$route(hold_options)
+repair_timing -hold -hold_margin $route(hold_margin) {*}[hold_repair_options $route(hold_options)]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)

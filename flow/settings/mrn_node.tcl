@@ -282,7 +282,8 @@ set route(setup_margin) 10
 # port's hold reads a few ps worse flat than here (Rev B missed by 1.5 ps at
 # br1_ack_port[1] with a 2 ps margin).
 set route(hold_margin) 6
-set route(hold_options) {-max_buffer_percent 60 -hold_missed_only}
+set route(hold_options) {-max_buffer_percent 60}
+set route(hold_met_untouched) 1
 # Rev B's last hold repair runs on the open extractor's parasitics, which put the
 # south port stages' clock 20 ps later at FF than the router's (record node-revb-hold).
 # The links are then timed from the node's mean clock arrival, 15.2 ps before the
