@@ -10,7 +10,8 @@ detailed_route -output_drc $results/reports/9_detail_route.drc.rpt \
   -droute_end_iter $route(detail_iterations)
 
 # Repairs on extracted wires, each round routed again. The router's own step
-# does this; FLOW_ROUTED_REPAIR names the script that calls it.
+# does this; FLOW_ROUTED_REPAIR names the script that calls it, which also
+# gives route_violations and extract_for_timing below.
 set_cut_resistances
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 if {![info exists ::env(FLOW_ROUTED_REPAIR)] || ![file exists $::env(FLOW_ROUTED_REPAIR)]} {
@@ -31,17 +32,17 @@ proc route_markers {file} {
 }
 set drc_report $results/reports/9_detail_route.drc.rpt
 set layers [list -bottom_routing_layer $route(signal_min_layer) -top_routing_layer $floorplan(max_layer)]
-detailed_route -check_only -output_drc $drc_report {*}$layers
+route_violations $drc_report $layers
 set extra_calls [expr {[info exists route(extra_calls)] ? $route(extra_calls) : 0}]
 for {set call 0} {$call < $extra_calls && [route_markers $drc_report] > 0} {incr call} {
   puts "route: [route_markers $drc_report] markers left, routing again"
   detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)
-  detailed_route -check_only -output_drc $drc_report {*}$layers
+  route_violations $drc_report $layers
 }
 
 level_step routed
 
 save_stage 9_detail_route
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing $extraction
 report_stage 9_detail_route
 report_paths 9_detail_route

@@ -36,6 +36,6 @@ repair_timing -hold -hold_margin $route(hold_margin) {*}[hold_repair_options $ro
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)
-detailed_route -check_only -output_drc $drc_report {*}$layers
+route_violations $drc_report $layers
 puts [format "hold eco: hold %.1f ps, setup %.1f ps after, %d route markers" \
   [worst_slack -min] [worst_slack -max] [route_markers $drc_report]]
