@@ -232,3 +232,13 @@ the Rev A top its own last repair on the flow's parasitics, since release-1.1
 leaves the signed-off Rev A levels as they were. The SRAM is modelled by the
 project's own model with typical-only timing and a 10% derate, so figures that
 rest on it are estimates.
+
+After the release
+-----------------
+
+Commits 648ee4a and 1341f3f moved the router's own hold option, violation
+count and timing extraction out of the stage scripts and into the tool hooks
+(``tools/``). All five levels were rebuilt from the floorplan on 1341f3f in the
+working build: every final DEF, netlist, flow SPEF and detail route stage report
+has the same SHA-256 as this release's, so the figures above stand for that
+commit. Sign-off was not run again on it.

@@ -415,9 +415,19 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 
      - 6,044 markers
-     - 97 (first call)
+     - 89 (stopped)
      - 
      - :doc:`switch-revb-2`, 2acc38c
+   * - switch-revb-2 (port buffers beyond 20 um)
+     - mrn_switch_revb
+     - detail route
+     - 
+     - 
+     - 
+     - 6,321 markers
+     - 27
+     - 
+     - :doc:`switch-revb-2`, b03c16c
    * - node-revb-hold (release-1.0 database)
      - mrn_node_revb
      - routed, hold repair on open parasitics

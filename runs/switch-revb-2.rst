@@ -82,8 +82,10 @@ revb_band_m1                M1 in the band                      21,538 tracks   
 revb_band_m1_inset          M1 kept 1.08 um inside the band     22,334 tracks   84, then 23 at the end
 revb_band_m1_corners        as inset, rows near the faces at    6,089 markers   1,185 (the router gave up)
                             10% density for 2.7 um
-revb_band_m1_pins           as inset, upper windows' pins       21,062 tracks   97 after the first call
-                            1.0 um farther from the band                        (stopped)
+revb_band_m1_pins           as inset, upper windows' pins       21,062 tracks   97 after the first call,
+                            1.0 um farther from the band                        89 after the repair (stopped)
+revb_band_m1_reach          as inset, port buffers moved to     22,224 tracks   27 at the end
+                            their pins beyond 20 um, not 10
 ==========================  ==================================  ==============  ============================
 
 The layer changes from M1 to M3 and M5 first sat in the gcells over the first
@@ -104,9 +106,13 @@ on M4 alone for 0.7 um, under a pair of M6 straps, and reach full density 11.5
 um from the midline; above the midline the M6 pair lies in the first 0.3 um
 and full density began 10.9 um out. Starting the upper groups 11.5 um out
 moved the pins but not the violations, which stayed just above the band, now at
-both faces. Routing the corner again on the inset trial's result with the pin
-nets first (``detailed_route -first_nets``) rose from 37 to 49 to 69 and was
-stopped.
+both faces. A rerun to completion (commit b03c16c) ended at 89 after the routed repair, worse than
+the inset trial. Routing the corner again on the inset trial's result with the
+pin nets first (``detailed_route -first_nets``) rose from 37 to 49 to 69 and
+was stopped. The north corners also held more port buffers in the 3.3 um beside
+the band (79 and 82) than the south ones (66 and 62). Moving only the buffers
+that placement left more than 20 um from their pins, instead of 10 um, left 27
+violations at the end, in the same place.
 
 Outcome
 -------
