@@ -145,8 +145,8 @@ same.
      - 36.2
 
 The Rev B switch's hold cells fell from 1,561 to 227 with the input budgets.
-Its setup margin is smaller, with the repairs that the hold cells had brought,
-and still above the Rev A switch's.
+Its setup margin is smaller and still above the Rev A switch's; the paths
+behind the change from +40.3 ps were not read.
 
 .. list-table:: mrn_node_revb
    :header-rows: 1

@@ -35,7 +35,7 @@ in the row over the north edge), and it falls off within about 8 um of the band.
 Detailed route
 --------------
 
-The first call began at about 60,000 violations and fell to 978 after six
+The first call began at 50,753 violations and fell to 978 after six
 rounds and to 111 after eleven (14 minutes), where it stopped converging. The
 routed repair and the extra calls then held it between 47 and 74; the run was
 stopped by hand 35 minutes in, at 74. The check after the repair listed 49
