@@ -27,13 +27,11 @@ foreach strap $pdn(straps) {
   if {$first ne ""} { lappend options -starts_with $first }
   add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$options
 }
+# A connection may end with further options of the via stacks
 foreach connect $pdn(connects) {
-  lassign $connect lower upper cut_pitch
-  if {$cut_pitch eq ""} {
-    add_pdn_connect -grid core_grid -layers [list $lower $upper]
-  } else {
-    add_pdn_connect -grid core_grid -layers [list $lower $upper] -cut_pitch $cut_pitch
-  }
+  lassign $connect lower upper cut_pitch options
+  if {$cut_pitch ne ""} { lappend options -cut_pitch $cut_pitch }
+  add_pdn_connect -grid core_grid -layers [list $lower $upper] {*}$options
 }
 
 # SRAM supply pins run along M4 and are crossed by the M5 straps
@@ -58,6 +56,7 @@ level_step pdn
 
 file mkdir $results/reports
 pdngen -failed_via_report $results/reports/3_pdn_failed_vias.rpt
+level_step pdn_built
 file mkdir $results/reports
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
