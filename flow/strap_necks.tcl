@@ -53,12 +53,14 @@ proc neck_gap {rails} {
   error "strap necks: no room for the gap beside rails at $rails"
 }
 
-# Each neck lies at the edge of its strap that faces the other net's strap
+# Each neck lies at the edge of its strap that faces the other net's strap.
+# Straps already of the least width are left as the grid generator drew them.
 set centres {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $strap_layer && [$box getDY] > [$box getDX]} {
+      if {![$box isVia] && [$box getTechLayer] eq $strap_layer && [$box getDY] > [$box getDX]
+          && [$box getDX] > 2 * $half_width} {
         lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name [$box getDX]]
       }
     }
@@ -127,7 +129,7 @@ foreach net_name {VDD VSS} {
         set via [$box getBlockVia]
         if {$via eq "NULL"} { continue }
         lassign [$box getViaXY] x y
-        if {$y < $neck_low || $y > $neck_high} { continue }
+        if {$y < $neck_low || $y > $neck_high || ![dict exists $shift $x]} { continue }
         switch -glob -- [$via getName] {
           VIA23_* - VIA34_* - VIA45_* {
             if {$y > $full_low && $y < $full_high} {
@@ -139,8 +141,10 @@ foreach net_name {VDD VSS} {
       } elseif {[$box getWireShapeType] eq "DRCFILL"} {
         # The grid generator's patches on the stacks that are replaced
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y > $full_low && $y < $full_high} { lappend patches $box }
-      } elseif {[$box getTechLayer] eq $strap_layer && [$box getDY] > [$box getDX]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$y > $full_low && $y < $full_high && [dict exists $shift $x]} { lappend patches $box }
+      } elseif {[$box getTechLayer] eq $strap_layer && [$box getDY] > [$box getDX]
+                && [dict exists $shift [expr {([$box xMin] + [$box xMax]) / 2}]]} {
         if {[$box yMax] > $neck_low && [$box yMin] < $neck_high} {
           lappend straps [list $swire $box]
         }

@@ -45,13 +45,14 @@ flow_extra_detail_route := tools/hooks/routed_repair.tcl
 
 # The top's own steps, by the stage that sources them
 flow_node_steps_floorplan := flow/node/partitions.tcl flow/node/gaps.tcl
-flow_node_steps_pdn := flow/node/pdn.tcl
+flow_node_steps_pdn := flow/node/pdn.tcl flow/node/gap_straps.tcl
 flow_node_steps_global_place := flow/node/regions.tcl flow/node/scan_order.tcl
 flow_node_steps_repair_design := flow/node/repair_timing.tcl
 flow_node_steps_cts := flow/node/clock_trunk.tcl
 flow_node_steps_global_route := flow/node/port_buffers.tcl
 # A partition's own steps, by level and stage
 flow_steps_tile_cts := flow/scan_reorder.tcl
+flow_steps_switch_revb_pdn := flow/strap_necks.tcl
 flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
 flow_steps_node_revb_detail_route := flow/node/hold_eco.tcl flow/open_extract.tcl
 flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))

@@ -40,7 +40,7 @@ set partition_size(mrn_tile) {115.074 100.44}
 set partition_size(mrn_switch) {60.048 122.04}
 set rev_a_switch_w [lindex $partition_size(mrn_switch) 0]
 if {$revision eq "B"} {
-  set partition_size(mrn_switch) {58.32 122.04}
+  set partition_size(mrn_switch) {55.188 122.04}
 }
 
 # Regions around the partitions
@@ -152,6 +152,11 @@ set pdn(pin_layer) M7
 set pdn(connects) {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 {0.078 0.08}}}
 set pdn(macro_connects) {}
 set pdn(partition_connects) {{M6 M7 {0.078 0.08}}}
+# The M5 straps that fall within the narrower Rev B switch's halo come out, since
+# the gaps hold no rows. Rev A keeps its grid as signed off.
+if {$revision eq "B"} {
+  set level_steps(pdn_built) [file dirname [info script]]/../node/gap_straps.tcl
+}
 
 # Scan
 # The top's own chains are 20 to 23, the APB clock's last.
