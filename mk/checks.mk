@@ -182,8 +182,11 @@ floorplan-final-$(1):
 	  --settings flow/settings/mrn_$(1).tcl --known flow/known_misses.txt \
 	  $(if $(check_switch_$(1)),--lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
 	    --lef $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.lef,\
-	    --start-def $(BUILD)/flow/mrn_$(1)/1_floorplan.def)
+	    --start-def $(BUILD)/flow/mrn_$(1)/1_floorplan.def) \
+	  $(if $(check_reference_$(1)),--reference-def $(call check_final_def,$(check_reference_$(1))))
 endef
+# Rev B's switch outline is held to Rev A's
+check_reference_switch_revb := switch
 
 $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call floorplan_final_rule,$(level))))
 

@@ -18,3 +18,14 @@ A missing DEF also fails (``FAIL missing file ...``). On the real layouts it
 passes for the tile and the switch, the switch with its utilization listed as
 a known miss. It also caught a real fault: flops left off the chains
 (see tile-route-2).
+
+The Rev B switch's outline (at most 92% of the Rev A switch's area, read from
+Rev A's final DEF with ``--reference-def``) was added when the 55.188 um switch
+routed. On release-1.1's 58.32 um Rev B switch it failed::
+
+  FAIL outline: 7117.4 um2 is 97.12% of the Rev A outline, at most 92%
+  check_floorplan mrn_switch_revb: FAIL
+
+Without the Rev A layout it fails too (``FAIL outline: mrn_switch_revb needs
+the Rev A layout (--reference-def)``). On the 55.188 um switch it reads 8.09%
+less area and passes.

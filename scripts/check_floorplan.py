@@ -17,6 +17,8 @@ TOP_LAYER = {"mrn_tile": "M6", "mrn_switch": "M6", "mrn_node": "M7",
 SCAN_CHAINS = {"mrn_tile": 4, "mrn_switch": 4, "mrn_node": 24,
                "mrn_switch_revb": 4, "mrn_node_revb": 24}
 TOPS = {"mrn_node": "A", "mrn_node_revb": "B"}
+# Rev B's switch takes an outline 8% smaller in area than Rev A's
+OUTLINE_SHARE = {"mrn_switch_revb": 0.92}
 OWN_CHAINS = 4
 # West and east pins stay in the southern 85% of the edge. Rev A keeps the tighter
 # line of its own floorplan, 80% of its height.
@@ -241,6 +243,17 @@ def check(args):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     notes.append(f"die {die_w:.3f} x {die_h:.3f} um, core {core[2]-core[0]:.3f} x {core[3]-core[1]:.3f} um")
 
+    # Outline against the Rev A level
+    if level in OUTLINE_SHARE:
+        if not args.reference_def:
+            raise Failure(f"outline: {level} needs the Rev A layout (--reference-def)")
+        ref_lx, ref_ly, ref_ux, ref_uy = read_def(args.reference_def)["die"]
+        share = die_w * die_h / ((ref_ux - ref_lx) * (ref_uy - ref_ly))
+        notes.append(f"outline {100.0 * (1.0 - share):.2f}% smaller in area than {args.reference_def}")
+        if share > OUTLINE_SHARE[level]:
+            failures.append(f"outline: {die_w * die_h:.1f} um2 is {100.0 * share:.2f}% of the Rev A outline, "
+                            f"at most {100.0 * OUTLINE_SHARE[level]:.0f}%")
+
     # Utilization
     cell_area, macros = area_of(design, sizes, classes, failures, placed=True)
     utilization = 100.0 * cell_area / core_area
@@ -453,10 +466,11 @@ def main():
     parser.add_argument("--known", help="known misses: one 'level:check reason' a line")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--start-def", help="the level's floorplan, for the starting utilization of a final DEF")
+    parser.add_argument("--reference-def", help="the Rev A level's layout, for a Rev B outline")
     args = parser.parse_args()
     try:
         for path in [args.def_file, args.settings] + ([args.known] if args.known else []) + \
-                ([args.start_def] if args.start_def else []):
+                ([args.start_def] if args.start_def else []) + ([args.reference_def] if args.reference_def else []):
             if not Path(path).is_file():
                 raise Failure(f"missing file {path}")
         failures, notes = check(args)
