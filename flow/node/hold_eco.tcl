@@ -1,4 +1,5 @@
-# Last timing repair of the routed top on the open extractor's parasitics
+# Last timing repair of the routed top on the open extractor's parasitics, held
+# to what the flat check reads
 #
 # The router's extraction spreads a long wire's coupling along it, and the open
 # extractor puts it at one end of each straight run. The feed to the south port
@@ -28,10 +29,65 @@ if {[info exists route(eco_input_offset)]} {
   set links [concat $links [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[23]}]]]
   set_input_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$route(eco_input_offset)}] $links
 }
+# The flat check reads the paths into the tiles 50 to 65 ps slower than this
+# timing through the tiles' views (52 and 63 ps on link 3 into tile 3, record
+# switch-revb-3), so the setup repair times them with route(eco_tile_setup_uncertainty)
+# at the tiles' clock pins in place of the clock's own.
+if {[info exists route(eco_tile_setup_uncertainty)]} {
+  set_clock_uncertainty -setup $route(eco_tile_setup_uncertainty) [get_pins u_tile*/core_clk]
+}
+# The routed repair may stack buffers where the cells along a long wire have no
+# room: 16 of them within 5 um drove link 2's acknowledgement bit 4 (320 ps), and
+# the setup repair does not take such a chain apart. Each run of three or more
+# electrical-repair buffers that drive only the next within route(eco_stack_box)
+# keeps its last buffer, which drives the long wire.
+if {[info exists route(eco_stack_box)]} {
+  set block [ord::get_db_block]
+  set box [expr {round($route(eco_stack_box) * [$block getDbUnitsPerMicron])}]
+  proc stacked_next {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} { return "" }
+    set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+    if {[llength $sinks] != 1} { return "" }
+    set next [[lindex $sinks 0] getInst]
+    if {![regexp {^(wire|load_slew)\d+$} [$next getName]] || [$next isDoNotTouch]} { return "" }
+    return $next
+  }
+  set followers [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(wire|load_slew)\d+$} [$inst getName]] && [set next [stacked_next $inst]] ne ""} {
+      dict set followers [$next getName] 1
+    }
+  }
+  set stacked {}
+  set stack_ends {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(wire|load_slew)\d+$} [$inst getName]] || [dict exists $followers [$inst getName]]} { continue }
+    set chain [list $inst]
+    while {[set next [stacked_next [lindex $chain end]]] ne ""} { lappend chain $next }
+    if {[llength $chain] < 3} { continue }
+    set xs [lmap member $chain {lindex [$member getLocation] 0}]
+    set ys [lmap member $chain {lindex [$member getLocation] 1}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $box
+        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $box} { continue }
+    foreach member [lrange $chain 0 end-1] { lappend stacked [$member getName] }
+    lappend stack_ends [[lindex $chain end] getName]
+  }
+}
 puts [format "hold eco: hold %.1f ps, setup %.1f ps before" [worst_slack -min] [worst_slack -max]]
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $route(setup_margin)
+# The stacks come out within the incremental route, and the nets left at their
+# ends lose their wires, so that both routers take them again
+if {[info exists stacked] && [llength $stacked] > 0} {
+  remove_buffers {*}$stacked
+  foreach name $stack_ends {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "hold eco: [llength $stacked] stacked buffers taken out before [llength $stack_ends] chain ends"
+}
+repair_timing -setup -setup_margin [expr {[info exists route(eco_setup_margin)] ? $route(eco_setup_margin) : $route(setup_margin)}]
 repair_timing -hold -hold_margin $route(hold_margin) {*}[hold_repair_options $route(hold_options)]
 detailed_placement
 global_route -end_incremental

@@ -292,10 +292,19 @@ set route(hold_met_untouched) 1
 # Rev B's last hold repair runs on the open extractor's parasitics, which put the
 # south port stages' clock 20 ps later at FF than the router's (record node-revb-hold).
 # The links are then timed from the node's mean clock arrival, 15.2 ps before the
-# top's own at FF in release-1.0.
+# top's own at FF in release-1.0. With the 55.188 um switch the flat check read
+# link 2's inputs at +0.4 ps after a 6 ps repair at 15 ps, so about 20.6 ps
+# before (record switch-revb-3).
 if {$revision eq "B"} {
   set level_steps(routed) [file dirname [info script]]/../node/hold_eco.tcl
-  set route(eco_input_offset) 15
+  set route(eco_input_offset) 21
+  # The clock's 28 ps and 60 ps for the flat check's view of the paths into the tiles
+  set route(eco_tile_setup_uncertainty) 88
+  # The flat check counts the output budgets from the node's mean clock arrival,
+  # 19 ps before the top's own at SS, where a link 2 acknowledgement read -15.0 ps
+  # flat against +11.3 ps here (record switch-revb-3).
+  set route(eco_setup_margin) 30
+  set route(eco_stack_box) 6.0
 }
 set route(detail_iterations) 64
 # A buffer for each port still without one once hold repair has run. Before
