@@ -299,18 +299,23 @@ through it, and found two serious and three minor faults.
        no routed evidence beside Rev A's 80%.
      - serious
      - Shown: the 55.188 um switch stopped at 2,721 violations in the rows
-       beside the band, and six settings changes did not close it. The Rev B
-       switch is 58.32 um wide (2.9% smaller) and routes clean; the 8%
-       target stands in signoff/pending.
-     - switch-revb-1, switch-outline
+       beside the band, and six settings changes did not close it. With M1 for
+       the crossing nets inside the band and the M5 straps narrowed to one
+       track beside it, the 55.188 um switch (8.1% smaller) routes clean and
+       is the Rev B switch.
+     - switch-revb-1, switch-revb-3, switch-outline
    * - 5.3
      - With 8.478 um gaps and the halo at half a gap, either rows remain in
        the gaps or the halo shrinks the mid channel and strips by 17%.
      - minor
      - The halo stays half the Rev A gap, and a step after the taps takes
        the rows left in the gaps beside the switch out (752 rows in the
-       first Rev B build).
-     - floorplan log of mrn_node_revb (``gaps:`` line)
+       first Rev B build). With the 55.188 um switch an M5 strap pair of the
+       top also fell in a gap, 0.15 um from the switch's west face, and
+       stopped the top's detailed route there, so the grid step takes the M5
+       straps within the halo out and ends the M6 straps at the halo.
+     - floorplan log of mrn_node_revb (``gaps:`` line), pdn log
+       (``gap straps:`` line), switch-revb-3
    * - 5.4
      - Starting utilization is over the core, which shrinks 8.25% where the
        die shrinks 8.09%.

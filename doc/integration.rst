@@ -372,22 +372,23 @@ final DEFs of the two tops.
      - Rev B
    * - Outline (um)
      - 60.048 x 122.04
-     - 58.32 x 122.04
+     - 55.188 x 122.04
    * - Core (um)
      - 58.92 x 120.96
-     - 57.24 x 120.96
+     - 54.108 x 120.96
    * - Area (um2)
      - 7,328
-     - 7,117 (2.9% less; the 8% asked for did not route)
+     - 6,735 (8.1% less)
    * - Pin heights on each face
      - as set for Rev A
      - the same
    * - Place of the lower-left corner (um)
      - (141.102, 76.41); (141.168, 76.416) as placed
-     - (141.966, 76.41); (141.984, 76.416) as placed
+     - (143.532, 76.41); (143.52, 76.416) as placed
    * - Plain gap on each side (um)
      - 6.048; 6.078 west and 6.006 east as placed
-     - 6.912, with the rows in the gaps taken out
+     - 8.478; 8.43 west and 8.514 east as placed, with the rows and the
+       top's straps in the gaps taken out
 
 The switch keeps its height, so each face still spans both tile windows at
 the Rev A pin heights, and it stays centred, so the gaps beside it widen by
@@ -406,7 +407,7 @@ gives the as-placed figures.
        (``u_reset``)
      - North band above link 3's lane, x 111.126 to 231.126,
        y 272.16 to 289.44
-     - Centre column above the switch, x 141.966 to 200.286,
+     - Centre column above the switch, x 143.532 to 198.72,
        y 198.45 to 247.86
 
 The ``core_clk`` root stays 4 um under the north edge (y 285.98 in Rev A and

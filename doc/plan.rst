@@ -983,14 +983,15 @@ and M5 tracks, and the switch routes with a 20.4 um band free of rows along the
 midline. The outline 8% smaller in area, 55.188 um wide, puts them at 94%. Its
 band routes, but the rows beside the band, which every crossing still passes and
 whose cells take M3 for their pins, stopped at 2,721 violations, and none of
-six settings changes closed them (switch-revb-1). A fourth attempt gave the
-crossing nets M1 inside the band as well. The band then routed with room, but
-the rows beside it still carry every crossing on M3 and M5 alone, and at best
-23 violations stayed in one corner just above the band at the east face
-(switch-revb-2). At 58.32 um (7,117 um2, 2.9%
-less area than Rev A) the switch routes clean, and Rev B takes that outline.
-The 8% target is not met, and the Rev B switch starts at 24.0% utilization
-against the requirements' 52%.
+six settings changes closed them (switch-revb-1). With M1 for the crossing nets
+inside the band as well, 23 violations stayed in one corner just above the band
+(switch-revb-2). In those rows each M5 strap pair of the grid and its three-cut
+via stacks took about 14 of the tracks the crossings need. Within 21 um of the
+midline each strap now keeps one track at its inner edge, with single-cut stacks
+from the rails, and a pair of such straps 0.9 um inside each face feeds the
+port buffers there, where the drop is largest. The 55.188 um switch then routes
+clean (switch-revb-3), and Rev B takes that outline, 8.1% smaller in area than
+Rev A. It starts at 25.4% utilization against the requirements' 52%.
 
 .. list-table::
    :header-rows: 1
@@ -1006,10 +1007,10 @@ against the requirements' 52%.
      - 24.3 (lane)
    * - switch outline (um)
      - 60.048 x 122.04
-     - 58.32 x 122.04
+     - 55.188 x 122.04
    * - gaps beside the switch (um)
      - 6.048
-     - 6.912
+     - 8.478
    * - APB block and reset synchronizers
      - north band, above link 3's lane
      - centre column, above the switch
@@ -1017,7 +1018,10 @@ against the requirements' 52%.
 The switch stays centred on the centre column and on the mid channel, so its
 faces meet the tiles' windows at the Rev A pin heights, and the gaps beside it
 widen. The halo stays half the Rev A gap, and a step after the taps takes the
-rows that the wider gaps leave out of them.
+rows that the wider gaps leave out of them. Those gaps then hold no cells, so
+the top's M5 straps within the halo are taken out and its M6 straps end at the
+halo. One M5 pair had come to lie 0.15 um from the switch's west face, where it
+stopped the top's detailed route (switch-revb-3).
 
 Partition port budgets
 ----------------------
@@ -1411,9 +1415,11 @@ Sizes and margins
      - 120 um for the faces
      - 2.04 um
    * - Switch width, Rev B
-     - 58.32 um
-     - about 58.3 um for the cut beside the band (switch-revb-1)
-     - none; 55.188 um (8% less area) did not route
+     - 55.188 um (8.1% less area)
+     - about 58.3 um for the cut beside the band with the Rev A grid
+       (switch-revb-1)
+     - none; routes with M1 in the band and narrow straps beside it
+       (switch-revb-3)
    * - Highest west pin
      - 222.42 um
      - below 231.3 um
@@ -1449,7 +1455,7 @@ Figures set after runs
        (release-1.0)
    * - Partition outlines and utilizations
      - tile 115.074 x 100.44 um, switch 60.048 x 122.04 um in Rev A and
-       58.32 x 122.04 um in Rev B (Partitions, Rev B)
+       55.188 x 122.04 um in Rev B (Partitions, Rev B)
    * - Scan chain lengths
      - tile and switch at placement (Scan). The top's own chains are not
        recorded.

@@ -428,6 +428,106 @@ area is standard-cell area in um2. Each run has its own record.
      - 27
      - 
      - :doc:`switch-revb-2`, b03c16c
+   * - switch-revb-3 (repairs on the inset database)
+     - mrn_switch_revb
+     - detail route, scripted repairs
+     - 
+     - 
+     - 
+     - 
+     - 48 to 4,703
+     - 
+     - :doc:`switch-revb-3`, 0e6d7f7
+   * - switch-revb-3 (0.024 um straps)
+     - mrn_switch_revb
+     - detail route
+     - 21.7
+     - 0.0
+     - 13.5
+     - 19,605 tracks over
+     - 0
+     - (37.9%)
+     - :doc:`switch-revb-3`, 0e6d7f7
+   * - switch-revb-3 (0.024 um straps, 24 nm apart)
+     - mrn_switch_revb
+     - detail route
+     - 27.9
+     - 0.0
+     - 11.4
+     - 17,707 tracks over
+     - 0
+     - (37.7%)
+     - :doc:`switch-revb-3`, 0e6d7f7
+   * - switch-revb-3 (single-cut stacks on the tracks)
+     - mrn_switch_revb
+     - detail route (stopped)
+     - 
+     - 
+     - 
+     - 19,756 tracks over
+     - 127
+     - 
+     - :doc:`switch-revb-3`, 0e6d7f7
+   * - switch-revb-3 (necks at the strap centres)
+     - mrn_switch_revb
+     - detail route (stopped)
+     - 
+     - 
+     - 
+     - 17,722 tracks over
+     - 64
+     - 
+     - :doc:`switch-revb-3`, 0e6d7f7
+   * - switch-revb-3 (necks)
+     - mrn_switch_revb
+     - detail route
+     - 7.3
+     - 0.0
+     - 12.0
+     - 18,942 tracks over
+     - 0
+     - (37.9%)
+     - :doc:`switch-revb-3`, 0e6d7f7
+   * - switch-revb-3 (necks, sign-off)
+     - mrn_switch_revb
+     - sign-off (ir 0.608% FAIL)
+     - 31.5
+     - 0.0
+     - 10.6
+     - 
+     - 0
+     - 
+     - :doc:`switch-revb-3`, 0e6d7f7 and working tree
+   * - switch-revb-3 (necks and face straps)
+     - mrn_switch_revb
+     - sign-off (PASS but recorded figures)
+     - 45.2
+     - 0.0
+     - 11.7
+     - 
+     - 0
+     - 2484 (38.5%)
+     - :doc:`switch-revb-3`, d856a00
+   * - switch-revb-3 (Rev B top, first route)
+     - mrn_node_revb
+     - detail route
+     - 
+     - 
+     - 
+     - 
+     - 502
+     - 
+     - :doc:`switch-revb-3`, 0e6d7f7 and working tree
+   * - switch-revb-3 (Rev B top, straps out of the halo)
+     - mrn_node_revb
+     - detail route
+     - 15.4
+     - 0.0
+     - 6.3
+     - 34 edges
+     - 0
+     - (61.8%)
+     - :doc:`switch-revb-3`, d856a00
    * - node-revb-hold (release-1.0 database)
      - mrn_node_revb
      - routed, hold repair on open parasitics

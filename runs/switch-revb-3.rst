@@ -137,6 +137,42 @@ from 5,440 to 0 in six iterations, and the routed repair and the hold repair on
 the open extractor's parasitics ended at 0 markers, +15.4 ps setup and +6.3 ps
 hold (flow extraction, with the switch before the face straps).
 
+Flat timing of the Rev B top
+----------------------------
+
+Sign-off on that top passed every technical group, at +12.0 ps setup and
++8.7 ps hold, but the flat check at SS (sign-off's parasitics) failed on link 3
+into tile 3::
+
+  flat timing func SS: FAIL, setup WNS -45.1 ps
+  u_tile3/u_input_link.in_flit[322]$_DFF_P_/D  1225.1  1270.1  -45.1 (VIOLATED)
+
+The same path read +17.7 ps in the top's own timing on the open extractor's
+parasitics, through the tile's timing view, and bit 227 read +12.0 ps there
+against -39.8 ps flat. Between banks 4 and 5 the link now runs 138 um with
+three small repeaters (BUFx2, HB1xp67, BUFx2, 221 ps), where release-1.1 had
+125 um and one BUFx2 (151 ps), and the top's repair saw no need to do better.
+The last repair of the Rev B top (``flow/node/hold_eco.tcl``) now times the
+paths into the tiles with 88 ps of setup uncertainty at the tiles' clock pins
+(the clock's 28 ps and 60 ps for that difference,
+``route(eco_tile_setup_uncertainty)``). It found 71 such endpoints short, at
+-52.6 ps worst, and cleared them by resizing 121 cells (92 of them to a faster
+threshold), before the hold repair. The flat check then met every path into
+the tiles (+6.2 ps worst) but failed at -15.0 ps on an output of the top,
+``up2_ack_tag[4]``: the routed repair had stacked 16 buffers within 5 um at
+the driver's end of its 62 um wire to the west pin (320 ps), and the top's own
+timing read +11.3 ps there, since the flat check counts output budgets from the
+node's mean clock arrival, 19 ps earlier at SS. A setup margin of 30 ps in the
+last repair (``route(eco_setup_margin)``) did not take the stack apart (-11.5
+ps flat). The last repair now first takes out every run of three or more
+electrical-repair buffers that drive only the next within 6 um
+(``route(eco_stack_box)``), keeping the last of each, which drives the long
+wire: 330 buffers in 130 runs. Flat setup then read +16.8 ps at SS, and flat
+hold +0.4 ps at FF on link 2's inputs (``up2_flit[137]``), after a repair to a
+6 ps margin with the links timed 15 ps early. The node's mean lies about 20.6
+ps before the top's own at FF in this layout, so the links are now timed 21 ps
+early (``route(eco_input_offset)``).
+
 Outcome
 -------
 
