@@ -1268,11 +1268,11 @@ Placed cells
 
 The requirements plan about 110,000 placed cells in all (19,000 a tile,
 22,000 for the switch and 12,000 of the top's own), and call every size an
-estimate. Release-1.1 places 159,705 in Rev A and 158,864 in Rev B. The table counts each level's
+estimate. Release-1.2 places 159,705 in Rev A and 159,257 in Rev B. The table counts each level's
 final layout by kind (``scripts/cell_kinds.py``, which fails on a cell that
 fits no kind); fill and tap cells are left out.
 
-.. list-table:: Placed cells by kind, release-1.1
+.. list-table:: Placed cells by kind, release-1.2
    :header-rows: 1
    :widths: 22 13 13 13 13 13
 
@@ -1286,8 +1286,8 @@ fits no kind); fill and tap cells are left out.
      - 9,042
      - 8,586
      - 5,270
-     - 8,580
-     - 5,274
+     - 8,578
+     - 5,270
    * - flops
      - 8,694
      - 2,717
@@ -1299,31 +1299,31 @@ fits no kind); fill and tap cells are left out.
      - 151
      - 362
      - 149
-     - 360
+     - 357
    * - hold and delay
      - 3,387
      - 1,652
      - 6,065
-     - 227
-     - 6,975
+     - 250
+     - 7,558
    * - repair buffers
      - 2,653
      - 1,926
      - 8,431
-     - 2,120
-     - 7,978
+     - 1,926
+     - 8,171
    * - port buffers
      - 2,414
      - 4,650
      - 36
      - 4,650
-     - 20
+     - 22
    * - repeaters
      - 0
      - 0
      - 5,536
      - 0
-     - 5,491
+     - 5,286
    * - tie cells and macros
      - 587
      - 0
@@ -1334,8 +1334,8 @@ fits no kind); fill and tap cells are left out.
      - 27,335
      - 19,682
      - 30,683
-     - 18,443
-     - 31,081
+     - 18,270
+     - 31,647
 
 Each kind has its cause.
 
@@ -1349,15 +1349,17 @@ Each kind has its cause.
   logic (1,179), since its inputs keep a minimum budget of 0. The Rev B
   switch's inputs take the budgets derived from the Rev B node (15 ps on the
   flits, 28 ps on the rest), and its hold cells fell from 1,561 in
-  release-1.0 to 227, its placed cells from 19,738 to 18,443. The top places
-  no hold cell in front of the switch's pins for it.
+  release-1.0 to 227 in release-1.1, and 250 in the 55.188 um outline of
+  release-1.2 (18,270 placed). The top places no hold cell in front of the
+  switch's pins for it.
 * The top's hold cells sit mostly in front of its port stages (5,097). The
   stages are clocked as late as the partitions' registers, while the locked
   minimum input budget of the links is 0 at the node's mean clock arrival, so
   every link input bit needs one or two. The Rev B top's last repair times the
   links from the node's mean clock arrival on sign-off's parasitics
-  (node-revb-hold), and its hold cells rose from 5,797 in release-1.0 to
-  6,975.
+  (node-revb-hold), 21 ps early since release-1.2 (switch-revb-3), and its
+  hold cells rose from 5,797 in release-1.0 to 6,975 in release-1.1 and 7,558
+  in release-1.2.
 * Repair buffers fix slew, capacitance and setup on the long nets, most of
   them in the top, whose nets cross the die.
 * Each partition buffers every port (the switch has 4,650 ports), and the

@@ -658,3 +658,53 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - (62.4%)
      - :doc:`release-1.1`, 89adfcc
+   * - release-1.2 tile
+     - mrn_tile
+     - sign-off (PASS)
+     - 65.0
+     - 0.0
+     - 14.3
+     - 
+     - 0
+     - 27,326 (66.0%)
+     - :doc:`release-1.2`, 54f363f
+   * - release-1.2 switch
+     - mrn_switch
+     - sign-off (PASS)
+     - 25.0
+     - 0.0
+     - 11.1
+     - 
+     - 0
+     - 19,682 (36.6%)
+     - :doc:`release-1.2`, 54f363f
+   * - release-1.2 node
+     - mrn_node
+     - sign-off (PASS)
+     - 16.5
+     - 0.0
+     - 7.6
+     - 
+     - 0
+     - 30,683 (58.8%)
+     - :doc:`release-1.2`, 54f363f
+   * - release-1.2 switch Rev B
+     - mrn_switch_revb
+     - sign-off (PASS)
+     - 45.2
+     - 0.0
+     - 11.7
+     - 
+     - 0
+     - 18,270 (38.5%)
+     - :doc:`release-1.2`, 54f363f
+   * - release-1.2 node Rev B
+     - mrn_node_revb
+     - sign-off (PASS)
+     - 24.6
+     - 0.0
+     - 8.4
+     - 
+     - 0
+     - 31,647 (62.0%)
+     - :doc:`release-1.2`, 54f363f

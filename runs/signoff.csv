@@ -18,19 +18,19 @@ mrn_node,wire_length_um,938940
 mrn_node_revb,bench_branch_writes_per_kcycle,4000
 mrn_node_revb,bench_cycles,5097
 mrn_node_revb,bench_input_flits_per_kcycle,4000
-mrn_node_revb,cell_area_um2,4177.61
+mrn_node_revb,cell_area_um2,4176.76
 mrn_node_revb,core_area_um2,92484.9
 mrn_node_revb,die_area_um2,93147.3
 mrn_node_revb,excepted_endpoints,324
 mrn_node_revb,exceptions,10
-mrn_node_revb,hold_slack_ns,0.006343
+mrn_node_revb,hold_slack_ns,0.008435
 mrn_node_revb,max_delays_ns,15.943
 mrn_node_revb,period_ns,0.943
-mrn_node_revb,power_mw,392.983
-mrn_node_revb,setup_slack_ns,0.010554
+mrn_node_revb,power_mw,392.866
+mrn_node_revb,setup_slack_ns,0.024646
 mrn_node_revb,synth_cells,10263
 mrn_node_revb,timed_endpoints,39282
-mrn_node_revb,wire_length_um,940943
+mrn_node_revb,wire_length_um,943300
 mrn_switch,bench_branch_writes_per_kcycle,4000
 mrn_switch,bench_cycles,5097
 mrn_switch,bench_input_flits_per_kcycle,4000
@@ -49,18 +49,18 @@ mrn_switch,wire_length_um,363632
 mrn_switch_revb,bench_branch_writes_per_kcycle,4000
 mrn_switch_revb,bench_cycles,5097
 mrn_switch_revb,bench_input_flits_per_kcycle,4000
-mrn_switch_revb,cell_area_um2,2475.64
-mrn_switch_revb,core_area_um2,6923.75
-mrn_switch_revb,die_area_um2,7117.37
+mrn_switch_revb,cell_area_um2,2484.02
+mrn_switch_revb,core_area_um2,6544.9
+mrn_switch_revb,die_area_um2,6735.14
 mrn_switch_revb,excepted_endpoints,0
 mrn_switch_revb,exceptions,2
-mrn_switch_revb,hold_slack_ns,0.009843
+mrn_switch_revb,hold_slack_ns,0.011658
 mrn_switch_revb,period_ns,0.943
-mrn_switch_revb,power_mw,17.5357
-mrn_switch_revb,setup_slack_ns,0.02771
+mrn_switch_revb,power_mw,17.3512
+mrn_switch_revb,setup_slack_ns,0.045207
 mrn_switch_revb,synth_cells,11234
 mrn_switch_revb,timed_endpoints,15516
-mrn_switch_revb,wire_length_um,359427
+mrn_switch_revb,wire_length_um,351406
 mrn_tile,bench_branch_writes_per_kcycle,4000
 mrn_tile,bench_cycles,5097
 mrn_tile,bench_input_flits_per_kcycle,4000
