@@ -361,7 +361,7 @@ east pins stay where they are. Rev B builds like Rev A, with
 revisions are handed off with the same views.
 
 The figures below come from the settings and, where a row says so, from the
-final DEFs of the two tops.
+final DEFs of the two tops in run release-1.2 (commit 54f363f).
 
 .. list-table:: Switch
    :header-rows: 1

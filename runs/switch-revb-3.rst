@@ -73,7 +73,10 @@ revb_necks, inner edge     necks at the inner edges, grid       19,369      0 (9
 revb_necks                 as released (below)                  18,942      0             0.79 / 0.81
 =========================  ===================================  ==========  ============  ============
 
-The IR column is the flow's own drop analysis at the slow corner on the
+The three neck rows ran on working versions of ``flow/strap_necks.tcl`` ahead
+of its commit (0e6d7f7): the first two kept the grid generator's patches and
+40 nm joints, and the last is the committed step but for its comments. The IR
+column is the flow's own drop analysis at the slow corner on the
 global-route database, which read the release-1.1 Rev B switch at 0.53 / 0.49%
 where sign-off read 0.30%. Narrow straps everywhere route, but the drop doubles,
 and at that ratio sign-off would read about 0.65% against the 0.6% partition
