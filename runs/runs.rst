@@ -708,3 +708,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 31,647 (62.0%)
      - :doc:`release-1.2`, 54f363f
+   * - node-views-1
+     - mrn_node, Rev A and B
+     - views against flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`node-views-1`, 54f363f

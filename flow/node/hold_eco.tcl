@@ -29,9 +29,14 @@ if {[info exists route(eco_input_offset)]} {
   set links [concat $links [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[23]}]]]
   set_input_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$route(eco_input_offset)}] $links
 }
-# The flat check reads the paths into the tiles 50 to 65 ps slower than this
-# timing through the tiles' views (52 and 63 ps on link 3 into tile 3, record
-# switch-revb-3), so the setup repair times them with route(eco_tile_setup_uncertainty)
+# Link 3's paths into tile 3 met setup in this step and missed by up to 45 ps in
+# the flat check of the routed result (record switch-revb-3). The tiles' views
+# are not the cause: on the same parasitics they time the paths into the tiles
+# within 5.4 ps of the flat check (record node-views-1). What this step does
+# after its setup repair, the hold repair's cells and the new wires, is timed on
+# the router's own parasitics, which read the top's long nets up to 47 ps apart
+# from the open extractor's on a path; that was not measured path by path. The
+# setup repair times the paths into the tiles with route(eco_tile_setup_uncertainty)
 # at the tiles' clock pins in place of the clock's own.
 if {[info exists route(eco_tile_setup_uncertainty)]} {
   set_clock_uncertainty -setup $route(eco_tile_setup_uncertainty) [get_pins u_tile*/core_clk]

@@ -298,7 +298,8 @@ set route(hold_met_untouched) 1
 if {$revision eq "B"} {
   set level_steps(routed) [file dirname [info script]]/../node/hold_eco.tcl
   set route(eco_input_offset) 21
-  # The clock's 28 ps and 60 ps for the flat check's view of the paths into the tiles
+  # The clock's 28 ps and 60 ps for what the repair changes after it has timed the
+  # paths into the tiles (record node-views-1)
   set route(eco_tile_setup_uncertainty) 88
   # The flat check counts the output budgets from the node's mean clock arrival,
   # 19 ps before the top's own at SS, where a link 2 acknowledgement read -15.0 ps
