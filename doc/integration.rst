@@ -327,7 +327,10 @@ Rev B tile folder.
        instances.
    * - SPEF
      - ``M.spef``
-     - Extraction of the filled layout
+     - The filled layout, extracted by the open extractor with the kit's rules
+       and cut resistances, as sign-off extracts it (equal to sign-off's
+       parasitics of the level but for the date, record node-views-1). A top's
+       file holds its own nets; each partition's file holds that partition's.
    * - Constraints
      - ``constraints/M.func.sdc``, ``M.shift.sdc``, with ``M.ports.sdc`` and
        ``mrn_variation.sdc``, which both modes read
@@ -344,7 +347,12 @@ because, with several corners loaded, the fast view took the slow
 clock-to-output. A partition's Liberty is written without input drivers, since
 the top's cells drive those pins. The timing models leave out the
 exceptions that name ``-through`` or ``-to`` points, such as the bounds of the
-APB crossing, so they may be tighter than the block's own timing. The register
+APB crossing, so they may be tighter than the block's own timing. The Liberty
+views are timed on the router's own extraction. On release-1.2's layouts, the
+top timed through them read the paths from its registers into the partitions
+within 5.4 ps of flat timing at SS and FF, on both revisions; between two
+partitions they read hold up to 8.4 ps better than flat timing, where flat
+timing has at least 31 ps of hold slack (record node-views-1). The register
 file's kit ships no layout, so its GDS cell is empty at every level. Figures
 that rest on the SRAM's typical-only model are estimates.
 

@@ -13,8 +13,19 @@ if {$corner eq "abstract"} {
   read_db $results/$source.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
+  # The handed-off parasitics come from the open extractor, the one that sign-off
+  # runs: the router's own extraction reads the top's long nets up to 47 ps apart
+  # from it on a path (record node-views-1).
   file delete -force $views/$design.spef
-  if {[file exists $spef]} { file copy $spef $views/$design.spef }
+  if {[regexp {^(\d+)_} $source -> number] && $number >= 9} {
+    set def $views/$design.extract.def
+    write_def $def
+    exec env FLOW_EXTRACT_DEF=$def FLOW_EXTRACT_SPEF=$views/$design.spef \
+      openroad -no_splash -threads $::env(FLOW_THREADS) -exit $flow_dir/open_extract.tcl \
+      > $results/logs/views_extract.log 2>@1
+    file delete $def
+    if {![file exists $views/$design.spef]} { error "views: the open extractor wrote no parasitics" }
+  }
   exit
 }
 
