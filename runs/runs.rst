@@ -718,3 +718,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 
      - :doc:`node-views-1`, 54f363f
+   * - release-1.3
+     - all five levels
+     - sign-off (PASS), the same figures as release-1.2
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`release-1.3`, 8639c65
