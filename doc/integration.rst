@@ -350,7 +350,7 @@ exceptions that name ``-through`` or ``-to`` points, such as the bounds of the
 APB crossing, so they may be tighter than the block's own timing. The Liberty
 views are timed on the router's own extraction. On release-1.2's layouts, the
 top timed through them read the paths from its registers into the partitions
-within 5.4 ps of flat timing at SS and FF, on both revisions; between two
+within 7.9 ps of flat timing at SS and FF, on both revisions; between two
 partitions they read hold up to 8.4 ps better than flat timing, where flat
 timing has at least 31 ps of hold slack (record node-views-1). The register
 file's kit ships no layout, so its GDS cell is empty at every level. Figures

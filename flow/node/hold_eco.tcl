@@ -32,7 +32,7 @@ if {[info exists route(eco_input_offset)]} {
 # Link 3's paths into tile 3 met setup in this step and missed by up to 45 ps in
 # the flat check of the routed result (record switch-revb-3). The tiles' views
 # are not the cause: on the same parasitics they time the paths into the tiles
-# within 5.4 ps of the flat check (record node-views-1). What this step does
+# within 7.9 ps of the flat check (record node-views-1). What this step does
 # after its setup repair, the hold repair's cells and the new wires, is timed on
 # the router's own parasitics, which read the top's long nets up to 47 ps apart
 # from the open extractor's on a path; that was not measured path by path. The

@@ -55,7 +55,8 @@ def main():
         differences = [row[0] for row in rows if row[4] == kind]
         if differences:
             print("  " + summary(f"from a {kind}", differences))
-    for difference, pin, a, b, kind in rows[:shown] + rows[-shown:]:
+    listed = rows if len(rows) <= 2 * shown else rows[:shown] + rows[-shown:]
+    for difference, pin, a, b, kind in listed:
         print(f"  {difference:+6.1f}  {pin}  {a:+.1f} -> {b:+.1f}  (from a {kind})")
 
 

@@ -7,7 +7,8 @@
 # PIN_CHECK (max or min), PIN_CORNER (SS or FF), PIN_SPEF (the top's parasitics),
 # PIN_OUT, PIN_BUILD (the release's build folder), PIN_SOURCE (its checkout) and
 # FLOW_HOME.
-# Writes one line a path end: partition pin, slack in ps, startpoint.
+# Writes one line a partition input pin with a slack under 250 ps: the pin, its
+# worst slack in ps and the startpoint of that path.
 foreach name {PIN_TOP PIN_KIND PIN_CHECK PIN_CORNER PIN_SPEF PIN_OUT PIN_BUILD PIN_SOURCE} {
   if {![info exists ::env($name)]} { puts "FAIL: $name is not set"; exit 1 }
 }
@@ -68,34 +69,46 @@ if {$kind eq "views"} {
   exit 1
 }
 
-set ends [find_timing_paths {*}$corner_option -path_delay $check -group_path_count 400000 \
-  -endpoint_path_count 1 -slack_max 250 -sort_by_slack]
-if {[llength $ends] == 0} { puts "FAIL: no path ends"; exit 1 }
+# Each input pin of a partition: in the views the macro's pin, which ends its paths;
+# flat, the partition's hierarchical pin, whose paths run through the leaf pins
+# inside it on that net. The worst slack through those leaf pins is the pin's.
+set property [dict get {max slack_max min slack_min} $check]
 set out [open $::env(PIN_OUT) w]
 set written 0
-foreach path_end $ends {
-  set slack [get_property $path_end slack]
-  set end [get_full_name [get_property $path_end endpoint]]
-  set start [get_full_name [get_property $path_end startpoint]]
-  if {$kind ne "flat"} {
-    # The partition's pin is the end of the path
-    if {![regexp {^(u_tile\d|u_switch)/} $end]} { continue }
-    puts $out "$end $slack $start"
-    incr written
-    continue
-  }
-  # Flat: the path ends inside a partition and starts outside it; the pin is the
-  # partition's net at the first point inside
-  if {![regexp {^(u_tile\d|u_switch)/} $end -> inst] || [string match $inst/* $start]} { continue }
-  foreach point [get_property $path_end points] {
-    if {[catch {get_property $point pin} pin]} { continue }
-    if {[string match $inst/* [get_full_name $pin]]} {
-      puts $out "[get_full_name [get_nets -of_objects $pin]] $slack $start"
-      incr written
-      break
+set inputs 0
+foreach inst {u_tile0 u_tile1 u_tile2 u_tile3 u_switch} {
+  if {[llength [get_cells -quiet $inst]] == 0} { puts "FAIL: no instance $inst"; exit 1 }
+  foreach pin [get_pins $inst/* -filter "direction == input"] {
+    # The clock pin's paths are those of the clock tree
+    if {[get_full_name $pin] eq "$inst/core_clk"} { continue }
+    incr inputs
+    if {$kind eq "flat"} {
+      # The partition's own net of the pin carries its name
+      set inner [get_nets -quiet [get_full_name $pin]]
+      if {[llength $inner] != 1} { puts "FAIL: no net inside for [get_full_name $pin]"; exit 1 }
+      set leaves {}
+      foreach leaf [get_pins -quiet -of_objects $inner] {
+        if {[get_property $leaf direction] eq "input" && ![get_property $leaf is_hierarchical]} {
+          lappend leaves $leaf
+        }
+      }
+    } else {
+      set leaves [list $pin]
     }
+    set worst ""
+    set worst_leaf ""
+    foreach leaf $leaves {
+      set slack [get_property $leaf $property]
+      if {![string is double -strict $slack]} { continue }
+      if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_leaf $leaf }
+    }
+    if {$worst eq "" || $worst > 250} { continue }
+    set path_end [find_timing_paths {*}$corner_option -through $worst_leaf -path_delay $check]
+    if {[llength $path_end] != 1} { puts "FAIL: no path through [get_full_name $worst_leaf]"; exit 1 }
+    puts $out "[get_full_name $pin] $worst [get_full_name [get_property $path_end startpoint]]"
+    incr written
   }
 }
 close $out
-puts "pin slacks: $written path ends into partition pins of [llength $ends]"
-if {$written == 0} { puts "FAIL: no path ends into partition pins"; exit 1 }
+puts "pin slacks: $written of $inputs partition input pins under 250 ps"
+if {$written == 0} { puts "FAIL: no partition input pin under 250 ps"; exit 1 }

@@ -17,15 +17,18 @@ session() { # name kind check corner spef
   grep "^pin slacks:" "$out/$1.log" | sed "s/^/$1: /"
 }
 cd "$source_dir"
-session views_setup_SS views max SS "$(signoff_spef SS)" &
-session flat_setup_SS flat max SS "$(signoff_spef SS)" &
-session flow_setup_SS flow max SS "$flow_spef" &
-wait
-session flow_signoff_setup_SS flow max SS "$(signoff_spef SS)" &
-session views_hold_FF views min FF "$(signoff_spef FF)" &
-session flat_hold_FF flat min FF "$(signoff_spef FF)" &
-wait
-session flow_hold_FF flow min FF "$flow_spef"
+# Each batch waits for all of its sessions and stops the run if any failed
+batch() {
+  local pids=() failed=0
+  while [ $# -gt 0 ]; do session $1 $2 $3 $4 "$5" & pids+=($!); shift 5; done
+  for pid in "${pids[@]}"; do wait "$pid" || failed=1; done
+  [ $failed -eq 0 ] || { echo "run.sh: a session failed"; exit 1; }
+}
+batch views_setup_SS views max SS "$(signoff_spef SS)" flat_setup_SS flat max SS "$(signoff_spef SS)" \
+      flow_setup_SS flow max SS "$flow_spef"
+batch flow_signoff_setup_SS flow max SS "$(signoff_spef SS)" views_hold_FF views min FF "$(signoff_spef FF)" \
+      flat_hold_FF flat min FF "$(signoff_spef FF)"
+batch flow_hold_FF flow min FF "$flow_spef"
 for pair in "views_setup_SS flat_setup_SS" "flow_setup_SS flat_setup_SS" "flow_signoff_setup_SS views_setup_SS" \
             "views_hold_FF flat_hold_FF" "flow_hold_FF flat_hold_FF"; do
   set -- $pair
