@@ -43,3 +43,12 @@ list is the same.
 
 The pictures in ``doc/images`` were not drawn again, since the layouts are the
 same as release-1.2's.
+
+After this run
+--------------
+
+Commit 8a5ebc9 changed a figure in a comment of ``flow/node/hold_eco.tcl``,
+an input of the Rev B top's detail route stage. On a copy of this run's build,
+``make gds-node_revb`` at that commit ran the Rev B top again from detail
+route and wrote the same final DEF, netlist and flow parasitics (SHA-256) as
+this run, with the same ``hold eco`` lines in its log.
