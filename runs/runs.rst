@@ -728,3 +728,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 
      - :doc:`release-1.3`, 8639c65
+   * - node-eco-a-1
+     - mrn_node
+     - detail route (last repair)
+     - 27.5
+     - 
+     - 6.0
+     - 
+     - 520
+     - 
+     - :doc:`node-eco-a-1`, 17956eb + trial
