@@ -39,5 +39,6 @@ Outcome
 Not adopted: the Rev A top keeps its released layout and its own last repair
 on the flow's parasitics. Moving Rev A onto this repair needs room for about
 1,650 more hold buffers beside the west link pins, or a smaller link offset
-for Rev A (its node mean lay 15.2 ps before the top's own at FF in
-release-1.0, against Rev B's 20.6 ps), and was not tried further.
+for Rev A (paths from the top's ports read 11.3 to 15.2 ps worse for hold
+flat than through the views on Rev A, against 19.5 to 19.9 ps on Rev B,
+record node-views-1), and was not tried further.
