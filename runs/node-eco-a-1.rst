@@ -33,12 +33,18 @@ the west edge between y = 50 and 150 um, where the link inputs and their new
 hold buffers are. The fill stage's extraction then stopped on 171 faults
 (``RCX-0577``). The run was stopped there; sign-off was not run.
 
+A second run on the same copy set Rev A's link offset to 12 ps (Rev B kept
+21). The repair then read hold -3.4 ps before it and inserted 616 hold buffers,
+but the route left 1,985 violations, again all within 50 um of the west edge
+between y = 50 and 150 um (end-of-line keep-outs on M2 to M5, shorts on M2 to
+M5), and the fill stage stopped as before. The number of hold buffers is
+therefore not what crowds that region; the cause was not found.
+
 Outcome
 -------
 
 Not adopted: the Rev A top keeps its released layout and its own last repair
-on the flow's parasitics. Moving Rev A onto this repair needs room for about
-1,650 more hold buffers beside the west link pins, or a smaller link offset
-for Rev A (paths from the top's ports read 11.3 to 15.2 ps worse for hold
-flat than through the views on Rev A, against 19.5 to 19.9 ps on Rev B,
-record node-views-1), and was not tried further.
+on the flow's parasitics. Rev A's paths from the top's ports read 11.3 to
+15.2 ps worse for hold flat than through the views, against 19.5 to 19.9 ps on
+Rev B (record node-views-1). Moving Rev A onto this repair first needs the
+cause of the west-edge violations, which neither run found.

@@ -738,3 +738,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 520
      - 
      - :doc:`node-eco-a-1`, 17956eb + trial
+   * - node-eco-a-1 (offset 12 ps)
+     - mrn_node
+     - detail route (last repair)
+     - 27.5
+     - 
+     - 6.0
+     - 
+     - 1985
+     - 
+     - :doc:`node-eco-a-1`, 17956eb + trial
