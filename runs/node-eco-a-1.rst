@@ -14,7 +14,7 @@ Would the same repair, with the same settings, serve Rev A too?
 How
 ---
 
-A scratch checkout of commit 17956eb with one change in
+A scratch checkout of commit db3d718 with one change in
 ``flow/settings/mrn_node.tcl``: the block that sets ``level_steps(routed)``
 and the ``eco_*`` settings under ``if {$revision eq "B"}`` was made to apply to
 both revisions. On a copy of release-1.3's build (partitions and synthesis as

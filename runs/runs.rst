@@ -737,7 +737,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 520
      - 
-     - :doc:`node-eco-a-1`, 17956eb + trial
+     - :doc:`node-eco-a-1`, db3d718 + trial
    * - node-eco-a-1 (offset 12 ps)
      - mrn_node
      - detail route (last repair)
@@ -747,4 +747,4 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 1985
      - 
-     - :doc:`node-eco-a-1`, 17956eb + trial
+     - :doc:`node-eco-a-1`, db3d718 + trial
