@@ -329,7 +329,8 @@ Rev B tile folder.
      - ``M.spef``
      - The filled layout, extracted by the open extractor with the kit's rules
        and cut resistances, as sign-off extracts it (equal to sign-off's
-       parasitics of the level but for the date, record node-views-1). A top's
+       parasitics of the level but for the date on all five levels in run
+       release-1.3, commit 8639c65). A top's
        file holds its own nets; each partition's file holds that partition's.
    * - Constraints
      - ``constraints/M.func.sdc``, ``M.shift.sdc``, with ``M.ports.sdc`` and
