@@ -330,8 +330,8 @@ Rev B tile folder.
      - The filled layout, extracted by the open extractor with the kit's rules
        and cut resistances, as sign-off extracts it (equal to sign-off's
        parasitics of the level but for the date on all five levels in run
-       release-1.3, commit 8639c65). A top's
-       file holds its own nets; each partition's file holds that partition's.
+       release-1.3, commit 8639c65). A top's file holds its own nets; each
+       partition's file holds that partition's.
    * - Constraints
      - ``constraints/M.func.sdc``, ``M.shift.sdc``, with ``M.ports.sdc`` and
        ``mrn_variation.sdc``, which both modes read

@@ -19,11 +19,12 @@ Same as release-1.2
 
 * Layouts: the final DEF, the netlist and the flow's own parasitics of all
   five levels, and every level's abstract, netlist view and Liberty views,
-  have the same SHA-256 as release-1.2's. The hand-off GDS of each level holds the same layout as
-  release-1.2's (klayout's layout compare; the files differ only in their
-  time stamps).
-* Sign-off: every figure in ``report.json`` is the same on all five levels
-  (setup, hold, drop, placed cells, utilization), so the tables of
+  have the same SHA-256 as release-1.2's. The hand-off GDS of each level
+  holds the same layout as release-1.2's (klayout's layout compare; the files
+  differ only in their time stamps).
+* Sign-off: the five figures read from each level's ``report.json`` (setup,
+  hold, drop, placed cells, utilization) are the same on all five levels; its
+  other entries were not compared. The tables of
   release-1.2 stand: tile +65.0 / +14.3 ps / 0.39%, switch +25.0 / +11.1 /
   0.27%, top +16.5 / +7.6 / 0.55%, Rev B switch +45.2 / +11.7 / 0.44%, Rev B
   top +24.6 / +8.4 / 0.61%. The verdict of each group is the same; only the
@@ -31,7 +32,8 @@ Same as release-1.2
 * Project checks: the same lines as release-1.2's, in another order (the
   checks run side by side). Flat timing reads +15.9 ps setup at SS and +1.6 ps
   hold at FF on Rev A, +38.5 and +6.2 ps on Rev B.
-* ``runs/signoff.csv`` was rewritten with the same rows.
+* After this run's ``--record``, ``runs/signoff.csv`` holds the same rows
+  as after release-1.2's.
 
 Changed
 -------
