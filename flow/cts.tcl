@@ -4,17 +4,27 @@ load_stage 6_detail_place
 
 set block [ord::get_db_block]
 
-# The SRAMs' clock pins leave the tree build and join the register tree after it.
-# On a tree of their own they would be clocked well ahead of the flops.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  foreach pin $cts(macro_clock_pins) {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+# Some clock gates are clocked from the tree's first net, the root buffer's
+# output. cts(early_gates) keep the trees that the tree builder makes below them
+# and move up once it is done, behind a buffer where cts(early_gate_padding)
+# names one. cts(buffered_gates) drive one SRAM pin each and
+# leave the tree build, so that no buffer is put between them and the SRAM, and
+# join the first net through buffers of their own.
+proc find_gates {patterns} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [$inst findITerm CLK] ne "NULL"} { lappend gates $inst; break }
+    }
   }
+  if {[llength $patterns] > 0 && [llength $gates] == 0} { error "cts: no clock gate matches $patterns" }
+  return $gates
+}
+set early_gates [find_gates [expr {[info exists cts(early_gates)] ? $cts(early_gates) : {}}]]
+set buffered_gates [find_gates [expr {[info exists cts(buffered_gates)] ? $cts(buffered_gates) : {}}]]
+foreach inst $buffered_gates {
+  [$inst findITerm CLK] disconnect
 }
 
 # A level with a clock structure of its own builds it in its clock_tree step
@@ -26,77 +36,70 @@ if {[info exists level_steps(clock_tree)]} {
     -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size)
 }
 
-# Leaf nets of the tree that reach the clock port through buffers alone
-proc ungated_leaf {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} { return 1 }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver $term; break }
+# The first net is the one that the buffer on the clock port drives
+if {[llength $early_gates] + [llength $buffered_gates] > 0} {
+  set port_net [[$block findBTerm $cts(early_gate_clock)] getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} { error "cts: $cts(early_gate_clock) drives [llength $loads] pins, not one root buffer" }
+  set first_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set padding [expr {[info exists cts(early_gate_padding)] ? $cts(early_gate_padding) : {}}]
+  foreach inst $early_gates {
+    set feed $first_net
+    if {[dict exists $padding [$inst getName]]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $padding [$inst getName]]] "clock_padding_[llength [$block getInsts]]"]
+      set feed [odb::dbNet_create $block "[$buffer getName]_out"]
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect $first_net
+      [$buffer findITerm Y] connect $feed
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
     }
-    if {$driver eq ""} { return 0 }
-    set inst [$driver getInst]
-    if {[$inst findITerm A] eq "NULL"} { return 0 }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return 0 }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $feed
   }
-  return 0
+  puts "cts: [llength $early_gates] clock gates on [$first_net getName]"
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from the
-# net that feeds the nearest ungated leaf (or one some levels above it), so that
-# it sits at the registers' depth. Nets higher up lie farther off, and their
-# long wire can make the SRAM the latest sink.
-if {[llength $macro_clocks] > 0} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} { continue }
-    if {[ungated_leaf $net]} {
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { dict set leaves [$net getName] [$term getInst] }
-      }
-    }
+# The buffered gates, taken from west to east, are split into runs of equal size,
+# each driven by a buffer at its centre, so that the first net keeps few loads.
+# Each of them drives one SRAM clock pin of 25 fF on its own, so it takes a
+# stronger cell than the one that synthesis kept.
+if {[llength $buffered_gates] > 0} {
+  set gate_master [[ord::get_db] findMaster $cts(buffered_gate_cell)]
+  set buffer_master [[ord::get_db] findMaster $cts(buffered_gate_buffer)]
+  set by_x {}
+  foreach inst $buffered_gates {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
   }
-  if {[dict size $leaves] == 0} { error "cts: no ungated leaf net for the SRAM clocks" }
-
-  set by_macro {}
-  foreach entry $macro_clocks {
-    lassign $entry iterm old_net
-    dict lappend by_macro [[$iterm getInst] getName] $iterm
-  }
-  set index 0
-  dict for {name iterms} $by_macro {
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set best ""
-    set best_distance 1e18
-    dict for {net_name leaf} $leaves {
-      lassign [$leaf getLocation] lx ly
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$distance < $best_distance} { set best_distance $distance; set best $leaf }
+  set by_x [lsort -integer -index 0 $by_x]
+  set run_size [expr {int(ceil([llength $by_x] / double($cts(buffered_gate_runs))))}]
+  for {set run 0} {$run < $cts(buffered_gate_runs)} {incr run} {
+    set members [lrange $by_x [expr {$run * $run_size}] [expr {($run + 1) * $run_size - 1}]]
+    if {[llength $members] == 0} { continue }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[lindex $member 1] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    set parent [[$best findITerm A] getNet]
-    for {set level 1} {$level < $cts(macro_clock_levels)} {incr level} {
-      set driver ""
-      foreach term [$parent getITerms] {
-        if {[$term isOutputSignal]} { set driver [$term getInst] }
-      }
-      if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
-      set parent [[$driver findITerm A] getNet]
-    }
-    set buffer_master [expr {[info exists cts(macro_clock_buffer)] ? [[ord::get_db] findMaster $cts(macro_clock_buffer)] : [$best getMaster]}]
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "sram_clock_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$run"]
+    set net [odb::dbNet_create $block "sram_clock_$run"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $first_net
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms { $iterm connect $net }
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
-    incr index
+    foreach member $members {
+      set inst [lindex $member 1]
+      $inst swapMaster $gate_master
+      [$inst findITerm CLK] connect $net
+    }
   }
-  puts "cts: $index SRAMs clocked by leaf buffers of their own"
+  puts "cts: [llength $buffered_gates] clock gates on $cts(buffered_gate_runs) buffers from [$first_net getName]"
+}
+if {[llength $early_gates] + [llength $buffered_gates] > 0} {
   detailed_placement
 }
 

@@ -267,8 +267,6 @@ set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 20
 set cts(cluster_size) 24
-set cts(macro_clock_pins) {}
-set cts(macro_clock_levels) 2
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 # Each port input needs 60 to 90 ps of hold delay against the derated latency of

@@ -79,8 +79,6 @@ set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 40
 set cts(cluster_size) 24
-set cts(macro_clock_pins) {}
-set cts(macro_clock_levels) 1
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 # Once the tree stands, the chains are ordered along it and each ends beside its

@@ -8,11 +8,12 @@ set macros {fakeregfile_128x64}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # Floorplan
-# The core is sized from the synthesized area at the starting utilization,
-# with the tile's width over height held at the 2x2 grid's 115 to 100.
-set floorplan(utilization) 53
-set floorplan(width_over_height) 1.15
+# The outline was sized at RTL freeze from the synthesized area at the starting
+# utilization of 53%, with the width over height held at the 2x2 grid's 115 to
+# 100, and stays at that 115.074 x 100.44 um, since the top is built around it.
+# A hair comes off the core so that the sum of exact sizes gains no site.
 set floorplan(core_space) 0.54
+set floorplan(core_size) [list [expr {115.074 - 2 * $floorplan(core_space) - 0.001}] [expr {100.44 - 2 * $floorplan(core_space) - 0.001}]]
 set floorplan(max_layer) M6
 # M6 tracks start 12 nm up like the M4 tracks, so that the top's tracks meet the
 # pins of mirrored copies on both layers
@@ -74,10 +75,20 @@ set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 40
 set cts(cluster_size) 24
-set cts(macro_clock_pins) {rclk wclk}
-set cts(macro_clock_levels) 1
-# Each SRAM clock pin loads 25 fF, so its buffer is a strong one.
-set cts(macro_clock_buffer) BUFx16f_ASAP7_75t_L
+# The gates of the input register, of the FIFO's input register and of the
+# SRAMs hang on the tree's first net, so that the registers that take the
+# tile's link and crossbar inputs are clocked ahead of the tile's mean, and the
+# SRAMs ahead of their write data. The SRAMs' gates take a buffer of their own
+# for each three slices.
+set cts(early_gate_clock) core_clk
+set cts(early_gates) {u_input_link.u_in_gate.u_icg u_branch_fifo.u_fin_gate.u_icg}
+# Straight on the first net, in_q came 47.4 ps before the tile's mean at SS,
+# past sign-off's 47.15 ps window for port registers.
+set cts(early_gate_padding) {u_input_link.u_in_gate.u_icg BUFx12f_ASAP7_75t_L}
+set cts(buffered_gates) {u_branch_fifo.g_slice*.u_*_gate.u_icg}
+set cts(buffered_gate_cell) ICGx4_ASAP7_75t_R
+set cts(buffered_gate_runs) 3
+set cts(buffered_gate_buffer) BUFx12f_ASAP7_75t_L
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 # Once the tree stands, the chains are ordered along it, so that a hop between
@@ -90,6 +101,8 @@ set route(clock_min_layer) M4
 set route(adjustments) {{M2-M6 0.25}}
 set route(setup_margin) 0
 set route(hold_margin) 5
+# Ends that already meet the margin after the clock tree get no more padding
+set route(hold_met_untouched) 1
 set route(detail_iterations) 64
 set route(extra_calls) 2
 
