@@ -14,10 +14,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Earliest input arrivals, in ps. Rev A takes none; the Rev B constraints set
-# them from the Rev B node before they read this file.
-foreach name {flit_input_min input_min} {
-  if {![info exists $name]} { set $name 0 }
+# Earliest input arrivals, in ps. Rev A takes them from the Rev A node
+# (mrn_switch.budgets.sdc); the Rev B constraints set them from the Rev B node
+# before they read this file, and then read no Rev A budget.
+if {![info exists flit_input_min] || ![info exists input_min]} {
+  source $sdc_dir/mrn_switch.budgets.sdc
 }
 
 # Target queue entries and FIFO credits from the tiles' registers

@@ -52,6 +52,7 @@ flow_node_steps_cts := flow/node/clock_trunk.tcl
 flow_node_steps_global_route := flow/node/port_buffers.tcl
 # A partition's own steps, by level and stage
 flow_steps_tile_cts := flow/scan_reorder.tcl
+flow_steps_switch_repair_design := flow/port_buffer_pins.tcl
 flow_steps_switch_revb_pdn := flow/strap_necks.tcl
 flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
 flow_steps_node_revb_detail_route := flow/node/hold_eco.tcl flow/open_extract.tcl

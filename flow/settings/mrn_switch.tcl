@@ -68,6 +68,12 @@ set timing(case_free_ports) {scan_en}
 # The outline is set by the pins, so the cells are spread for wiring room.
 set place(density) 0.40
 set place(buffer_ports) 1
+# The timing-driven placement left 797 port buffers more than 10 um from their
+# pins (release-1.3), the farthest 112 um, and each such port's view carries the
+# wire to its buffer. After the electrical repair each one moves beside its pin,
+# as in the Rev B switch.
+set place(port_buffer_reach) 10.0
+set level_steps(repair_design) [file dirname [info script]]/../port_buffer_pins.tcl
 
 # Electrical repair
 set repair(slew_margin) 10
