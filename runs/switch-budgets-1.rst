@@ -1,5 +1,5 @@
 switch-budgets-1: hold budgets for the Rev A switch's inputs and its port buffers at their pins
-=============================================================================================
+===============================================================================================
 
 Cause
 -----
