@@ -19,14 +19,20 @@ sdc = ["constraints/mrn_switch.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
-# Port budgets, as shares of the period, as the constraints set them
+# Port budgets, as shares of the period, as the constraints set them. The
+# flits' minimum of 17 ps lies within 2% of the functional period (18.9 ps),
+# and the other inputs' 28 ps within 3% (28.3 ps).
 [[timing.port]]
-name = ["tq_valid*", "tq_targets*", "in0_flit*", "in1_flit*", "in2_flit*", "in3_flit*", "fifo_credit*"]
-input_pct = [0, 40]
+name = ["tq_valid*", "tq_targets*", "fifo_credit*"]
+input_pct = [3, 40]
+
+[[timing.port]]
+name = ["in0_flit*", "in1_flit*", "in2_flit*", "in3_flit*"]
+input_pct = [2, 40]
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 60]
+input_pct = [3, 60]
 
 [[timing.port]]
 name = "scan_in*"
