@@ -357,6 +357,14 @@ The condition "no read in flight" is the fix of the first review's case 3.
 Without it, a flit arriving in the cycle after the last stored flit's read
 was issued would bypass into ``out_q`` on the same edge as that read's data.
 
+Each of the nine SRAM slices has a write clock gate and a read clock gate of
+its own, enabled by the FIFO's write and read of that cycle. The register
+file's model draws its clock energy on every edge of ``wclk`` and ``rclk``,
+whatever ``wen_in`` and ``ren_in`` say, and in the workload run every flit
+bypasses, so without the gates the 36 idle macros drew 210 mW of the node's
+393 mW (release-1.2). The gates' test enable is ``scan_en``, as for every
+other gate. A gate stuck enabled changes no port's behaviour, only power.
+
 Output link
 ~~~~~~~~~~~
 
@@ -604,6 +612,61 @@ each SRAM on its own clock buffer, the flat clock check of the routed node in
 run release-1 reads 352 to 412 ps of insertion and 60 ps of skew at SS, which
 meets both limits. The ``apb_clk`` tree reaches only the APB side near
 the north edge (189 to 206 ps).
+
+Tile clock
+~~~~~~~~~~
+
+Inside the tile three groups of sinks are clocked from the tree's first net,
+the output of the root buffer beside the clock pin, instead of from the level
+that the tree builder gives them. The tree builder makes the tree below each
+gate as usual, and the flow then moves the gate up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Why it is early
+   * - ``u_input_link.u_in_gate`` (``in_q``)
+     - ``in_q`` takes ``up_flit`` straight from the pins, which arrives only
+       the 28 ps minimum budget after the tile's mean clock arrival. Left
+       where the tree builder puts it, at the end of a long wire, ``in_q`` was
+       clocked 28 ps after the mean at FF and every bit needed a hold cell.
+   * - ``u_branch_fifo.u_fin_gate`` (``fin_q``)
+     - The same for ``xb_flit`` from the switch's crossbar register.
+   * - The 18 SRAM gates, three buffers of their own (a BUFx12f for three
+       slices), each gate sized up to ICGx4 because it drives one 25 fF clock
+       pin alone
+     - The SRAMs' write pins need 50 ps of hold after ``wclk``. With the
+       SRAMs clocked as late as ``fin_q``, whose outputs are their write
+       data, every data bit needed about two hold cells (about 2,300 a tile
+       in release-1.2). Clocked from the first net, the SRAMs' clock arrives
+       no later than ``fin_q``'s, and the clock-to-output of ``fin_q`` with
+       its inverter covers most of the 50 ps.
+
+Straight on the first net, ``in_q`` came 47.4 ps before the tile's mean at
+SS, past sign-off's window of 47.15 ps for registers on port paths, so its gate
+takes one BUFx12f between. In the routed tile (run tile-clock-1) the arrivals
+are these, on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Point
+     - SS (ps)
+     - FF (ps)
+   * - Tile mean (every register)
+     - 250.1
+     - 150.4
+   * - Earliest port register (``fin_q``), window 47.15 ps
+     - 206.7
+     - 127.3
+
+At FF the SRAM of slice 7 is clocked at 121.3 ps and the ``fin_q`` bit that
+writes it at 123.5 ps, so every SRAM write pin meets its 50 ps hold time with
+at most one cell (9.0 ps of hold slack at FF, the tile's worst path). The
+tile's hold and delay cells fall from 3,387 to 231.
 
 Power
 -----
@@ -1116,7 +1179,13 @@ in the top's timing with the partitions' views, where tile to switch kept
 Hold budgets count the same way, as the earliest arrival after the mean clock
 arrival, and are held in ps, since the shift period would scale a share. The
 tile's inputs take 28 ps, from their earliest arrival of 51 ps in the routed
-node at FF. The Rev A switch keeps 0 ps. The Rev B switch has constraints of its
+node at FF. The Rev A switch takes budgets derived the same way from the Rev A
+node (``mrn_switch.budgets.sdc``). In release-1.3's routed node at FF, on
+sign-off's parasitics, the earliest flit bit came 33.8 ps after the switch's
+mean clock arrival, the queues and credits 67.8 ps, the reset 93.5 ps and the
+scan inputs 10.3 ps. The flits take 17 ps, the queues, credits and reset 28 ps,
+and the scan inputs keep 0 ps, which cut the switch's hold and delay cells from
+1,652 to 225 (switch-budgets-1). The Rev B switch has constraints of its
 own (``mrn_switch_revb.func.sdc`` and ``.shift.sdc``), which set 15 ps on the
 flits and 28 ps on the queues, credits and reset before reading Rev A's. In the
 routed Rev B node of release-1.0 at FF the earliest flit bit came 30.4 ps after

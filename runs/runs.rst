@@ -748,3 +748,23 @@ area is standard-cell area in um2. Each run has its own record.
      - 1985
      - 
      - :doc:`node-eco-a-1`, db3d718 + trial
+   * - tile-clock-1 (i)
+     - mrn_tile
+     - fill
+     - 50.7
+     - 0.0
+     - 7.0
+     - 
+     - 0
+     - 4659
+     - :doc:`tile-clock-1`, 854c143
+   * - switch-budgets-1
+     - mrn_switch
+     - fill, sign-off slack and electrical
+     - 25.8
+     - 0.0
+     - 15.9
+     - 24,082
+     - 0
+     - 
+     - :doc:`switch-budgets-1`, 1fc20f1
