@@ -331,3 +331,93 @@ through it, and found two serious and three minor faults.
        clock check runs on the Rev B top.
      - clock tree check of mrn_node_revb, release-1.0
 
+
+Review of the clocking and budget changes
+-----------------------------------------
+
+The SRAM clock gates, the tile's early gates and the Rev A switch's input
+budgets were reviewed against the requirements and the changed plan before
+the release's layouts were built. The reviewer worked hold and setup at both
+corners on every path whose launch or capture moves, the port-register
+window, scan shift, resets, FIFO ordering and the revision tie through them,
+and found three serious and four minor faults. The cases that worked out
+include the SRAM write pins (a 55.8 ps path needed at FF against the stated
+9.0 ps of slack), the early SRAM read, the gates under reset and in scan
+shift, and every FIFO ordering case, since ``out_q`` samples the SRAM output
+only in the cycle after a read is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 6.1
+     - ``fin_q`` sat 43.4 ps before the tile's mean at SS against the
+       47.15 ps window for port registers, 3.75 ps inside, with its gate
+       straight on the first net as ``in_q``'s had been when it failed at
+       47.4 ps.
+     - serious
+     - ``fin_q``'s gate also sits behind one BUFx12f, which moves ``fin_q``
+       later and widens the SRAM write pins' hold margin. The window is read
+       at every corner by sign-off, not scaled from one corner.
+     - sign-off clocks of ``mrn_tile`` (tile-clock-1 j, release-1.4)
+   * - 6.2
+     - The Rev A switch's flit budget of 17 ps keeps 16.8 ps over the
+       earliest arrival at FF, less than the 21 ps by which other link
+       timing moved between releases, and it was derived at FF alone. No
+       output budget on the tile backs it.
+     - serious
+     - The budgets stay. The flat timing check times every tile-to-switch
+       path at SS and at FF on the final layouts of both nodes, on sign-off's
+       parasitics, so a move of the tile-to-switch offset shows there as a
+       failure, not as a wrong budget. Half the margin is kept as for Rev B.
+     - flat timing check of ``mrn_node`` (release-1.4), switch-budgets-1
+   * - 6.3
+     - Rev B's budgets were derived on release-1.0, before the changed tile
+       and the 55.188 um switch, and a later ``set_input_delay -min`` from
+       Rev A's budget file would replace Rev B's values.
+     - serious
+     - Rev B's values are variables set before ``mrn_switch.ports.sdc``,
+       which reads the Rev A budget file only when they are unset, so Rev B
+       keeps 15 and 28 ps (the Rev B switch rebuilt byte for byte the same
+       in switch-budgets-1). The flat hold check of the Rev B node with the
+       changed tile proves them.
+     - flat timing check of ``mrn_node_revb`` (release-1.4)
+   * - 6.4
+     - The tile's mean at SS (250.1 ps) exceeds the plan's 250 ps share for a
+       partition, and the quoted release-1 figures (352 to 412 ps, 60 ps of
+       skew) no longer describe the node.
+     - minor
+     - The split in the plan is restated from the flat clock check of the
+       changed nodes, which holds the requirements' 600 ps and 100 ps.
+     - clock tree check of both nodes (release-1.4)
+   * - 6.5
+     - The enables of the moved gates (``up_valid`` into ``in_q``'s gate,
+       ``xb_valid`` into ``fin_q``'s) are captured earlier and carry no
+       budget of their own.
+     - minor
+     - Sign-off times the gates' enables as gating checks against the tile's
+       input budgets (60% of the period for ``up_valid``, 50% for
+       ``xb_valid``), and the tile's setup at SS passes.
+     - sign-off slack of ``mrn_tile``
+   * - 6.6
+     - The placed-cells table and its notes still give 3,387 hold cells a
+       tile and the Rev A switch's 0 ps budget.
+     - minor
+     - Rewritten from release-1.4.
+     - ``doc/plan.rst`` (Placed cells)
+   * - 6.7
+     - The new paragraph quotes 393 mW and 210 mW while the Power section
+       says that cell power has not been read, and 5.83 mW a macro is 2.9
+       times the specification's 2.0 mW.
+     - minor
+     - The Power section gives the measured power by kind at the workload
+       for release-1.2 and release-1.4. The register file's model charges
+       its clock pins 5.83 mW a macro when clocked every cycle, on top of the
+       2.0 mW that sign-off counts for each macro. The IR-drop check keeps
+       the 2.0 mW.
+     - ``doc/plan.rst`` (Power)

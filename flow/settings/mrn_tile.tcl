@@ -83,8 +83,12 @@ set cts(cluster_size) 24
 set cts(early_gate_clock) core_clk
 set cts(early_gates) {u_input_link.u_in_gate.u_icg u_branch_fifo.u_fin_gate.u_icg}
 # Straight on the first net, in_q came 47.4 ps before the tile's mean at SS,
-# past sign-off's 47.15 ps window for port registers.
-set cts(early_gate_padding) {u_input_link.u_in_gate.u_icg BUFx12f_ASAP7_75t_L}
+# past sign-off's 47.15 ps window for port registers, and fin_q 43.4 ps, so
+# each of the two gates sits behind one buffer.
+set cts(early_gate_padding) {
+  u_input_link.u_in_gate.u_icg BUFx12f_ASAP7_75t_L
+  u_branch_fifo.u_fin_gate.u_icg BUFx12f_ASAP7_75t_L
+}
 set cts(buffered_gates) {u_branch_fifo.g_slice*.u_*_gate.u_icg}
 set cts(buffered_gate_cell) ICGx4_ASAP7_75t_R
 set cts(buffered_gate_runs) 3
