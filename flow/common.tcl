@@ -127,6 +127,29 @@ proc set_cut_resistances {} {
   if {$count == 0} { error "no cut resistance found in $platform/setRC.tcl" }
 }
 
+# Parasitics of a routed layout from the open extractor, the one that sign-off runs,
+# written from a DEF in a session of its own
+proc open_extract {def spef} {
+  global results flow_dir
+  file delete -force $spef
+  exec env FLOW_EXTRACT_DEF=$def FLOW_EXTRACT_SPEF=$spef \
+    openroad -no_splash -threads $::env(FLOW_THREADS) -exit $flow_dir/open_extract.tcl \
+    > $results/logs/[file rootname [file tail $spef]].extract.log 2>@1
+  if {![file exists $spef]} { error "the open extractor wrote no parasitics for $def" }
+}
+
+# Sign-off reads the parasitics before the constraints, so its port budgets count
+# from the register nearest the mean clock arrival on the extracted wires. A stage
+# chooses that register on placement estimates, so the constraints are read again
+# after the parasitics.
+proc read_routed_parasitics {spef} {
+  read_spef $spef
+  read_sdc $::env(FLOW_SDC)
+  free_case_ports
+  if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+  read_spef $spef
+}
+
 proc load_stage {previous} {
   global results timing_corners
   read_libraries [dict keys $timing_corners]

@@ -10,8 +10,8 @@ detailed_route -output_drc $results/reports/9_detail_route.drc.rpt \
   -droute_end_iter $route(detail_iterations)
 
 # Repairs on extracted wires, each round routed again. The router's own step
-# does this; FLOW_ROUTED_REPAIR names the script that calls it, which also
-# gives route_violations and extract_for_timing below.
+# does this on its own extraction; FLOW_ROUTED_REPAIR names the script that calls
+# it, which also gives route_violations below.
 set_cut_resistances
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 if {![info exists ::env(FLOW_ROUTED_REPAIR)] || ![file exists $::env(FLOW_ROUTED_REPAIR)]} {
@@ -42,7 +42,9 @@ for {set call 0} {$call < $extra_calls && [route_markers $drc_report] > 0} {incr
 
 level_step routed
 
+# The stage's figures come from the open extractor's parasitics, which sign-off reads
 save_stage 9_detail_route
-extract_for_timing $extraction
+open_extract $results/9_detail_route.def $results/9_detail_route.spef
+read_routed_parasitics $results/9_detail_route.spef
 report_stage 9_detail_route
 report_paths 9_detail_route

@@ -41,7 +41,7 @@ flow_prev_fill := detail_route
 
 # Scripts that a stage sources besides its own
 flow_extra_global_place := flow/scan_stitch.tcl
-flow_extra_detail_route := tools/hooks/routed_repair.tcl
+flow_extra_detail_route := tools/hooks/routed_repair.tcl flow/open_extract.tcl
 
 # The top's own steps, by the stage that sources them
 flow_node_steps_floorplan := flow/node/partitions.tcl flow/node/gaps.tcl
@@ -50,11 +50,11 @@ flow_node_steps_global_place := flow/node/regions.tcl flow/node/scan_order.tcl
 flow_node_steps_repair_design := flow/node/repair_timing.tcl
 flow_node_steps_cts := flow/node/clock_trunk.tcl
 flow_node_steps_global_route := flow/node/port_buffers.tcl
+flow_node_steps_detail_route := flow/node/hold_eco.tcl
 # A partition's own steps, by level and stage
 flow_steps_tile_cts := flow/scan_reorder.tcl
 flow_steps_switch_revb_pdn := flow/strap_necks.tcl
 flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
-flow_steps_node_revb_detail_route := flow/node/hold_eco.tcl flow/open_extract.tcl
 flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
 
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)

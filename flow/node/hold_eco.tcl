@@ -1,51 +1,37 @@
-# Last timing repair of the routed top on the open extractor's parasitics, held
-# to what the flat check reads
-#
-# The router's extraction spreads a long wire's coupling along it, and the open
-# extractor puts it at one end of each straight run. The feed to the south port
-# stages runs 1.5 kohm on M7 over tile 0 beside branch 1's wires, with 17.8 fF of
-# coupling to them, and sign-off saw that clock 20 ps later at FF than the routed
-# repair did. The repair's 6 ps of hold margin shrank to 0.6 ps at
-# br0_ack_tag[2], and to -14.7 ps in the flat check on sign-off's parasitics.
-# Link 3's path to tile 3, whose clock feed is alike, read -0.8 ps of setup on
-# the open extractor's parasitics against the router's +14 ps. This step repairs
-# setup and hold on the open extractor's parasitics and routes the cells that it
-# changes.
+# Last timing repair of the routed top, on the open extractor's parasitics
 set eco_def $results/9_hold_eco.def
 set eco_spef $results/9_hold_eco.spef
-write_def $eco_def
-file delete -force $eco_spef
-exec env FLOW_EXTRACT_DEF=$eco_def FLOW_EXTRACT_SPEF=$eco_spef \
-  openroad -no_splash -threads $::env(FLOW_THREADS) -exit $flow_dir/open_extract.tcl \
-  > $results/logs/open_extract.log 2>@1
-if {![file exists $eco_spef]} { error "hold eco: the open extractor wrote no parasitics" }
-read_spef $eco_spef
 
 # The flat check counts the links' budgets from the mean clock arrival over every
 # register of the node, which at FF lies route(eco_input_offset) before the top's
-# own mean, so the links are timed from there for this repair.
-if {[info exists route(eco_input_offset)]} {
-  set links [get_ports {up?_valid up?_flit* br?_credit br?_ack_valid br?_ack_port* br?_ack_tag*}]
-  set links [concat $links [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[23]}]]]
-  set_input_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$route(eco_input_offset)}] $links
+# own mean, so the links are timed from there for hold. The offset must be set
+# again each time the constraints are read.
+proc eco_parasitics {} {
+  global eco_def eco_spef route
+  write_def $eco_def
+  open_extract $eco_def $eco_spef
+  read_routed_parasitics $eco_spef
+  if {[info exists route(eco_input_offset)]} {
+    set links [get_ports {up?_valid up?_flit* br?_credit br?_ack_valid br?_ack_port* br?_ack_tag*}]
+    set links [concat $links [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[23]}]]]
+    set_input_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$route(eco_input_offset)}] $links
+  }
 }
-# Link 3's paths into tile 3 met setup in this step and missed by up to 45 ps in
-# the flat check of the routed result (record switch-revb-3). The tiles' views
-# are not the cause: on the same parasitics they time the paths into the tiles
-# within 7.9 ps of the flat check (record node-views-1). What this step does
-# after its setup repair, the hold repair's cells and the new wires, is timed on
-# the router's own parasitics, which read the top's long nets up to 47 ps apart
-# from the open extractor's on a path; that was not measured path by path. The
-# setup repair times the paths into the tiles with route(eco_tile_setup_uncertainty)
-# at the tiles' clock pins in place of the clock's own.
-if {[info exists route(eco_tile_setup_uncertainty)]} {
-  set_clock_uncertainty -setup $route(eco_tile_setup_uncertainty) [get_pins u_tile*/core_clk]
-}
-# The routed repair may stack buffers where the cells along a long wire have no
-# room: 16 of them within 5 um drove link 2's acknowledgement bit 4 (320 ps), and
-# the setup repair does not take such a chain apart. Each run of three or more
-# electrical-repair buffers that drive only the next within route(eco_stack_box)
-# keeps its last buffer, which drives the long wire.
+
+# The routed repair times on the router's own extraction, which spreads each
+# straight run's capacitance along it where the open extractor puts it at the far
+# end, and reads the top's long nets up to 27 ps faster (record
+# router-parasitics-1). The rounds below time, repair and route on the open
+# extractor's parasitics until both margins hold there.
+eco_parasitics
+
+# The routed repair stacks buffers: 16 of them within 5 um drove link 2's
+# acknowledgement bit 4 (320 ps), and the setup repair does not take such a chain
+# apart. Most stacks stand at a partition's output pin, where each electrical
+# round puts one more buffer because the slew there, which the view's own pin
+# capacitance sets, never improves (record router-parasitics-1). Each run of three
+# or more electrical-repair buffers that drive only the next within
+# route(eco_stack_box) keeps its last buffer.
 if {[info exists route(eco_stack_box)]} {
   set block [ord::get_db_block]
   set box [expr {round($route(eco_stack_box) * [$block getDbUnitsPerMicron])}]
@@ -79,24 +65,33 @@ if {[info exists route(eco_stack_box)]} {
     lappend stack_ends [[lindex $chain end] getName]
   }
 }
-puts [format "hold eco: hold %.1f ps, setup %.1f ps before" [worst_slack -min] [worst_slack -max]]
 
-global_route -start_incremental
-# The stacks come out within the incremental route, and the nets left at their
-# ends lose their wires, so that both routers take them again
-if {[info exists stacked] && [llength $stacked] > 0} {
-  remove_buffers {*}$stacked
-  foreach name $stack_ends {
-    set net [[[$block findInst $name] findITerm A] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Repair rounds
+for {set round 1} {1} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "hold eco: round %d, setup %.1f ps, hold %.1f ps on the open extractor's parasitics" $round $setup $hold]
+  set met [expr {$setup >= $route(setup_margin) && $hold >= $route(hold_margin)}]
+  set stacks_left [expr {$round == 1 && [info exists stacked] && [llength $stacked] > 0}]
+  if {$round > $route(eco_rounds) || ($met && !$stacks_left)} { break }
+
+  global_route -start_incremental
+  # The stacks come out within the incremental route, and the nets left at their
+  # ends lose their wires, so that both routers take them again
+  if {$stacks_left} {
+    remove_buffers {*}$stacked
+    foreach name $stack_ends {
+      set net [[[$block findInst $name] findITerm A] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "hold eco: [llength $stacked] stacked buffers taken out before [llength $stack_ends] chain ends"
   }
-  puts "hold eco: [llength $stacked] stacked buffers taken out before [llength $stack_ends] chain ends"
+  repair_timing -setup -setup_margin $route(setup_margin)
+  repair_timing -hold -hold_margin $route(hold_margin) {*}[hold_repair_options $route(hold_options)]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)
+  route_violations $drc_report $layers
+  puts "hold eco: round $round routed, [route_markers $drc_report] route markers"
+  eco_parasitics
 }
-repair_timing -setup -setup_margin [expr {[info exists route(eco_setup_margin)] ? $route(eco_setup_margin) : $route(setup_margin)}]
-repair_timing -hold -hold_margin $route(hold_margin) {*}[hold_repair_options $route(hold_options)]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $drc_report {*}$layers -droute_end_iter $route(detail_iterations)
-route_violations $drc_report $layers
-puts [format "hold eco: hold %.1f ps, setup %.1f ps after, %d route markers" \
-  [worst_slack -min] [worst_slack -max] [route_markers $drc_report]]

@@ -279,8 +279,6 @@ set cts(hold_options) {-max_buffer_percent 60}
 set route(signal_min_layer) M2
 set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
-# The flow's extraction now counts the via resistances as sign-off's does, and the
-# two read link 3's path to tile 3 alike; the margin covers what rounding is left.
 set route(setup_margin) 10
 # The flat check counts the port budgets from the mean clock arrival over every
 # register of the node, which at FF lies before the top's own mean, so an input
@@ -289,23 +287,21 @@ set route(setup_margin) 10
 set route(hold_margin) 6
 set route(hold_options) {-max_buffer_percent 60}
 set route(hold_met_untouched) 1
-# Rev B's last hold repair runs on the open extractor's parasitics, which put the
-# south port stages' clock 20 ps later at FF than the router's (record node-revb-hold).
-# The links are then timed from the node's mean clock arrival, 15.2 ps before the
-# top's own at FF in release-1.0. With the 55.188 um switch the flat check read
-# link 2's inputs at +0.4 ps after a 6 ps repair at 15 ps, so about 20.6 ps
-# before (record switch-revb-3).
+# The routed repair times on the router's own extraction, which reads the top's
+# long nets up to 27 ps faster than sign-off's. The last repair keeps both margins
+# on the open extractor's parasitics, the ones that sign-off reads (record
+# router-parasitics-1).
+set level_steps(routed) [file dirname [info script]]/../node/hold_eco.tcl
+set route(eco_rounds) 3
+# The flat check counts the link budgets from the mean clock arrival over every
+# register of the node, which lies before the top's own, so the links' hold reads
+# worse flat by the same amount on every link input: 6.9 ps on Rev A and 20.6 ps
+# on Rev B at FF (record router-parasitics-1).
 if {$revision eq "B"} {
-  set level_steps(routed) [file dirname [info script]]/../node/hold_eco.tcl
   set route(eco_input_offset) 21
-  # The clock's 28 ps and 60 ps for what the repair changes after it has timed the
-  # paths into the tiles (record node-views-1)
-  set route(eco_tile_setup_uncertainty) 88
-  # The flat check counts the output budgets from the node's mean clock arrival,
-  # 19 ps before the top's own at SS, where a link 2 acknowledgement read -15.0 ps
-  # flat against +11.3 ps here (record switch-revb-3).
-  set route(eco_setup_margin) 30
   set route(eco_stack_box) 6.0
+} else {
+  set route(eco_input_offset) 7
 }
 set route(detail_iterations) 64
 # A buffer for each port still without one once hold repair has run. Before
