@@ -7,6 +7,7 @@ set views $results/views
 file mkdir $views
 set spef $results/$source.spef
 if {[regexp {^(\d+)_} $source -> number] && $number >= 7} { set ::clock_tree_built 1 }
+set routed [expr {[info exists number] && $number >= 9}]
 
 if {$corner eq "abstract"} {
   read_physical
@@ -14,17 +15,13 @@ if {$corner eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
   # The handed-off parasitics come from the open extractor, the one that sign-off
-  # runs: the router's own extraction reads the top's long nets up to 47 ps apart
-  # from it on a path (record node-views-1).
+  # runs, and the Liberty views below are timed on them
   file delete -force $views/$design.spef
-  if {[regexp {^(\d+)_} $source -> number] && $number >= 9} {
+  if {$routed} {
     set def $views/$design.extract.def
     write_def $def
-    exec env FLOW_EXTRACT_DEF=$def FLOW_EXTRACT_SPEF=$views/$design.spef \
-      openroad -no_splash -threads $::env(FLOW_THREADS) -exit $flow_dir/open_extract.tcl \
-      > $results/logs/views_extract.log 2>@1
+    open_extract $def $views/$design.spef
     file delete $def
-    if {![file exists $views/$design.spef]} { error "views: the open extractor wrote no parasitics" }
   }
   exit
 }
@@ -47,7 +44,9 @@ read_db $results/$source.odb
 set ::sdc_views 1
 read_constraints
 
-if {[file exists $spef]} {
+if {$routed} {
+  read_routed_parasitics $views/$design.spef
+} elseif {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
