@@ -6,11 +6,6 @@ proc route_violations {report layers} {
   detailed_route -check_only -output_drc $report {*}$layers
 }
 
-# laypnr's extraction hands its result straight to the timer with -for_timing
-proc extract_for_timing {extraction} {
-  extract_parasitics -for_timing {*}$extraction
-}
-
 # laypnr's repair_routed_timing extracts, repairs setup and hold on the extracted
 # wires and routes the touched nets again, in rounds, within one command.
 repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
