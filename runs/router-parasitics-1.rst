@@ -193,8 +193,9 @@ After
 
 Both tops were laid out again from their floorplans on this branch
 (``make flow-node-fill``, ``make flow-node_revb-fill`` with ``NODE_VIEWS``
-naming release-1.3's partition folders), from the working tree of commit
-95e0547 before its comment edits. The last repair read and did:
+naming release-1.3's partition folders), first on the working tree of commit
+95e0547 before its comment edits and again at commit d90d1aa, which gave the
+same ``final.def`` and stage reports. The last repair read and did:
 
 ===========================  ==================  ==================
                              Rev A               Rev B
