@@ -768,3 +768,23 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 
      - :doc:`switch-budgets-1`, 1fc20f1
+   * - router-parasitics-1
+     - mrn_node
+     - fill, sign-off slack, electrical and parasitics
+     - 16.5
+     - 0.0
+     - 7.6
+     - 10
+     - 0
+     - 
+     - :doc:`router-parasitics-1`, d90d1aa
+   * - router-parasitics-1
+     - mrn_node_revb
+     - fill, sign-off slack, electrical and parasitics
+     - 11.8
+     - 0.0
+     - 8.7
+     - 11
+     - 0
+     - 
+     - :doc:`router-parasitics-1`, d90d1aa
