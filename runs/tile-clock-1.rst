@@ -93,6 +93,17 @@ tree step's repairs inserted (a, c to f) or the final layout holds (e to i).
      - 231 (final)
      - sign-off slack and clocks pass, placed cells 24,572
 
+Two more trials moved the tile's port buffers beside their pins after the
+electrical repair, as the switch does, because 482 ``br_flit`` and 356
+``sw_flit`` buffers sat more than 10 um inside (release-1.3) and the wire to
+each is its output pin's capacitance in the tile's view, where the top's
+electrical repair stacks buffers (record router-parasitics-1). Moved alone
+(k), 400 ``br_flit`` buffers drifted back inside in later stages and the hold
+cells rose to 528. Legalized beside the pins and held there (l), 4 stayed far,
+but the hold cells rose to 722 (340 of them from ``in_q`` into the buffer
+entries, whose tree moved with the placement) and the placed cells to 25,162.
+Neither was kept, and the tile's port buffers stay where placement puts them.
+
 Sign-off figures
 ----------------
 
