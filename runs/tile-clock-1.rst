@@ -92,6 +92,10 @@ tree step's repairs inserted (a, c to f) or the final layout holds (e to i).
      - h, outline held at 115.074 x 100.44 um (commit 854c143)
      - 231 (final)
      - sign-off slack and clocks pass, placed cells 24,572
+   * - j
+     - i, with ``fin_q``'s gate also behind a BUFx12f (commit 4c1affc)
+     - 150 (final)
+     - sign-off slack, clocks and power pass, placed cells 24,495
 
 Two more trials moved the tile's port buffers beside their pins after the
 electrical repair, as the switch does, because 482 ``br_flit`` and 356
@@ -107,21 +111,28 @@ Neither was kept, and the tile's port buffers stay where placement puts them.
 Sign-off figures
 ----------------
 
-``signoff run signoff/mrn_tile.toml --only slack,clocks`` on layout i:
+``signoff run signoff/mrn_tile.toml --only slack,clocks`` on layout i and
+``--only slack,clocks,power`` on layout j:
 
 ::
 
+  layout i
   PASS  slack        36 of 36 items passed, 94 s
   PASS  clocks       10 of 10 items passed, 496 s
   port_skew/func/SS/core_clk pass 0.043356 ns (at most 0.04715),
     u_branch_fifo.fin_flit[288]$_DFF_P_/CLK at 0.2067, mean 0.2501
-  figures: period_ns=0.943 setup_slack_ns=0.054604 hold_slack_ns=0.007976
+  layout j
+  PASS  slack        36 of 36 items passed, 83 s
+  PASS  power        3 of 3 items passed, 232 s
+  PASS  clocks       10 of 10 items passed, 453 s
+  port_skew/func/SS/core_clk pass 0.028228 ns (at most 0.04715),
+    u_input_link.in_flit[360]$_DFF_P_/CLK at 0.2169, mean 0.2451
+  figures: power_mw=33.576 period_ns=0.943 setup_slack_ns=0.065753 hold_slack_ns=0.011523
 
-``--only slack,clocks,electrical,power,ir`` on layout g (same RTL and gates,
-in_q straight on the first net) gave 33.8 mW at the workload against 86.5 mW
-in release-1.2, of which 19.2 mW are the macros (18 mW counted for the nine
-SRAMs by the specification's 2.0 mW each, and their leakage), and 0.18% IR
-drop. The clocks check of that layout failed on the window, as listed above.
+The macros' 19.2 mW in layout j are the 18 mW that sign-off counts for the
+nine SRAMs (the specification's 2.0 mW each) and their leakage. On layout g
+(``in_q`` straight on the first net) the clocks check failed on the window,
+as listed above.
 
 .. list-table::
    :header-rows: 1
@@ -129,34 +140,34 @@ drop. The clocks check of that layout failed on the window, as listed above.
 
    * - Figure
      - release-1.2
-     - layout g
      - layout i
+     - layout j
    * - Hold and delay cells
      - 3,387
-     - 789
      - 231
+     - 150
    * - Placed cells
      - 27,335
-     - 24,789
      - 24,572
+     - 24,495
    * - Sign-off setup at SS (ps)
      - +65.0
-     - +30.5
      - +54.6
+     - +65.8
    * - Sign-off hold (ps)
      - +14.3
-     - +8.4
      - +8.0
+     - +11.5
    * - Power at the workload (mW)
      - 86.5
-     - 33.8
      - not run
-   * - Earliest port register before the mean, SS (ps)
-     - 
-     - 47.4 (fail)
-     - 43.4
+     - 33.6
+   * - Port register farthest from the mean, SS (ps)
+     - 24.5 after
+     - 43.4 before
+     - 28.2 before
 
-The earliest port register is now 3.8 ps inside the window at SS. The tile's
+The earliest port register is 18.9 ps inside the window at SS in layout j. The tile's
 view for the top changes with it: ``in_q`` and ``fin_q`` are clocked earlier
 against the tile's clock pin, and the top was rebuilt around the new views.
 Not run on these layouts: the whole sign-off (it runs in the release), and
