@@ -675,8 +675,7 @@ The static IR-drop limit of 2% per rail is shared between the levels, since
 their drops add. A partition gets 0.6% and the top 1.4% (4.2 mV and 9.8 mV at
 0.7 V). The top feeds each partition through the partition's M6 straps from
 the top's M7 straps. Each SRAM macro counts 2.0 mW, so a tile's nine macros draw 18 mW and
-the node's 36 macros 72 mW. Cell power from the workload run's activity has
-not been read yet.
+the node's 36 macros 72 mW for the drop analysis.
 
 The estimated static drops so far rest on 20% activity on every net at the
 slow corner, not on the workload.

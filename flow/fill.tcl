@@ -11,9 +11,8 @@ check_placement -verbose
 save_stage 10_fill
 write_def $results/final.def
 write_verilog $results/10_fill.v
-set_cut_resistances
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/10_fill.spef
-read_spef $results/10_fill.spef
+# The final parasitics come from the open extractor, as sign-off's do
+open_extract $results/final.def $results/10_fill.spef
+read_routed_parasitics $results/10_fill.spef
 report_stage 10_fill
 report_paths 10_fill

@@ -42,6 +42,7 @@ flow_prev_fill := detail_route
 # Scripts that a stage sources besides its own
 flow_extra_global_place := flow/scan_stitch.tcl
 flow_extra_detail_route := tools/hooks/routed_repair.tcl flow/open_extract.tcl
+flow_extra_fill := flow/open_extract.tcl
 
 # The top's own steps, by the stage that sources them
 flow_node_steps_floorplan := flow/node/partitions.tcl flow/node/gaps.tcl
