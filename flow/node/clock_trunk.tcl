@@ -59,34 +59,17 @@ proc trunk_buffer {name input x y {kind trunk}} {
   return $output
 }
 
-# A chain of buffers from a net, spread evenly by length along a path of points
-# that crosses no partition, the last at the path's end. A path of one point puts
-# them all there. Returns the last output.
-proc trunk_chain {name input path count {kind trunk}} {
-  set legs {}
-  set length 0.0
-  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    lappend legs [list $x0 $y0 $x1 $y1 $length $leg]
-    set length [expr {$length + $leg}]
-  }
-  lassign [lindex $path end] x y
+# A chain of buffers from a net: spread evenly along a straight line that
+# crosses no partition, or else all at its far end. Returns the last output.
+proc trunk_chain {name input from to count spread {kind trunk}} {
+  lassign $to x1 y1
+  lassign [expr {$spread ? $from : $to}] x0 y0
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set at [expr {$length * $index / $count}]
-    foreach leg $legs {
-      lassign $leg x0 y0 x1 y1 start size
-      if {$size > 0 && $at <= $start + $size} {
-        set share [expr {($at - $start) / $size}]
-        set x [expr {$x0 + $share * ($x1 - $x0)}]
-        set y [expr {$y0 + $share * ($y1 - $y0)}]
-        break
-      }
-    }
+    set share [expr {$spread ? double($index) / $count : 1.0}]
     set suffix [expr {$index == $count ? "" : "_$index"}]
-    set net [trunk_buffer $name$suffix $net $x $y $kind]
+    set net [trunk_buffer $name$suffix $net \
+      [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $kind]
   }
   return $net
 }
@@ -150,8 +133,8 @@ foreach {partition side} {u_tile0 west u_tile1 west u_tile2 east u_tile3 east} {
 # Switch: straight down the centre column from the root, in as many stages as a
 # tile's path, to its pin on the north face
 lassign [clock_pin_xy u_switch] switch_x switch_y
-dict set taps u_switch [trunk_chain clock_tap_u_switch $root \
-  [list $root_xy [list $switch_x [expr {$switch_y + $cts(tap_offset)}]]] $cts(switch_stages)]
+dict set taps u_switch [trunk_chain clock_tap_u_switch $root $root_xy \
+  [list $switch_x [expr {$switch_y + $cts(tap_offset)}]] $cts(switch_stages) 1]
 
 foreach partition [dict keys $taps] {
   set pin [[$block findInst $partition] findITerm core_clk]
@@ -162,26 +145,17 @@ foreach partition [dict keys $taps] {
 # Hubs of the port stages. Each group has a feed buffer at a point of the
 # trunk, driven from the same net as the trunk buffer there, then padding
 # buffers and a hub for its clock gates and another for its other registers,
-# each at its sinks' centroid. The padding stands beside the hub, or is spread
-# from the feed through the points that the settings give. It lets the
-# registers wait for the gated trees, and sets each group's arrival against the
-# partitions' own trees.
+# each at its sinks' centroid. The padding lets the registers wait for the
+# gated trees, and every group wait for the partitions' own trees.
 set point(root) [list $root $root_xy]
 set point(west) [list $lane(west) [list $west_x $mid_y]]
 set point(east) [list $lane(east) [list $east_x $mid_y]]
 set apb_box [[$block findBTerm apb_clk] getBBox]
 set point(apb) [list $apb_net [list [micron [expr {([$apb_box xMin] + [$apb_box xMax]) / 2}]] $cts(root_y)]]
 dict for {group feeds} $cts(group_feeds) {
-  set vias [lassign $feeds source gate_padding register_padding]
-  # A group that names an earlier group as its source shares that group's feed,
-  # so that the trunk net, and with it the partitions' taps, keeps its load.
-  if {[info exists point($source)]} {
-    lassign $point($source) source_net source_xy
-    set group_feed [trunk_buffer clock_${group}_feed $source_net {*}$source_xy]
-  } else {
-    lassign $feed_of($source) group_feed source_xy
-  }
-  set feed_of($group) [list $group_feed $source_xy]
+  lassign $feeds source gate_padding register_padding
+  lassign $point($source) source_net source_xy
+  set group_feed [trunk_buffer clock_${group}_feed $source_net {*}$source_xy]
   foreach {kind padding} [list gates $gate_padding registers $register_padding] {
     if {![dict exists $group_sinks "$group $kind"]} { continue }
     set sinks [dict get $group_sinks "$group $kind"]
@@ -196,9 +170,7 @@ dict for {group feeds} $cts(group_feeds) {
     set y [expr {$sum_y / [llength $sinks]}]
     set net $group_feed
     if {$padding > 0} {
-      set path [list [list $x $y]]
-      if {[llength $vias]} { set path [concat [list $source_xy] $vias $path] }
-      set net [trunk_chain clock_${group}_${kind}_pad $net $path $padding padding]
+      set net [trunk_chain clock_${group}_${kind}_pad $net {} [list $x $y] $padding 0 padding]
     }
     set net [trunk_buffer clock_${group}_${kind} $net $x $y]
     foreach term $sinks {

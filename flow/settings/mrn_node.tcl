@@ -235,8 +235,8 @@ set repair(cap_margin) 10
 # to above the tiles' clock pins, down over the upper tiles to a hub in the mid
 # channel, and a tap beside each partition's pin. The switch gets as many stages
 # straight down the centre column. Each group of port stages hangs on a hub fed
-# from the trunk through padding buffers, which set its arrival against the
-# partitions' own trees, and the tree builder builds only below the hubs.
+# from the trunk through padding buffers, so that its registers are clocked as
+# late as the partitions' own, and the tree builder builds only below the hubs.
 set cts(wire_layer) M5
 set cts(trunk_cell) BUFx12f_ASAP7_75t_L
 set cts(root_y) [expr {$node_h - 4.0}]
@@ -244,46 +244,24 @@ set cts(tap_offset) 2.0
 set cts(switch_stages) 7
 set cts(port_groups) {
   west  {u_up0 u_up1}
-  link2 {u_up2}
   link3 {u_up3}
-  south {u_br0 u_br1}
+  south {u_up2 u_br0 u_br1}
   east  {u_br2 u_br3}
   north {u_regs u_reset}
 }
 set cts(padding_cell) BUFx4_ASAP7_75t_L
-# group: trunk point, or an earlier group whose feed it shares, padding buffers
-# ahead of its clock gates and of its other registers, then any points that the
-# padding is spread through on its way from the feed.
-# The link inputs have a minimum budget of 0 at the top's mean clock arrival, so
-# a link stage clocked at the mean needs 35 to 55 ps of hold delay at FF on every
-# bit. Links 2 and 3 reach their tiles over 150 ps or more of repeated wire, so
-# their stages are clocked early instead, up to sign-off's window of 47.15 ps
-# around the mean. Link 2 shares the feed of branches 0 and 1 without padding.
-# Link 3's padding is spread from the root along the north band and down the west
-# strip, and its short wires keep it as early at FF as at SS. Links 0 and 1 keep
-# their clock, because their data reaches tiles 0 and 1 only 30 to 45 ps after the
-# tiles' mean at FF, against the tiles' minimum input budget of 28 ps.
-# The ack and credit registers of branches 0 and 1 take a padding buffer fewer
-# than their flits, which keeps them inside the window in Rev B.
-# The counts are set on global-route wires, which run the long trunk wires on M6
-# and M7 faster than the placement estimate does, and checked on extracted wires.
-# The feed over tile 0 to link 2 reads 10 to 20 ps later extracted than routed.
-set west_strip_x [expr {$channel(west) / 2.0}]
-set cts(group_feeds) [list \
-  west  {west 2 6} \
-  south {west 1 4} \
-  link3 [list root 2 8 [list $west_strip_x $cts(root_y)]] \
-  link2 {south 0 5} \
-  east  {east 3 8} \
-  north {root 8 10} \
-  apb   {apb 0 4} \
-]
-# Before repair the Rev B top's outputs of branches 2 and 3 read about 25 ps less
-# hold at FF than Rev A's, and the repair padded 1,030 of them. A padding buffer
-# more ahead of their clock gates (14 ps at FF) trades that for about 700 cells on
-# the tiles' paths into those stages.
-if {$revision eq "B"} {
-  dict set cts(group_feeds) east {east 4 8}
+# group: trunk point, padding buffers ahead of its clock gates and of its other
+# registers. Link 3's stage is fed from the root, a stage ahead of the other
+# west stages, because its path to tile 3 is the longest on the die. The counts
+# are set on global-route wires, which run the long trunk wires on M6 and M7
+# faster than the placement estimate does, and checked on extracted wires.
+set cts(group_feeds) {
+  west  {west 2 6}
+  link3 {root 2 8}
+  south {west 1 5}
+  east  {east 3 8}
+  north {root 8 10}
+  apb   {apb 0 4}
 }
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -291,8 +269,8 @@ set cts(max_skew) 20
 set cts(cluster_size) 24
 set cts(setup_margin) 10
 set cts(hold_margin) 10
-# The inputs of links 0 to 2 still take two hold cells a bit and link 3's one,
-# about 4,000 cells, so hold repair may add well over the default share.
+# Each port input needs 60 to 90 ps of hold delay against the derated latency of
+# the port stages, over 2,400 inputs, so hold repair may add about two cells each.
 set cts(hold_options) {-max_buffer_percent 60}
 
 # Routing
