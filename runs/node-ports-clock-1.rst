@@ -191,3 +191,16 @@ by endpoint class. ``node-ports-clock-1/flat_means.tcl`` reports, with the flat
 check's environment, the node's, the top's and each partition's mean clock
 arrival, the earliest link data against each tile's mean and the hold slack of
 the port stages.
+
+Not adopted
+-----------
+
+These settings were merged and then taken back (commit 0696153) once the
+tiles' new clocking (record tile-clock-1) put the tiles' registers about 24 ps
+later behind their clock pin at FF. Built with the new tile and the Rev A
+switch of switch-budgets-1, the Rev A top with these settings took 6,456 hold
+cells against 6,264 with release-1.3's feeds, link 3's stage sat 59.5 ps before
+the top's mean at SS, outside the 47.15 ps window, and the shared feed put the
+tiles' clock pins 15 to 17 ps after the switch's at FF, which left the
+switch-to-tile flits 0.3 ps of hold across gaps that hold no cells. The top
+hold work that followed is in record node-hold-1.
