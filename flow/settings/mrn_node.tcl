@@ -292,14 +292,14 @@ set route(hold_met_untouched) 1
 set level_steps(routed) [file dirname [info script]]/../node/hold_eco.tcl
 set route(eco_rounds) 3
 # The flat check counts the link budgets from the mean clock arrival over every
-# register of the node, which lies before the top's own, so the links' hold reads
-# worse flat by the same amount on every link input: 6.9 ps on Rev A and 20.6 ps
-# on Rev B at FF (record router-parasitics-1).
+# register of the node. With release-1.3's tiles that lay before the top's own, and
+# the links' hold read worse flat by 6.9 ps on Rev A and 20.6 ps on Rev B at FF
+# (record router-parasitics-1). The tiles' registers now sit later behind their
+# clock pin, and on the Rev B top repaired with the 20.6 ps offset the flat check
+# read the link inputs 4 ps better than the top's own timing, so the links are
+# timed from the top's own mean (record node-hold-1).
 if {$revision eq "B"} {
-  set route(eco_input_offset) 21
   set route(eco_stack_box) 6.0
-} else {
-  set route(eco_input_offset) 7
 }
 set route(detail_iterations) 64
 # A buffer for each port still without one once hold repair has run. Before
