@@ -116,9 +116,12 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 
 repair_timing -setup -setup_margin $cts(setup_margin)
-# A level with many port inputs may let hold repair add more buffers than the default
-set hold_options [expr {[info exists cts(hold_options)] ? $cts(hold_options) : {}}]
-repair_timing -hold -hold_margin $cts(hold_margin) {*}$hold_options
+# A level with many port inputs may let hold repair add more buffers than the
+# default. A level whose placement estimate is far off leaves hold to global route.
+if {![info exists cts(hold_repair)] || $cts(hold_repair)} {
+  set hold_options [expr {[info exists cts(hold_options)] ? $cts(hold_options) : {}}]
+  repair_timing -hold -hold_margin $cts(hold_margin) {*}$hold_options
+}
 detailed_placement
 check_placement -verbose
 

@@ -269,6 +269,10 @@ set cts(max_skew) 20
 set cts(cluster_size) 24
 set cts(setup_margin) 10
 set cts(hold_margin) 10
+# The placement estimate reads the trunk's long M6 and M7 wires slower than
+# global route does, and hold repair at this stage left link 3's inputs 38 to 45
+# ps over the margin at FF once routed. Hold is repaired at global route instead.
+set cts(hold_repair) 0
 # Each port input needs 60 to 90 ps of hold delay against the derated latency of
 # the port stages, over 2,400 inputs, so hold repair may add about two cells each.
 set cts(hold_options) {-max_buffer_percent 60}
