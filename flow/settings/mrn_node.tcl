@@ -273,9 +273,6 @@ set cts(hold_margin) 10
 # global route does, and hold repair at this stage left link 3's inputs 38 to 45
 # ps over the margin at FF once routed. Hold is repaired at global route instead.
 set cts(hold_repair) 0
-# Each port input needs 60 to 90 ps of hold delay against the derated latency of
-# the port stages, over 2,400 inputs, so hold repair may add about two cells each.
-set cts(hold_options) {-max_buffer_percent 60}
 
 # Routing
 set route(signal_min_layer) M2
@@ -287,6 +284,9 @@ set route(setup_margin) 10
 # port's hold reads a few ps worse flat than here (Rev B missed by 1.5 ps at
 # br1_ack_port[1] with a 2 ps margin).
 set route(hold_margin) 6
+# Each link input needs about 50 ps of hold delay at FF against the derated
+# clock of its port stage, over 2,300 inputs, so hold repair may add about two
+# cells each.
 set route(hold_options) {-max_buffer_percent 60}
 set route(hold_met_untouched) 1
 # The routed repair times on the router's own extraction, which reads the top's
