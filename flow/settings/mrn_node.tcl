@@ -268,7 +268,6 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 20
 set cts(cluster_size) 24
 set cts(setup_margin) 10
-set cts(hold_margin) 10
 # The placement estimate reads the trunk's long M6 and M7 wires slower than
 # global route does, and hold repair at this stage left link 3's inputs 38 to 45
 # ps over the margin at FF once routed. Hold is repaired at global route instead.
