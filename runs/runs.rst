@@ -788,3 +788,43 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 
      - :doc:`router-parasitics-1`, d90d1aa
+   * - node-ports-clock-1
+     - mrn_node
+     - fill, sign-off timing
+     - 12.6
+     - 0.0
+     - 7.4
+     - 9
+     - 0
+     - 4080
+     - :doc:`node-ports-clock-1`, 999b382
+   * - node-ports-clock-1
+     - mrn_node_revb
+     - fill, sign-off timing
+     - 21.7
+     - 0.0
+     - 8.5
+     - 1
+     - 0
+     - 4075
+     - :doc:`node-ports-clock-1`, 999b382
+   * - node-hold-1 (x1)
+     - mrn_node
+     - fill, flat timing
+     - 25.3
+     - 0.0
+     - 6.0
+     - 7
+     - 0
+     - 3922
+     - :doc:`node-hold-1`, 3595fdc
+   * - node-hold-1 (x2)
+     - mrn_node_revb
+     - fill, flat timing
+     - 18.1
+     - 0.0
+     - 6.6
+     - 12
+     - 0
+     - 4053
+     - :doc:`node-hold-1`, 3595fdc
