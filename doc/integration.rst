@@ -349,11 +349,22 @@ clock-to-output. A partition's Liberty is written without input drivers, since
 the top's cells drive those pins. The timing models leave out the
 exceptions that name ``-through`` or ``-to`` points, such as the bounds of the
 APB crossing, so they may be tighter than the block's own timing. The Liberty
-views are timed on the router's own extraction. On release-1.2's layouts, the
-top timed through them read the paths from its registers into the partitions
-within 7.9 ps of flat timing at SS and FF, on both revisions; between two
-partitions they read hold up to 8.4 ps better than flat timing, where flat
-timing has at least 31 ps of hold slack (record node-views-1). The register
+views of a routed partition are timed on the open extractor's parasitics, the
+ones that the SPEF holds, with the constraints read after them as sign-off
+reads them. Against views timed on the router's own extraction this moved the
+partitions' input pins by -8.4 to +6.7 ps of hold and -4.3 to +18.1 ps of
+setup on release-1.3's layouts, and the tops' worst slacks by at most 0.3 ps
+(record router-parasitics-1). Timed on the router's own extraction, the views
+had read the paths from the tops' registers into the partitions within 7.9 ps
+of flat timing (record node-views-1).
+
+The router's extraction gives the tops' nets the same resistance and
+capacitance as the open extractor, but spreads each straight run's
+capacitance along it where the open extractor puts it at the run's far end,
+so it reads long nets up to 27 ps faster. The tops' last repair
+(``flow/node/hold_eco.tcl``) therefore runs in rounds on the open extractor's
+parasitics, and every level's routed stage and fill stage report on them, so
+a stage's figures are sign-off's to within 0.3 ps. The register
 file's kit ships no layout, so its GDS cell is empty at every level. Figures
 that rest on the SRAM's typical-only model are estimates.
 

@@ -1336,9 +1336,11 @@ Placed cells
 
 The requirements plan about 110,000 placed cells in all (19,000 a tile,
 22,000 for the switch and 12,000 of the top's own), and call every size an
-estimate. Release-1.2 places 159,705 in Rev A and 159,257 in Rev B. The table counts each level's
-final layout by kind (``scripts/cell_kinds.py``, which fails on a cell that
-fits no kind); fill and tap cells are left out.
+estimate. Release-1.2 placed 159,705 in Rev A and 159,257 in Rev B, and
+release-1.4 places 144,972 and 146,423. The tables count each level's final
+layout by kind (``scripts/cell_kinds.py``, which fails on a cell that fits no
+kind); fill and tap cells are left out, and so are the five partition
+instances of the top.
 
 .. list-table:: Placed cells by kind, release-1.2
    :header-rows: 1
@@ -1405,36 +1407,98 @@ fits no kind); fill and tap cells are left out.
      - 18,270
      - 31,647
 
+.. list-table:: Placed cells by kind, release-1.4
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13
+
+   * - Kind
+     - tile
+     - switch
+     - top own
+     - switch Rev B
+     - top own Rev B
+   * - logic
+     - 9,060
+     - 8,578
+     - 5,271
+     - 8,578
+     - 5,272
+   * - flops
+     - 8,694
+     - 2,717
+     - 4,975
+     - 2,717
+     - 4,975
+   * - clock tree
+     - 621
+     - 145
+     - 358
+     - 149
+     - 353
+   * - hold and delay
+     - 150
+     - 225
+     - 4,855
+     - 250
+     - 5,777
+   * - repair buffers
+     - 2,969
+     - 2,078
+     - 8,078
+     - 1,926
+     - 8,838
+   * - port buffers
+     - 2,414
+     - 4,650
+     - 34
+     - 4,650
+     - 24
+   * - repeaters
+     - 0
+     - 0
+     - 5,020
+     - 0
+     - 4,926
+   * - tie cells and macros
+     - 587
+     - 0
+     - 8
+     - 0
+     - 8
+   * - placed
+     - 24,495
+     - 18,393
+     - 28,599
+     - 18,270
+     - 30,173
+
 Each kind has its cause.
 
 * Logic and flops are the synthesized netlist. The top's flops are mostly its
-  ten port stages of 577 or more bits.
-* The tile's hold cells pad ``fin_q`` into the SRAMs' write data (about
-  2,400), whose clock comes late by design (tile-cts-2), and the inputs
-  against their 28 ps minimum budget (about 960). Scan hops no longer need
-  any, since the chains follow the clock tree (tile-hold-1).
-* The Rev A switch's hold cells sit behind its input buffers (472) and behind
-  logic (1,179), since its inputs keep a minimum budget of 0. The Rev B
-  switch's inputs take the budgets derived from the Rev B node (15 ps on the
-  flits, 28 ps on the rest), and its hold cells fell from 1,561 in
-  release-1.0 to 227 in release-1.1, and 250 in the 55.188 um outline of
-  release-1.2 (18,270 placed). The top places no hold cell in front of the
-  switch's pins for it.
-* The top's hold cells sit mostly in front of its port stages (5,097). The
-  stages are clocked as late as the partitions' registers, while the locked
-  minimum input budget of the links is 0 at the node's mean clock arrival, so
-  every link input bit needs one or two. The Rev B top's last repair times the
-  links from the node's mean clock arrival on sign-off's parasitics
-  (node-revb-hold), 21 ps early since release-1.2 (switch-revb-3), and its
-  hold cells rose from 5,797 in release-1.0 to 6,975 in release-1.1 and 7,558
-  in release-1.2.
+  ten port stages of 577 or more bits. The tile's clock tree grew by the 18
+  SRAM clock gates and their buffers.
+* The tile's hold cells used to pad ``fin_q`` into the SRAMs' write data
+  (about 2,300) and the link and crossbar inputs (about 950). With the SRAMs
+  and the input registers clocked from the tile tree's first net (Tile
+  clock), 150 remain (tile-clock-1).
+* The Rev A switch's inputs now take budgets derived from the Rev A node as
+  the Rev B switch's do, and its hold cells fell from 1,652 to 225
+  (switch-budgets-1). Its far port buffers moved beside their pins, which
+  added 152 repair buffers on the longer nets behind them.
+* The top's hold cells sit almost all in front of its link port stages (4,509
+  in Rev A, 5,458 in Rev B). The locked minimum budget of the links is 0 ps at
+  the top's mean clock arrival, which the timer takes derated early, while the
+  stage's own clock is derated late, so each bit is about 47 ps short at FF
+  before margin, and the largest delay cell gives 50.7 ps. Hold repair now
+  runs on global route's wires rather than after the clock tree, which cut
+  1,300 cells in Rev A and 1,200 in Rev B (node-hold-1).
 * Repair buffers fix slew, capacitance and setup on the long nets, most of
   them in the top, whose nets cross the die.
 * Each partition buffers every port (the switch has 4,650 ports), and the
   top's repeaters are its link banks and the repeaters between them.
 
-From these counts the planned sizes are corrected to about 27,300 a tile,
-19,700 for the switch and 30,700 of the top's own, 159,700 in all. No logic is
+From these counts the planned sizes are corrected to about 24,500 a tile,
+18,400 for the switch and 28,600 of the top's own, 145,000 in all. No logic is
 added or removed to reach a size.
 
 Sizes and margins
