@@ -340,7 +340,8 @@ budgets were reviewed against the requirements and the changed plan before
 the release's layouts were built. The reviewer worked hold and setup at both
 corners on every path whose launch or capture moves, the port-register
 window, scan shift, resets, FIFO ordering and the revision tie through them,
-and found three serious and four minor faults. The cases that worked out
+and found three serious and four minor faults; the layouts later showed one
+of the minor ones (6.4) to be serious. The cases that worked out
 include the SRAM write pins (a 55.8 ps path needed at FF against the stated
 9.0 ps of slack), the early SRAM read, the gates under reset and in scan
 shift, and every FIFO ordering case, since ``out_q`` samples the SRAM output
@@ -391,10 +392,13 @@ only in the cycle after a read is issued.
      - The tile's mean at SS (250.1 ps) exceeds the plan's 250 ps share for a
        partition, and the quoted release-1 figures (352 to 412 ps, 60 ps of
        skew) no longer describe the node.
-     - minor
-     - The split in the plan is restated from the flat clock check of the
-       changed nodes, which holds the requirements' 600 ps and 100 ps.
-     - clock tree check of both nodes (release-1.4)
+     - serious
+     - Not fixed. The flat clock check of release-1.4 reads 105.4 ps of skew
+       in Rev A and 101.6 ps in Rev B at SS, over the 100 ps, with the early
+       SRAM clock pins first and branch 1's port stage last, and the miss
+       stands in ``signoff/pending``. Insertion stays under 600 ps (at most
+       432.2 ps).
+     - clock tree check of both nodes (release-1.4, failing)
    * - 6.5
      - The enables of the moved gates (``up_valid`` into ``in_q``'s gate,
        ``xb_valid`` into ``fin_q``'s) are captured earlier and carry no

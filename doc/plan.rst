@@ -646,8 +646,10 @@ gate as usual, and the flow then moves the gate up.
 
 Straight on the first net, ``in_q`` came 47.4 ps before the tile's mean at
 SS, past sign-off's window of 47.15 ps for registers on port paths, so its gate
-takes one BUFx12f between. In the routed tile (run tile-clock-1) the arrivals
-are these, on sign-off's parasitics.
+takes one BUFx12f between. With only that buffer (layout i of record
+tile-clock-1) the arrivals were these, on sign-off's parasitics, and with
+``fin_q``'s 3.75 ps inside the window its gate takes a buffer too (layout j,
+where the port register farthest from the mean at SS is 28.2 ps early).
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +668,15 @@ are these, on sign-off's parasitics.
 At FF the SRAM of slice 7 is clocked at 121.3 ps and the ``fin_q`` bit that
 writes it at 123.5 ps, so every SRAM write pin meets its 50 ps hold time with
 at most one cell (9.0 ps of hold slack at FF, the tile's worst path). The
-tile's hold and delay cells fall from 3,387 to 231.
+tile's hold and delay cells fall from 3,387 to 231, and to 150 once
+``fin_q``'s gate also sits behind a buffer (layout j, the one released).
+
+The early SRAM clock costs the block's skew. In release-1.4 the flat clock
+check reads 326.8 to 432.2 ps at SS in Rev A (105.4 ps of skew) and 319.3 to
+420.9 ps in Rev B (101.6 ps), with the SRAMs' clock pins earliest and branch
+1's port stage latest, over the requirements' 100 ps. The split of the table
+above no longer holds for the tile, whose own skew is 41.9 ps at SS; the miss
+stands in ``signoff/pending``.
 
 Power
 -----
@@ -721,6 +731,107 @@ strips and channels are 5.4 um apart, and the 63 M5 pitches are centred on the
 core so that no cell at either edge is more than 0.5 um past a strap. Branch
 1's repeater bank beside tile 1's window is the densest load of the top's own
 (node-ir-1).
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes each level's power from the workload run's activity (one
+flit a cycle on every input and every branch, 4,841 ns), in its own run, and
+a top counts each partition at its own run's power as a macro. The table
+gives each level by kind, in mW, for release-1.2 and release-1.4. The
+partitions' macro power is their SRAMs: the 2.0 mW that sign-off counts for
+each register file, their leakage, and, in release-1.2, the clock energy of
+their ``wclk`` and ``rclk`` pins. A node's clock, sequential and
+combinational figures are the top's own cells, and its macros are the
+partitions.
+
+.. list-table:: Power at the workload (mW), release-1.2 and release-1.4
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level and release
+     - total
+     - clock
+     - sequential
+     - combinational
+     - macros
+     - leakage
+   * - tile, release-1.2
+     - 86.48
+     - 2.32
+     - 6.17
+     - 7.53
+     - 70.45
+     - 1.20
+   * - tile, release-1.4
+     - 33.58
+     - 1.89
+     - 6.20
+     - 6.33
+     - 19.16
+     - 1.19
+   * - switch, release-1.2
+     - 17.77
+     - 1.71
+     - 5.52
+     - 10.55
+     - 0
+     - 0.05
+   * - switch, release-1.4
+     - 17.63
+     - 1.72
+     - 5.50
+     - 10.41
+     - 0
+     - 0.05
+   * - Rev B switch, release-1.2 and 1.4
+     - 17.35
+     - 1.66
+     - 5.44
+     - 10.25
+     - 0
+     - 0.05
+   * - node, release-1.2
+     - 393.29
+     - 2.65
+     - 7.59
+     - 19.37
+     - 363.67
+     - 0.02
+   * - node, release-1.4
+     - 180.46
+     - 2.65
+     - 7.71
+     - 18.17
+     - 151.93
+     - 0.02
+   * - Rev B node, release-1.2
+     - 392.87
+     - 2.65
+     - 7.65
+     - 19.31
+     - 363.25
+     - 0.02
+   * - Rev B node, release-1.4
+     - 180.66
+     - 2.65
+     - 7.70
+     - 18.65
+     - 151.65
+     - 0.02
+
+The node drew 393.3 mW (Rev A) and 392.9 mW (Rev B) in release-1.2, and
+180.5 mW and 180.7 mW in release-1.4, 54.1% and 54.0% less. Almost all
+of the saving is the register files' clock pins. In the workload every flit
+bypasses the FIFO, so the SRAMs are never read or written, and with their
+clocks gated the 36 macros fall from 282 mW to 77 mW, of which 72 mW is the
+2.0 mW a macro that sign-off counts. The rest of the node's power is the
+tiles' flops and logic (about 14.4 mW a tile), the switch (17.6 mW, 10.4 of
+it combinational) and the top's own 28.5 mW, of which 18.2 mW is
+combinational: the repeaters, repair buffers and hold cells of the links among
+other logic, not split further here. The combinational power, which holds the
+hold and delay cells, fell by 6.1 mW over the Rev A node (1.2 mW a tile and
+1.2 mW in the top).
 
 Floorplan
 ---------
@@ -1559,13 +1670,13 @@ Sizes and margins
      - below 231.3 um
      - 8.9 um
    * - Clock insertion
-     - at most 412 ps (release-1)
+     - at most 432.2 ps (release-1.4)
      - 600 ps
-     - 188 ps
+     - 167.8 ps
    * - Clock skew
-     - 60 ps over the block (release-1)
+     - 105.4 ps over the block (release-1.4, Rev A)
      - 100 ps
-     - 40 ps
+     - none, 5.4 ps over
    * - IR drop
      - 0.6% + 1.4%
      - 2%

@@ -828,3 +828,23 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4053
      - :doc:`node-hold-1`, 3595fdc
+   * - release-1.4
+     - mrn_node
+     - sign-off (open: levels), checks (flat clock tree fails)
+     - 25.5
+     - 0.0
+     - 6.0
+     - 
+     - 0
+     - 3922
+     - :doc:`release-1.4`, b0e2baf
+   * - release-1.4
+     - mrn_node_revb
+     - sign-off (open: levels), checks (flat clock tree fails)
+     - 17.9
+     - 0.0
+     - 6.6
+     - 
+     - 0
+     - 4053
+     - :doc:`release-1.4`, b0e2baf

@@ -2,50 +2,50 @@ name,figure,value
 mrn_node,bench_branch_writes_per_kcycle,4000
 mrn_node,bench_cycles,5097
 mrn_node,bench_input_flits_per_kcycle,4000
-mrn_node,cell_area_um2,4173.22
+mrn_node,cell_area_um2,3921.86
 mrn_node,core_area_um2,98564.6
 mrn_node,die_area_um2,99246.2
 mrn_node,excepted_endpoints,324
 mrn_node,exceptions,10
-mrn_node,hold_slack_ns,0.007604
+mrn_node,hold_slack_ns,0.005969
 mrn_node,max_delays_ns,15.943
 mrn_node,period_ns,0.943
-mrn_node,power_mw,393.286
-mrn_node,setup_slack_ns,0.016503
+mrn_node,power_mw,180.456
+mrn_node,setup_slack_ns,0.025515
 mrn_node,synth_cells,10263
 mrn_node,timed_endpoints,39282
-mrn_node,wire_length_um,938940
+mrn_node,wire_length_um,929522
 mrn_node_revb,bench_branch_writes_per_kcycle,4000
 mrn_node_revb,bench_cycles,5097
 mrn_node_revb,bench_input_flits_per_kcycle,4000
-mrn_node_revb,cell_area_um2,4176.76
+mrn_node_revb,cell_area_um2,4053.37
 mrn_node_revb,core_area_um2,92484.9
 mrn_node_revb,die_area_um2,93147.3
 mrn_node_revb,excepted_endpoints,324
 mrn_node_revb,exceptions,10
-mrn_node_revb,hold_slack_ns,0.008435
+mrn_node_revb,hold_slack_ns,0.006622
 mrn_node_revb,max_delays_ns,15.943
 mrn_node_revb,period_ns,0.943
-mrn_node_revb,power_mw,392.866
-mrn_node_revb,setup_slack_ns,0.024646
+mrn_node_revb,power_mw,180.655
+mrn_node_revb,setup_slack_ns,0.017888
 mrn_node_revb,synth_cells,10263
 mrn_node_revb,timed_endpoints,39282
-mrn_node_revb,wire_length_um,943300
+mrn_node_revb,wire_length_um,966818
 mrn_switch,bench_branch_writes_per_kcycle,4000
 mrn_switch,bench_cycles,5097
 mrn_switch,bench_input_flits_per_kcycle,4000
-mrn_switch,cell_area_um2,2577.71
+mrn_switch,cell_area_um2,2485.38
 mrn_switch,core_area_um2,7132.77
 mrn_switch,die_area_um2,7328.26
 mrn_switch,excepted_endpoints,0
 mrn_switch,exceptions,2
-mrn_switch,hold_slack_ns,0.011085
+mrn_switch,hold_slack_ns,0.01591
 mrn_switch,period_ns,0.943
-mrn_switch,power_mw,17.7737
-mrn_switch,setup_slack_ns,0.02503
+mrn_switch,power_mw,17.6266
+mrn_switch,setup_slack_ns,0.025832
 mrn_switch,synth_cells,11234
 mrn_switch,timed_endpoints,15516
-mrn_switch,wire_length_um,363632
+mrn_switch,wire_length_um,363157
 mrn_switch_revb,bench_branch_writes_per_kcycle,4000
 mrn_switch_revb,bench_cycles,5097
 mrn_switch_revb,bench_input_flits_per_kcycle,4000
@@ -64,15 +64,15 @@ mrn_switch_revb,wire_length_um,351406
 mrn_tile,bench_branch_writes_per_kcycle,4000
 mrn_tile,bench_cycles,5097
 mrn_tile,bench_input_flits_per_kcycle,4000
-mrn_tile,cell_area_um2,4883.38
+mrn_tile,cell_area_um2,4646.66
 mrn_tile,core_area_um2,11326.4
 mrn_tile,die_area_um2,11558
 mrn_tile,excepted_endpoints,0
 mrn_tile,exceptions,2
-mrn_tile,hold_slack_ns,0.014317
+mrn_tile,hold_slack_ns,0.011523
 mrn_tile,period_ns,0.943
-mrn_tile,power_mw,86.4752
-mrn_tile,setup_slack_ns,0.065043
-mrn_tile,synth_cells,18005
-mrn_tile,timed_endpoints,38600
-mrn_tile,wire_length_um,346588
+mrn_tile,power_mw,33.5756
+mrn_tile,setup_slack_ns,0.065753
+mrn_tile,synth_cells,18014
+mrn_tile,timed_endpoints,38636
+mrn_tile,wire_length_um,335029
