@@ -2,20 +2,11 @@
 set eco_def $results/9_hold_eco.def
 set eco_spef $results/9_hold_eco.spef
 
-# The flat check counts the links' budgets from the mean clock arrival over every
-# register of the node, which at FF lies route(eco_input_offset) before the top's
-# own mean, so the links are timed from there for hold. The offset must be set
-# again each time the constraints are read.
 proc eco_parasitics {} {
-  global eco_def eco_spef route
+  global eco_def eco_spef
   write_def $eco_def
   open_extract $eco_def $eco_spef
   read_routed_parasitics $eco_spef
-  if {[info exists route(eco_input_offset)]} {
-    set links [get_ports {up?_valid up?_flit* br?_credit br?_ack_valid br?_ack_port* br?_ack_tag*}]
-    set links [concat $links [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[23]}]]]
-    set_input_delay {*}[at_mean_arrival core_clk] -min -add_delay [expr {-$route(eco_input_offset)}] $links
-  }
 }
 
 # The routed repair times on the router's own extraction, which spreads each

@@ -279,9 +279,9 @@ set route(clock_min_layer) M4
 set route(adjustments) {{M2-M7 0.25}}
 set route(setup_margin) 10
 # The flat check counts the port budgets from the mean clock arrival over every
-# register of the node, which at FF lies before the top's own mean, so an input
-# port's hold reads a few ps worse flat than here (Rev B missed by 1.5 ps at
-# br1_ack_port[1] with a 2 ps margin).
+# register of the node, not the top's own, so an input port's hold reads a few ps
+# apart flat from here (Rev B once missed by 1.5 ps at br1_ack_port[1] with a 2 ps
+# margin).
 set route(hold_margin) 6
 # Each link input needs about 50 ps of hold delay at FF against the derated
 # clock of its port stage, over 2,300 inputs, so hold repair may add about two
@@ -299,8 +299,9 @@ set route(eco_rounds) 3
 # the links' hold read worse flat by 6.9 ps on Rev A and 20.6 ps on Rev B at FF
 # (record router-parasitics-1). The tiles' registers now sit later behind their
 # clock pin, and on the Rev B top repaired with the 20.6 ps offset the flat check
-# read the link inputs 4 ps better than the top's own timing, so the links are
-# timed from the top's own mean (record node-hold-1).
+# read the link inputs 4 ps better than the top's own timing, so the last repair
+# times the links from the top's own mean, as the rest of the flow does (record
+# node-hold-1).
 if {$revision eq "B"} {
   set route(eco_stack_box) 6.0
 }
