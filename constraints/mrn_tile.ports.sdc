@@ -17,10 +17,13 @@ set core [at_mean_arrival core_clk]
 # Earliest input arrival
 # Every data input comes from a register of the top or of the switch, or from the
 # node's scan pins through the top's repeaters, so it changes no sooner than a
-# clock-to-output and some wire after the edge. In the routed node at FF the earliest
-# reaches the tile 51 ps after the tile's mean clock arrival (up_flit, from the top's
-# port stage), so the hold budget of 28 ps keeps 23 ps for changes in the top's clock
-# tree. It is held in ps, not as a share, because the shift mode's period would scale it.
+# clock-to-output and some wire after the edge. In the routed node of release-1.0 at FF
+# the earliest reached the tile 51 ps after the tile's mean clock arrival (up_flit, from
+# the top's port stage), and the hold budget of 28 ps was set from that. With the tile's
+# later registers of release-1.4 the earliest link bit comes 10.6 ps after that mean at
+# tile 1, so the top no longer meets this budget on links 0 and 1; the flat hold check
+# times those paths through the tile. It is held in ps, not as a share, because the
+# shift mode's period would scale it.
 set input_min 28
 
 # Upstream link from the top's port stage, across up to 450 um of repeated wire

@@ -1289,7 +1289,11 @@ in the top's timing with the partitions' views, where tile to switch kept
 Hold budgets count the same way, as the earliest arrival after the mean clock
 arrival, and are held in ps, since the shift period would scale a share. The
 tile's inputs take 28 ps, from their earliest arrival of 51 ps in the routed
-node at FF. The Rev A switch takes budgets derived the same way from the Rev A
+node of release-1.0 at FF. In release-1.4 the tile's registers sit later
+behind its clock pin, and the earliest link bit reaches tile 1 10.6 ps and tile
+0 21.8 ps after the tile's mean, under that budget. The flat hold check, which
+times these paths through the tile's layout, reads +14.7 ps at tile 1's
+``in_q`` (node-hold-1), and the miss stands in ``signoff/pending``. The Rev A switch takes budgets derived the same way from the Rev A
 node (``mrn_switch.budgets.sdc``). In release-1.3's routed node at FF, on
 sign-off's parasitics, the earliest flit bit came 33.8 ps after the switch's
 mean clock arrival, the queues and credits 67.8 ps, the reset 93.5 ps and the
