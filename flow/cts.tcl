@@ -64,7 +64,8 @@ if {[llength $early_gates] + [llength $buffered_gates] > 0} {
 # The buffered gates, taken from west to east, are split into runs of equal size,
 # each driven by a buffer at its centre, so that the first net keeps few loads.
 # Each of them drives one SRAM clock pin of 25 fF on its own, so it takes a
-# stronger cell than the one that synthesis kept.
+# stronger cell than the one that synthesis kept. cts(buffered_gate_padding)
+# gives a run, by its number from the west, buffers ahead of its own.
 if {[llength $buffered_gates] > 0} {
   set gate_master [[ord::get_db] findMaster $cts(buffered_gate_cell)]
   set buffer_master [[ord::get_db] findMaster $cts(buffered_gate_buffer)]
@@ -84,12 +85,30 @@ if {[llength $buffered_gates] > 0} {
       incr sum_x $x
       incr sum_y $y
     }
+    set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    # A run that reaches its SRAMs ahead of the others takes padding buffers
+    # between the first net and its own buffer
+    set feed $first_net
+    set run_padding [expr {[info exists cts(buffered_gate_padding)] && [dict exists $cts(buffered_gate_padding) $run] ?
+      [dict get $cts(buffered_gate_padding) $run] : {}}]
+    set stage 0
+    foreach cell $run_padding {
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "sram_clock_padding_${run}_$stage"]
+      set pad_net [odb::dbNet_create $block "sram_clock_padding_${run}_$stage"]
+      $pad_net setSigType CLOCK
+      [$pad findITerm A] connect $feed
+      [$pad findITerm Y] connect $pad_net
+      $pad setLocation {*}$centre
+      $pad setPlacementStatus PLACED
+      set feed $pad_net
+      incr stage
+    }
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$run"]
     set net [odb::dbNet_create $block "sram_clock_$run"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $first_net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setLocation {*}$centre
     $buffer setPlacementStatus PLACED
     foreach member $members {
       set inst [lindex $member 1]

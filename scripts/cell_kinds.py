@@ -13,7 +13,7 @@ RULES = [
     ("partitions", r"u_(tile\d|switch)$", r"mrn_(tile|switch)$"),
     ("flops", None, r"(SDF|DFF|DHL|ASYNC_DFF)"),
     ("clock tree", None, r"ICG"),
-    ("clock tree", r"(clkbuf_|clkload|sram_clock_buffer_|clock_)", r"(BUF|INV|CKINV)"),
+    ("clock tree", r"(clkbuf_|clkload|sram_clock_buffer_|sram_clock_padding_|clock_)", r"(BUF|INV|CKINV)"),
     ("hold and delay", r"hold\d+$", r"(BUF|INV|HB)"),
     ("port buffers", r"(input\d+|output\d+|scan_out_buffer_\d+|port_buffer_\S+)$", r"(BUF|HB)"),
     ("repeaters", r"(wire\d+|bank_\d+_\d+)$", r"(BUF|INV|CKINV|HB)"),

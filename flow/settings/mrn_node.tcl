@@ -255,10 +255,13 @@ set cts(padding_cell) BUFx4_ASAP7_75t_L
 # west stages, because its path to tile 3 is the longest on the die. The counts
 # are set on global-route wires, which run the long trunk wires on M6 and M7
 # faster than the placement estimate does, and checked on extracted wires.
+# The south group's gates hang on the feed without a padding buffer: with one,
+# branch 0's and 1's flit registers and link 2's came last of the node's
+# registers at SS, up to 438.9 ps, and set its flat clock skew.
 set cts(group_feeds) {
   west  {west 2 6}
   link3 {root 2 8}
-  south {west 1 5}
+  south {west 0 4}
   east  {east 3 8}
   north {root 8 10}
   apb   {apb 0 4}

@@ -93,6 +93,13 @@ set cts(buffered_gates) {u_branch_fifo.g_slice*.u_*_gate.u_icg}
 set cts(buffered_gate_cell) ICGx4_ASAP7_75t_R
 set cts(buffered_gate_runs) 3
 set cts(buffered_gate_buffer) BUFx12f_ASAP7_75t_L
+# In release-1.4 the runs of slices 0 to 2 and 3 to 5 clocked their SRAMs 10.6
+# and 4.5 ps ahead of the run of slices 6 to 8 at SS, and the earliest SRAM set
+# the flat skew at 105.4 ps; the two runs take one buffer each ahead of theirs.
+set cts(buffered_gate_padding) {
+  0 BUFx12f_ASAP7_75t_L
+  1 BUFx12f_ASAP7_75t_L
+}
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 # Once the tree stands, the chains are ordered along it, so that a hop between
