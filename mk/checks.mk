@@ -201,6 +201,14 @@ revision-tie:
 	  --lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
 	  --stamp $(BUILD)/flow/mrn_node/stamps/views.sha --stamp $(BUILD)/flow/mrn_node_revb/stamps/views.sha
 
+# The tile's drawn mutant that holds slice 2's register-file write enable at 1
+# (mutants.csv of the tile's sign-off run): a proof that one slice so changed
+# reads the same data as the design's while the clock gates' test enable is low,
+# and the same miter with the test enable free, which must fail
+.PHONY: slice-write-proof
+slice-write-proof:
+	@scripts/proof/slice_write_proof.sh $(CHECK_BUILD)/slice_write_proof
+
 # Whole checks: each top's hierarchy for timing and the clock tree, every level for the rest
 .PHONY: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final checks
 flat-timing: $(foreach level,$(CHECK_TOPS),flat-timing-$(level))
@@ -209,4 +217,4 @@ slvt-share: $(foreach level,$(CHECK_ALL_LEVELS),slvt-share-$(level))
 scan-shift: $(foreach level,$(CHECK_ALL_LEVELS),scan-shift-$(level))
 reset-xcheck: $(foreach level,$(CHECK_ALL_LEVELS),reset-xcheck-$(level))
 floorplan-final: $(foreach level,$(CHECK_ALL_LEVELS),floorplan-final-$(level))
-checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie
+checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie slice-write-proof

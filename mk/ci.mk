@@ -4,7 +4,8 @@ CI_BUILD := $(BUILD)/ci
 
 # What every landing runs, in order; each step's log goes to build/ci/logs
 CI_STEPS := ci-reference ci-function-node ci-function-tile ci-function-switch \
-	ci-flow-tile ci-floorplan-tile ci-equiv-tile ci-early-tile ci-early-switch ci-early-node
+	ci-flow-tile ci-floorplan-tile ci-equiv-tile ci-early-tile ci-early-switch ci-early-node \
+	ci-slice-write-proof
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -21,6 +22,10 @@ ci-function-tile:
 	signoff run signoff/mrn_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
 ci-function-switch:
 	signoff run signoff/mrn_switch.toml --only lock,design,bench --out $(CI_BUILD)/function_switch
+
+# The own proof of the tile's write-enable mutant
+ci-slice-write-proof:
+	$(MAKE) slice-write-proof
 
 # The tile through detailed placement; global placement stops on constraint gaps,
 # unconnected supply pins and illegal macros, and the keep-outs hold only once
@@ -53,7 +58,7 @@ SIGNOFF_FLAGS ?=
 # The timing checks read the netlists and parasitics that sign-off writes, since
 # the router's extraction read the Rev B top's south port stages 20 ps early at FF.
 SIGNOFF_TIMING_CHECKS := flat-timing clock-tree
-SIGNOFF_CHECKS := slvt-share scan-shift reset-xcheck floorplan-final revision-tie
+SIGNOFF_CHECKS := slvt-share scan-shift reset-xcheck floorplan-final revision-tie slice-write-proof
 
 .PHONY: signoff layouts
 layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb
