@@ -5,10 +5,9 @@ PNR ?= laypnr
 PNR_THREADS ?= 4
 
 # $(call pnr_session,SCRIPT,LOG): one session of a flow script, its log kept, the tail shown on failure.
-# FLOW_STAGE_SETUP holds laypnr's settings that a stage keeps in the database.
 # FLOW_HOLD_MET_OPTION is laypnr's option that leaves ends already meeting the
 # hold margin alone, for levels whose settings set route(hold_met_untouched).
-pnr_session = FLOW_ROUTED_REPAIR=$(abspath tools/hooks/routed_repair.tcl) FLOW_STAGE_SETUP=$(abspath tools/hooks/stage_setup.tcl) FLOW_HOLD_MET_OPTION=-hold_missed_only $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
+pnr_session = FLOW_ROUTED_REPAIR=$(abspath tools/hooks/routed_repair.tcl) FLOW_HOLD_MET_OPTION=-hold_missed_only $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
 # $(call pnr_log_check,LOG): a constraint that names no object fails the stage (the
