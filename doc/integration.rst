@@ -167,6 +167,17 @@ A partition's views are timed against the partition budgets in the plan
 (Partition port budgets). Those budgets hold only inside this block's top,
 whose timing closes the abutted connections between the tiles and the switch.
 
+Coupling noise has not been analysed at any level: no tool on the project's
+machine judges it, and the specification sets no noise limit. Every slack
+that the block reports leaves crosstalk out. The router buffers the tops' nets
+into and over the partitions against noise from their neighbours (about
+6,000 buffers a top), but the nets between two partitions cross the 6 um
+channels unbuffered, and the links run up to about 450 um with repeater banks
+about 110 um apart. The thinnest hold margins are about 6 ps at FF, at link
+and port-stage registers. The hand-off SPEF carries the coupling
+capacitances, so a chip-level noise and crosstalk-delay run can take the
+block's routed nets.
+
 Supply pins and grid
 --------------------
 

@@ -571,13 +571,16 @@ The top therefore builds its core clock as a trunk of its own. A root buffer
 stands under the clock pin, two lane buffers carry the clock along link 3's
 lane, and a hub on each side drops over the upper tiles on M7 into the mid
 channel, where a tap of equal delay stands beside each tile's clock pin. The
-switch gets as many stages straight down the centre column to its pin on the
-north face. Every group of port stages hangs on a hub fed from the trunk
+switch gets as many stages straight down the centre column to its pin on
+the north face. Every group of port stages hangs on a hub fed from the trunk
 through padding buffers, so that its registers are clocked as late as the
 partitions' own. The tree builder builds only below the hubs. Link 3's stage
 is fed from the root, one stage ahead of the other west stages, because its
-path to tile 3 is the longest on the die. The record of this is node_clock,
-and its figures (slow corner, global-route wires) are these.
+path to tile 3 is the longest on the die. The south group's gates (link 2's
+and branches 0 and 1's flit registers) hang on their feed without a padding
+buffer, since with one they came last of the node's registers and set its
+skew (record clock-skew-1). The record of the trunk is node_clock, and its
+figures (slow corner, global-route wires, before that change) are these.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +639,9 @@ gate as usual, and the flow then moves the gate up.
      - The same for ``xb_flit`` from the switch's crossbar register.
    * - The 18 SRAM gates, three buffers of their own (a BUFx12f for three
        slices), each gate sized up to ICGx4 because it drives one 25 fF clock
-       pin alone
+       pin alone. The runs of slices 0 to 2 and 3 to 5 take one more BUFx12f
+       ahead of their own, so that no run clocks its SRAMs before the run of
+       slices 6 to 8 (clock-skew-1)
      - The SRAMs' write pins need 50 ps of hold after ``wclk``. With the
        SRAMs clocked as late as ``fin_q``, whose outputs are their write
        data, every data bit needed about two hold cells (about 2,300 a tile
@@ -672,11 +677,20 @@ tile's hold and delay cells fall from 3,387 to 231, and to 150 once
 ``fin_q``'s gate also sits behind a buffer (layout j, the one released).
 
 The early SRAM clock costs the block's skew. In release-1.4 the flat clock
-check reads 326.8 to 432.2 ps at SS in Rev A (105.4 ps of skew) and 319.3 to
-420.9 ps in Rev B (101.6 ps), with the SRAMs' clock pins earliest and branch
-1's port stage latest, over the requirements' 100 ps. The split of the table
-above no longer holds for the tile, whose own skew is 41.9 ps at SS; the miss
-stands in ``signoff/pending``.
+check read 326.8 to 432.2 ps at SS in Rev A (105.4 ps of skew) and 319.3 to
+420.9 ps in Rev B (101.6 ps), over the requirements' 100 ps. The SRAMs' clock
+pins came earliest, the first run's 10.6 ps and the second's 4.5 ps ahead of
+the last run's, and branch 1's port stage latest. With the first two runs
+behind one more buffer each (15.5 ps at SS on the tile alone), write-data
+hold at FF on the tile alone falls from 29.1 to 36.4 ps to 18.3 to 25.7 ps on
+slices 0 to 2 and from 19.5 to 24.1 ps to 11.7 to 13.9 ps on slices 3 to 5
+(estimates, since the register file's model has typical timing only),
+and the tile's hold and delay cells rise from 150 to 171. With that and the
+south group's earlier clock, the trial layouts of record top-buffers-1 (run i)
+read 338.0 to 427.6 ps (89.6 ps) on Rev A and 330.8 to 422.5 ps (91.7 ps) on
+Rev B, the earliest sink still an SRAM and the latest a tile's output
+register. The split of the table above no longer holds for the tile, whose own
+skew is about 42 ps at SS.
 
 Power
 -----
@@ -1606,9 +1620,15 @@ Each kind has its cause.
   stage's own clock is derated late, so each bit is about 47 ps short at FF
   before margin, and the largest delay cell gives 50.7 ps. Hold repair now
   runs on global route's wires rather than after the clock tree, which cut
-  1,300 cells in Rev A and 1,200 in Rev B (node-hold-1).
+  1,300 cells in Rev A and 1,200 in Rev B (node-hold-1). Since record
+  top-buffers-1 the tops pad with HB3xp67 and HB4xp67 only, where the smaller
+  cells took two or three a bit.
 * Repair buffers fix slew, capacitance and setup on the long nets, most of
-  them in the top, whose nets cross the die.
+  them in the top, whose nets cross the die. About 6,000 on each top are the
+  router's buffering against coupling noise on nets into and over the
+  partitions, which no limit asks for. Trial tops without it placed about
+  7,000 cells fewer (record top-buffers-1), but no tool here analyses noise,
+  so it stays.
 * Each partition buffers every port (the switch has 4,650 ports), and the
   top's repeaters are its link banks and the repeaters between them.
 

@@ -4,11 +4,13 @@
 set vt_flavours {RVT LVT SLVT}
 set timing_corners {slow SS fast FF}
 set macros {}
-# The weak xp cells stay out, but the HB delay cells are left to hold repair:
-# the port inputs need 60 to 90 ps each against the port stages' derated
-# latency, and plain buffers run out first.
+# The weak xp cells stay out, and so do the two smallest HB delay cells: each
+# link input needs about 47 ps of hold delay at FF against its port stage's
+# derated clock, which the smaller cells gave in two or three cells a bit
+# (record top-buffers-1). With HB3xp67 barred as well, a Rev A top's last
+# repair left 151 route markers.
 set dont_use {*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7*
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* HB1xp67_ASAP7* HB2xp67_ASAP7*}
 
 # Revision
 # Rev B gives the north neighbour a strip off the north edge and takes a smaller
