@@ -425,3 +425,84 @@ only in the cycle after a read is issued.
        2.0 mW that sign-off counts for each macro. The IR-drop check keeps
        the 2.0 mW.
      - ``doc/plan.rst`` (Power)
+
+Review of the skew and buffer changes
+-------------------------------------
+
+The second SRAM-run buffer in the tile, the south group's clock without its
+gate padding, and trial tops without the router's noise buffering and
+without the small delay cells were reviewed against the requirements and the
+changed plan before the release's layouts were built. The reviewer worked
+hold and setup at both corners on every moved path on the trial layouts of
+records clock-skew-1 and top-buffers-1 (run h), the port-register window, the
+scan hops between clock groups, the skew and insertion limits and the
+revision tie, and found two serious and four minor faults. The cases that
+worked out include the SRAM write data (11.7 ps of hold at FF at the worst
+slice), read address and read data, link 2 into and out of ``u_up2``, the
+tiles into the branch stages, the switch and the tiles both ways, and the
+revision tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 7.1
+     - With the noise buffering off, the tops' thinnest hold margins (+6.3 ps
+       at FF) and the crossbar nets between switch and tiles (19.1 and
+       21.8 ps, -0.3 ps before the switch's tap took an eighth stage) leave
+       crosstalk out, and 5,502 of the Rev A top's nets over 10 fF had more
+       than half their capacitance coupled. The gain was cells against a size
+       that the requirements call an estimate.
+     - serious
+     - The noise buffering stays on, and with it the switch's seven stages and
+       link 3's eight padding buffers of release-1.4 (top-buffers-1, run i).
+       The integration notes say that no slack includes crosstalk and that
+       the hand-off SPEF carries the coupling.
+     - flat timing and clock tree checks of both nodes (release-1.5)
+   * - 7.2
+     - The shared tile and the Rev B top had no sign-off since the change,
+       the SRAM pin slacks rest on a register-file model with typical timing
+       only, and the Rev A top's worst port register sat 41.5 ps before the
+       mean at SS, 5.7 ps inside the 47.15 ps window.
+     - serious
+     - The release signs off every level of both revisions. The plan marks
+       the SRAM pin slacks as estimates.
+     - sign-off slack and clocks of ``mrn_tile`` and both tops (release-1.5)
+   * - 7.3
+     - The flat check counts the node's pin budgets from a tile register
+       (233.1 ps at FF), sign-off from the top's own mean (243.0 ps), so an
+       output read +6.0 ps in the top and -2.0 ps flat in run g.
+     - minor
+     - The integration notes say which mean the budgets count from. The top
+       keeps a 6 ps hold margin, and the flat check is part of every release.
+     - flat timing check of both nodes
+   * - 7.4
+     - Barring the small delay cells puts an HB3xp67 where a small hold need
+       stood: the Rev B top's worst flat setup at SS fell from +64.3 to
+       +33.2 ps through two of them.
+     - minor
+     - Recorded in top-buffers-1. Setup at SS keeps +18.7 ps flat on Rev B
+       in run i.
+     - flat timing check at SS
+   * - 7.5
+     - Link 3's register padding chain drives its hub with 135.7 to 168.3 ps
+       of clock slew at SS, which nothing judges, since the constraints set
+       no clock-path transition.
+     - minor
+     - Not changed. The slew at the registers' clock pins is judged by
+       sign-off's clocks check at typical, and the chain is the one release
+       1.4 built.
+     - clock tree check (prints the worst slew), sign-off clocks
+   * - 7.6
+     - Sizes and margins, the placed-cells figures and the pending skew row
+       still gave release-1.4's numbers, and a settings comment cited
+       figures that its record did not hold.
+     - minor
+     - Rewritten from the release; the comment went with the trial
+       settings.
+     - ``doc/plan.rst``, ``signoff/pending``
