@@ -848,3 +848,33 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4053
      - :doc:`release-1.4`, b0e2baf
+   * - clock-skew-1 (t1)
+     - mrn_tile
+     - fill
+     - 65.2
+     - 0.0
+     - 11.0
+     - 
+     - 0
+     - 4645
+     - :doc:`clock-skew-1`, working tree after 1e6f561
+   * - top-buffers-1 (i)
+     - mrn_node
+     - fill, flat timing, clock tree
+     - 38.1
+     - 0.0
+     - 6.0
+     - 
+     - 0
+     - 3914
+     - :doc:`top-buffers-1`, working tree after 1e6f561
+   * - top-buffers-1 (i)
+     - mrn_node_revb
+     - fill, flat timing, clock tree
+     - 30.2
+     - 0.0
+     - 6.0
+     - 
+     - 0
+     - 3923
+     - :doc:`top-buffers-1`, working tree after 1e6f561
