@@ -21,6 +21,19 @@ proc find_gates {patterns} {
   if {[llength $patterns] > 0 && [llength $gates] == 0} { error "cts: no clock gate matches $patterns" }
   return $gates
 }
+# One clock buffer from a net, placed; returns its output net
+proc clock_buffer {cell name net_name input location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 set early_gates [find_gates [expr {[info exists cts(early_gates)] ? $cts(early_gates) : {}}]]
 set buffered_gates [find_gates [expr {[info exists cts(buffered_gates)] ? $cts(buffered_gates) : {}}]]
 foreach inst $buffered_gates {
@@ -46,13 +59,8 @@ if {[llength $early_gates] + [llength $buffered_gates] > 0} {
   foreach inst $early_gates {
     set feed $first_net
     if {[dict exists $padding [$inst getName]]} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $padding [$inst getName]]] "clock_padding_[llength [$block getInsts]]"]
-      set feed [odb::dbNet_create $block "[$buffer getName]_out"]
-      $feed setSigType CLOCK
-      [$buffer findITerm A] connect $first_net
-      [$buffer findITerm Y] connect $feed
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
+      set name "clock_padding_[llength [$block getInsts]]"
+      set feed [clock_buffer [dict get $padding [$inst getName]] $name ${name}_out $first_net [$inst getLocation]]
     }
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
@@ -68,7 +76,6 @@ if {[llength $early_gates] + [llength $buffered_gates] > 0} {
 # gives a run, by its number from the west, buffers ahead of its own.
 if {[llength $buffered_gates] > 0} {
   set gate_master [[ord::get_db] findMaster $cts(buffered_gate_cell)]
-  set buffer_master [[ord::get_db] findMaster $cts(buffered_gate_buffer)]
   set by_x {}
   foreach inst $buffered_gates {
     lappend by_x [list [lindex [$inst getLocation] 0] $inst]
@@ -93,23 +100,11 @@ if {[llength $buffered_gates] > 0} {
       [dict get $cts(buffered_gate_padding) $run] : {}}]
     set stage 0
     foreach cell $run_padding {
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "sram_clock_padding_${run}_$stage"]
-      set pad_net [odb::dbNet_create $block "sram_clock_padding_${run}_$stage"]
-      $pad_net setSigType CLOCK
-      [$pad findITerm A] connect $feed
-      [$pad findITerm Y] connect $pad_net
-      $pad setLocation {*}$centre
-      $pad setPlacementStatus PLACED
-      set feed $pad_net
+      set name sram_clock_padding_${run}_$stage
+      set feed [clock_buffer $cell $name $name $feed $centre]
       incr stage
     }
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$run"]
-    set net [odb::dbNet_create $block "sram_clock_$run"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
+    set net [clock_buffer $cts(buffered_gate_buffer) sram_clock_buffer_$run sram_clock_$run $feed $centre]
     foreach member $members {
       set inst [lindex $member 1]
       $inst swapMaster $gate_master
