@@ -21,7 +21,8 @@ proc find_gates {patterns} {
   if {[llength $patterns] > 0 && [llength $gates] == 0} { error "cts: no clock gate matches $patterns" }
   return $gates
 }
-# One clock buffer from a net, placed; returns its output net
+# One clock buffer from a net, placed; returns its output net. The net must
+# not take the instance's name, which would break the written netlist.
 proc clock_buffer {cell name net_name input location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -101,7 +102,7 @@ if {[llength $buffered_gates] > 0} {
     set stage 0
     foreach cell $run_padding {
       set name sram_clock_padding_${run}_$stage
-      set feed [clock_buffer $cell $name $name $feed $centre]
+      set feed [clock_buffer $cell $name ${name}_out $feed $centre]
       incr stage
     }
     set net [clock_buffer $cts(buffered_gate_buffer) sram_clock_buffer_$run sram_clock_$run $feed $centre]
