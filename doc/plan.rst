@@ -689,7 +689,7 @@ and the tile's hold and delay cells rise from 150 to 171. With that and the
 south group's earlier clock, the trial layouts of record top-buffers-1 (run i)
 read 338.0 to 427.6 ps (89.6 ps) on Rev A and 330.8 to 422.5 ps (91.7 ps) on
 Rev B, the earliest sink still an SRAM and the latest a tile's output
-register. The split of the table above no longer holds for the tile, whose own
+register, and release-1.5 reads the same. The split of the table above no longer holds for the tile, whose own
 skew is about 42 ps at SS.
 
 Power
@@ -752,14 +752,15 @@ Power at the workload
 Sign-off computes each level's power from the workload run's activity (one
 flit a cycle on every input and every branch, 4,841 ns), in its own run, and
 a top counts each partition at its own run's power as a macro. The table
-gives each level by kind, in mW, for release-1.2 and release-1.4. The
+gives each level by kind, in mW, for release-1.2, 1.4 and 1.5 (the switches
+are the same layouts in 1.4 and 1.5). The
 partitions' macro power is their SRAMs: the 2.0 mW that sign-off counts for
 each register file, their leakage, and, in release-1.2, the clock energy of
 their ``wclk`` and ``rclk`` pins. A node's clock, sequential and
 combinational figures are the top's own cells, and its macros are the
 partitions.
 
-.. list-table:: Power at the workload (mW), release-1.2 and release-1.4
+.. list-table:: Power at the workload (mW), release-1.2 to release-1.5
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -782,6 +783,13 @@ partitions.
      - 1.89
      - 6.20
      - 6.33
+     - 19.16
+     - 1.19
+   * - tile, release-1.5
+     - 33.58
+     - 1.90
+     - 6.18
+     - 6.34
      - 19.16
      - 1.19
    * - switch, release-1.2
@@ -819,6 +827,13 @@ partitions.
      - 18.17
      - 151.93
      - 0.02
+   * - node, release-1.5
+     - 180.44
+     - 2.64
+     - 7.58
+     - 18.26
+     - 151.96
+     - 0.01
    * - Rev B node, release-1.2
      - 392.87
      - 2.65
@@ -833,6 +848,13 @@ partitions.
      - 18.65
      - 151.65
      - 0.02
+   * - Rev B node, release-1.5
+     - 180.32
+     - 2.65
+     - 7.71
+     - 18.28
+     - 151.69
+     - 0.01
 
 The node drew 393.3 mW (Rev A) and 392.9 mW (Rev B) in release-1.2, and
 180.5 mW and 180.7 mW in release-1.4, 54.1% and 54.0% less. Almost all
@@ -845,7 +867,8 @@ it combinational) and the top's own 28.5 mW, of which 18.2 mW is
 combinational: the repeaters, repair buffers and hold cells of the links among
 other logic, not split further here. The combinational power, which holds the
 hold and delay cells, fell by 6.1 mW over the Rev A node (1.2 mW a tile and
-1.2 mW in the top).
+1.2 mW in the top). Release-1.5 draws 180.4 mW (Rev A) and 180.3 mW (Rev B):
+its fewer but larger hold cells on the tops leave the power where it was.
 
 Floorplan
 ---------
@@ -1465,11 +1488,11 @@ Placed cells
 
 The requirements plan about 110,000 placed cells in all (19,000 a tile,
 22,000 for the switch and 12,000 of the top's own), and call every size an
-estimate. Release-1.2 placed 159,705 in Rev A and 159,257 in Rev B, and
-release-1.4 places 144,972 and 146,423. The tables count each level's final
-layout by kind (``scripts/cell_kinds.py``, which fails on a cell that fits no
-kind); fill and tap cells are left out, and so are the five partition
-instances of the top.
+estimate. Release-1.2 placed 159,705 in Rev A and 159,257 in Rev B,
+release-1.4 144,972 and 146,423, and release-1.5 places 144,251 and
+144,265. The tables count each level's final layout by kind
+(``scripts/cell_kinds.py``, which fails on a cell that fits no kind); fill and
+tap cells are left out, and so are the five partition instances of the top.
 
 .. list-table:: Placed cells by kind, release-1.2
    :header-rows: 1
@@ -1601,6 +1624,71 @@ instances of the top.
      - 18,270
      - 30,173
 
+.. list-table:: Placed cells by kind, release-1.5
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13
+
+   * - Kind
+     - tile
+     - switch
+     - top own
+     - switch Rev B
+     - top own Rev B
+   * - logic
+     - 9,063
+     - 8,578
+     - 5,270
+     - 8,578
+     - 5,272
+   * - flops
+     - 8,694
+     - 2,717
+     - 4,975
+     - 2,717
+     - 4,975
+   * - clock tree
+     - 623
+     - 145
+     - 353
+     - 149
+     - 353
+   * - hold and delay
+     - 171
+     - 225
+     - 4,500
+     - 250
+     - 4,740
+   * - repair buffers
+     - 2,965
+     - 2,078
+     - 7,691
+     - 1,926
+     - 7,621
+   * - port buffers
+     - 2,414
+     - 4,650
+     - 41
+     - 4,650
+     - 18
+   * - repeaters
+     - 0
+     - 0
+     - 4,947
+     - 0
+     - 4,935
+   * - tie cells and macros
+     - 587
+     - 0
+     - 8
+     - 0
+     - 8
+   * - placed
+     - 24,517
+     - 18,393
+     - 27,790
+     - 18,270
+     - 27,927
+
 Each kind has its cause.
 
 * Logic and flops are the synthesized netlist. The top's flops are mostly its
@@ -1609,16 +1697,18 @@ Each kind has its cause.
 * The tile's hold cells used to pad ``fin_q`` into the SRAMs' write data
   (about 2,300) and the link and crossbar inputs (about 950). With the SRAMs
   and the input registers clocked from the tile tree's first net (Tile
-  clock), 150 remain (tile-clock-1).
+  clock), 150 remain (tile-clock-1), and 171 once the first two SRAM runs
+  wait for the last (clock-skew-1).
 * The Rev A switch's inputs now take budgets derived from the Rev A node as
   the Rev B switch's do, and its hold cells fell from 1,652 to 225
   (switch-budgets-1). Its far port buffers moved beside their pins, which
   added 152 repair buffers on the longer nets behind them.
 * The top's hold cells sit almost all in front of its link port stages (4,509
-  in Rev A, 5,458 in Rev B). The locked minimum budget of the links is 0 ps at
-  the top's mean clock arrival, which the timer takes derated early, while the
-  stage's own clock is derated late, so each bit is about 47 ps short at FF
-  before margin, and the largest delay cell gives 50.7 ps. Hold repair now
+  in Rev A and 5,458 in Rev B in release-1.4). The locked minimum budget of
+  the links is 0 ps at the top's mean clock arrival, which the timer takes
+  derated early, while the stage's own clock is derated late, so each bit is
+  about 47 ps short at FF before margin, and the largest delay cell gives
+  50.7 ps. Hold repair now
   runs on global route's wires rather than after the clock tree, which cut
   1,300 cells in Rev A and 1,200 in Rev B (node-hold-1). Since record
   top-buffers-1 the tops pad with HB3xp67 and HB4xp67 only, where the smaller
@@ -1633,7 +1723,7 @@ Each kind has its cause.
   top's repeaters are its link banks and the repeaters between them.
 
 From these counts the planned sizes are corrected to about 24,500 a tile,
-18,400 for the switch and 28,600 of the top's own, 145,000 in all. No logic is
+18,400 for the switch and 27,800 of the top's own, 144,300 in all. No logic is
 added or removed to reach a size.
 
 Sizes and margins
@@ -1694,13 +1784,13 @@ Sizes and margins
      - below 231.3 um
      - 8.9 um
    * - Clock insertion
-     - at most 432.2 ps (release-1.4)
+     - at most 427.6 ps (release-1.5)
      - 600 ps
-     - 167.8 ps
+     - 172.4 ps
    * - Clock skew
-     - 105.4 ps over the block (release-1.4, Rev A)
+     - 89.6 ps (Rev A) and 91.7 ps (Rev B) over the block (release-1.5)
      - 100 ps
-     - none, 5.4 ps over
+     - 8.3 ps
    * - IR drop
      - 0.6% + 1.4%
      - 2%

@@ -878,3 +878,23 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 3923
      - :doc:`top-buffers-1`, working tree after 1e6f561
+   * - release-1.5
+     - mrn_node
+     - sign-off (open: levels), checks (all pass)
+     - 38.2
+     - 0.0
+     - 6.2
+     - 
+     - 0
+     - 3914
+     - :doc:`release-1.5`, afcb1cc
+   * - release-1.5
+     - mrn_node_revb
+     - sign-off (open: levels), checks (all pass)
+     - 28.4
+     - 0.0
+     - 6.0
+     - 
+     - 0
+     - 3923
+     - :doc:`release-1.5`, afcb1cc

@@ -2,35 +2,35 @@ name,figure,value
 mrn_node,bench_branch_writes_per_kcycle,4000
 mrn_node,bench_cycles,5097
 mrn_node,bench_input_flits_per_kcycle,4000
-mrn_node,cell_area_um2,3921.86
+mrn_node,cell_area_um2,3914.18
 mrn_node,core_area_um2,98564.6
 mrn_node,die_area_um2,99246.2
 mrn_node,excepted_endpoints,324
 mrn_node,exceptions,10
-mrn_node,hold_slack_ns,0.005969
+mrn_node,hold_slack_ns,0.0062
 mrn_node,max_delays_ns,15.943
 mrn_node,period_ns,0.943
-mrn_node,power_mw,180.456
-mrn_node,setup_slack_ns,0.025515
+mrn_node,power_mw,180.438
+mrn_node,setup_slack_ns,0.038246
 mrn_node,synth_cells,10263
 mrn_node,timed_endpoints,39282
-mrn_node,wire_length_um,929522
+mrn_node,wire_length_um,922374
 mrn_node_revb,bench_branch_writes_per_kcycle,4000
 mrn_node_revb,bench_cycles,5097
 mrn_node_revb,bench_input_flits_per_kcycle,4000
-mrn_node_revb,cell_area_um2,4053.37
+mrn_node_revb,cell_area_um2,3923.04
 mrn_node_revb,core_area_um2,92484.9
 mrn_node_revb,die_area_um2,93147.3
 mrn_node_revb,excepted_endpoints,324
 mrn_node_revb,exceptions,10
-mrn_node_revb,hold_slack_ns,0.006622
+mrn_node_revb,hold_slack_ns,0.005981
 mrn_node_revb,max_delays_ns,15.943
 mrn_node_revb,period_ns,0.943
-mrn_node_revb,power_mw,180.655
-mrn_node_revb,setup_slack_ns,0.017888
+mrn_node_revb,power_mw,180.324
+mrn_node_revb,setup_slack_ns,0.028367
 mrn_node_revb,synth_cells,10263
 mrn_node_revb,timed_endpoints,39282
-mrn_node_revb,wire_length_um,966818
+mrn_node_revb,wire_length_um,941679
 mrn_switch,bench_branch_writes_per_kcycle,4000
 mrn_switch,bench_cycles,5097
 mrn_switch,bench_input_flits_per_kcycle,4000
@@ -64,15 +64,15 @@ mrn_switch_revb,wire_length_um,351406
 mrn_tile,bench_branch_writes_per_kcycle,4000
 mrn_tile,bench_cycles,5097
 mrn_tile,bench_input_flits_per_kcycle,4000
-mrn_tile,cell_area_um2,4646.66
+mrn_tile,cell_area_um2,4644.74
 mrn_tile,core_area_um2,11326.4
 mrn_tile,die_area_um2,11558
 mrn_tile,excepted_endpoints,0
 mrn_tile,exceptions,2
-mrn_tile,hold_slack_ns,0.011523
+mrn_tile,hold_slack_ns,0.010952
 mrn_tile,period_ns,0.943
-mrn_tile,power_mw,33.5756
-mrn_tile,setup_slack_ns,0.065753
+mrn_tile,power_mw,33.5844
+mrn_tile,setup_slack_ns,0.065281
 mrn_tile,synth_cells,18014
 mrn_tile,timed_endpoints,38636
-mrn_tile,wire_length_um,335029
+mrn_tile,wire_length_um,335598
