@@ -169,7 +169,8 @@ project's flat timing check and a flat chip run read it, the mean covers
 every register of the node and fell on a tile register at 233.1 ps on the
 same layout. Outputs then read up to 10 ps worse flat than in the block's
 sign-off, and inputs as much better. The top's repairs keep 6 ps of hold in
-hand, and the flat check passes at both corners in every release.
+hand, and every release runs the flat check at both corners (it passed in
+release-1.5).
 
 A partition's views are timed against the partition budgets in the plan
 (Partition port budgets). Those budgets hold only inside this block's top,

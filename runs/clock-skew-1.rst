@@ -11,8 +11,8 @@ requirements' 100 ps. Every sink's arrival was dumped from the release's
 filled layouts, on the open extractor's parasitics and without derates, as
 the check reads them, and grouped by unit.
 
-* The 36 earliest sinks are the register files' clock pins (``wclk`` and
-  ``rclk`` of each slice arrive together). The tile hangs its 18 SRAM gates on
+* The earliest sinks are the clock pins of the 36 register files (``wclk``
+  and ``rclk`` of each slice arrive together). The tile hangs its 18 SRAM gates on
   the first net of its tree through three BUFx12f runs, one for slices 0 to 2,
   3 to 5 and 6 to 8 (record tile-clock-1). In the flat node the runs arrived at
   327.0, 333.5 and 337.5 ps in tiles 2 and 3 (6.5 ps later in tiles 0 and 1),

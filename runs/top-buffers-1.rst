@@ -46,9 +46,10 @@ Runs
 All runs are in this record's working tree, after commit 1e6f561, on the
 tile of record clock-skew-1's run t1 and the release-1.4 switches, with
 clock-skew-1's change to the south group. Runs c to h have the router's noise
-buffering off. Cells are counted on the filled
-layouts with ``scripts/cell_kinds.py``; flat figures are the project's checks
-at SS (setup) and FF (hold), and skew is the flat clock-tree check at SS.
+buffering off. Cells are counted on the filled layouts with
+``scripts/cell_kinds.py``; flat figures are the project's checks at SS
+(setup) and FF (hold), and skew is the flat clock-tree check at SS. Release
+1.5 rebuilt run i's layouts cell for cell.
 
 .. list-table::
    :header-rows: 1
