@@ -163,8 +163,8 @@ clock arrival. They get that register from the sign-off command's SDC helpers
 (``/opt/signoff/sdc.tcl``), so a flow that reads the handed-off constraints
 must provide that file or its own ``at_mean_arrival``. Which mean depends on
 what is loaded. The top's sign-off loads the partitions as views, so the mean
-is that of the top's own registers (243.0 ps at FF on a trial Rev A top,
-record top-buffers-1). Read flat with the partitions' netlists, as the
+is that of the top's own registers (243.0 ps at FF on the trial Rev A top of
+record top-buffers-1, run h). Read flat with the partitions' netlists, as the
 project's flat timing check and a flat chip run read it, the mean covers
 every register of the node and fell on a tile register at 233.1 ps on the
 same layout. Outputs then read up to 10 ps worse flat than in the block's

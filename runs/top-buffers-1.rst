@@ -150,7 +150,10 @@ and 85.0 ps), +33.2 ps against +64.3 ps in run e.
 Sign-off's slack, electrical and clocks checks passed on the Rev A top of
 run h (+70.2 / +6.3 ps; ``signoff run --only`` in a folder of its own), with
 the worst port register 41.5 ps before the top's mean at SS, inside the
-47.15 ps window. The same checks on the Rev B top of run h passed too, but
+47.15 ps window (sign-off's clocks item: mean 243 ps at FF). The project's
+flat timing check of the same layout counted the pin budgets from a tile
+register at 233.1 ps at FF (``u_tile3/u_input_link.g_entry[4].flit[226]``),
+about 10 ps earlier. The same checks on the Rev B top of run h passed too, but
 that layout was rebuilt for run i while the clocks check ran, so the run is
 not counted.
 
