@@ -29,6 +29,9 @@ CHECK_PARTS_node_revb := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_s
 CHECK_PART_LEVELS_node_revb := tile switch_revb
 
 check_netlists = $(call check_netlist,$(1)) $(foreach part,$(CHECK_PART_LEVELS_$(1)),$(call check_netlist,$(part)))
+# Each partition instance and the budgets that its level's constraints set in a mode
+check_budgets = $(foreach part,$(CHECK_PARTS_$(1)),$(word 1,$(subst =, ,$(part))) \
+	$(CHECK_BUILD)/partition_budgets/mrn_$(word 2,$(subst =, ,$(part)))/$(2).sdc)
 check_spefs = . $(call check_spef,$(1),$(2)) $(foreach part,$(CHECK_PARTS_$(1)),$(word 1,$(subst =, ,$(part))) $(call check_spef,$(word 2,$(subst =, ,$(part))),$(2)))
 
 # Clocks, chains and limits
@@ -75,16 +78,25 @@ $(call check_verdict,$(subst _, ,$(2)) $(4) $(5),$$$$log);
 endef
 
 define check_level_rules
-.PHONY: flat-timing-$(1) clock-tree-$(1) slvt-share-$(1) scan-shift-$(1)
+.PHONY: partition-budgets-$(1) flat-timing-$(1) clock-tree-$(1) slvt-share-$(1) scan-shift-$(1)
 
-# Setup and hold at the slow corner, hold at the fast one, in each mode, one corner a session
-flat-timing-$(1):
+# Each partition's budgets in both modes, read from its constraints on its own layout
+partition-budgets-$(1):
+	@mkdir -p $(CHECK_BUILD)/partition_budgets/mrn_$(1)
+	@status=0; \
+	$(call check_session,scripts/partition_budgets.tcl,partition_budgets,$(1),func,SS) \
+	$(call check_session,scripts/partition_budgets.tcl,partition_budgets,$(1),shift,SS) \
+	exit $$$$status
+
+# Setup and hold at the slow corner, hold at the fast one, in each mode, one corner a session.
+# A top's sessions also hold every partition pin to that partition's budgets at both corners.
+flat-timing-$(1): $(foreach part,$(CHECK_PART_LEVELS_$(1)),partition-budgets-$(part))
 	@mkdir -p $(CHECK_BUILD)/flat_timing/mrn_$(1)
 	@status=0; \
-	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),func,SS,CHECK_CHECKS="setup hold") \
-	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),func,FF,CHECK_CHECKS=hold) \
-	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),shift,SS,CHECK_CHECKS="setup hold") \
-	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),shift,FF,CHECK_CHECKS=hold) \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),func,SS,CHECK_CHECKS="setup hold" CHECK_BUDGETS="$(call check_budgets,$(1),func)") \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),func,FF,CHECK_CHECKS=hold CHECK_BUDGETS="$(call check_budgets,$(1),func)") \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),shift,SS,CHECK_CHECKS="setup hold" CHECK_BUDGETS="$(call check_budgets,$(1),shift)") \
+	$(call check_session,scripts/flat_timing.tcl,flat_timing,$(1),shift,FF,CHECK_CHECKS=hold CHECK_BUDGETS="$(call check_budgets,$(1),shift)") \
 	exit $$$$status
 
 # Insertion delay and skew in the functional mode, where every clock gate passes the clock to
