@@ -173,8 +173,13 @@ hand, and every release runs the flat check at both corners (it passed in
 release-1.5).
 
 A partition's views are timed against the partition budgets in the plan
-(Partition port budgets). Those budgets hold only inside this block's top,
-whose timing closes the abutted connections between the tiles and the switch.
+(Partition port budgets). This block's tops do not keep those budgets: the
+flat timing check, which holds every partition pin to them, fails on both
+revisions at about 3,000 pins at FF (record partition-budgets-1). The tops
+close timing flat through the partitions' layouts, which are faster than
+their budgets. A partition's views therefore serve only in this block's tops,
+with the tops' own timing, and must not be placed in another top on the
+strength of the budgets alone.
 
 Coupling noise has not been analysed at any level: no tool on the project's
 machine judges it, and the specification sets no noise limit. Every slack

@@ -1326,11 +1326,7 @@ in the top's timing with the partitions' views, where tile to switch kept
 Hold budgets count the same way, as the earliest arrival after the mean clock
 arrival, and are held in ps, since the shift period would scale a share. The
 tile's inputs take 28 ps, from their earliest arrival of 51 ps in the routed
-node of release-1.0 at FF. In release-1.4 the tile's registers sit later
-behind its clock pin, and the earliest link bit reaches tile 1 10.6 ps and tile
-0 21.8 ps after the tile's mean, under that budget. The flat hold check, which
-times these paths through the tile's layout, reads +14.7 ps at tile 1's
-``in_q`` (node-hold-1), and the miss stands in ``signoff/pending``. The Rev A switch takes budgets derived the same way from the Rev A
+node of release-1.0 at FF. The Rev A switch takes budgets derived the same way from the Rev A
 node (``mrn_switch.budgets.sdc``). In release-1.3's routed node at FF, on
 sign-off's parasitics, the earliest flit bit came 33.8 ps after the switch's
 mean clock arrival, the queues and credits 67.8 ps, the reset 93.5 ps and the
@@ -1342,7 +1338,21 @@ flits and 28 ps on the queues, credits and reset before reading Rev A's. In the
 routed Rev B node of release-1.0 at FF the earliest flit bit came 30.4 ps after
 the switch's mean clock arrival (31.7 ps on sign-off's parasitics), the queues
 and credits 65.8 ps and the reset 49.1 ps. The scan inputs came after 4.7 ps and
-keep 0. The flat hold check at FF on the Rev B node proves these budgets.
+keep 0.
+
+The flat timing check holds every partition pin of each top to these
+budgets, at both corners and in both modes, counting from the mean clock
+arrival of the partition's registers in the flat top. The tops of release-1.5
+break them at about 3,000 pins at FF and 2,000 at SS. The largest groups are
+the link inputs of tiles 0 and 1, which arrive 12 to 13 ps after the tiles'
+mean against 28 ps, the crossbar between switch and tiles, whose registers
+are clocked about 20 ps apart, the branch outputs of tiles 2 and 3 into the
+east group's later registers, link 3's long path into tile 3 (768 ps against
+566 ps at SS), and the scan ports, which the top's repeaters take past half
+the period. The flat paths close through the partitions' layouts, which are
+faster than their budgets; the split does not. Four attempts to mend it
+(record partition-budgets-1) each broke the goals on placed cells or hold
+cells, or the top's own timing, and the miss stands in ``signoff/pending``.
 
 The scan ports get 50% of the period each way in both modes, 5 ns of the
 10 ns shift period. In functional mode ``scan_en`` is held at 0, and the

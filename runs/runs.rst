@@ -24,7 +24,7 @@ area is standard-cell area in um2. Each run has its own record.
      - -179.4
      - -1151.6
      - -6.6
-     - 
+     -
      - 
      - 3217
      - :doc:`node_place`
@@ -34,7 +34,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 2.3
      - 0.0
      - -10.3
-     - 
+     -
      - 
      - 2831
      - :doc:`node_place`
@@ -44,7 +44,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 47.7
      - 0.0
      - -6.4 (ideal clock)
-     - 
+     -
      - 
      - 4658 (60.6%)
      - :doc:`tile-place-1`, 2f0c563
@@ -54,7 +54,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 41.7
      - 0.0
      - -1.7 (ideal clock)
-     - 
+     -
      - 
      - 2090 (29.3%)
      - :doc:`switch-place-1`, a51c2da
@@ -64,7 +64,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 0.2
      - 0.0
      - -253.1
-     - 
+     -
      - 
      - 4822 (62.0%)
      - :doc:`tile-cts-1`, draft of 535b623
@@ -74,7 +74,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 3.8
      - 0.0
      - 5.0
-     - 
+     -
      - 
      - 5196 (65.2%)
      - :doc:`tile-cts-1`, 535b623
@@ -105,7 +105,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 0.0
      - -11.0
      - 9299
-     - 
+     -
      - 
      - :doc:`node_route`
    * - node-route-1
@@ -115,7 +115,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 0.0
      - -6.6
      - 0
-     - 
+     -
      - 3136
      - :doc:`node_route`
    * - switch-route-1a
@@ -151,11 +151,11 @@ area is standard-cell area in um2. Each run has its own record.
    * - check-floorplan-1
      - mrn_tile
      - floorplan check
+     -
      - 
+     -
      - 
-     - 
-     - 
-     - 
+     -
      - 
      - :doc:`check-floorplan-1`
    * - node-revb-1
@@ -165,7 +165,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 0.0
      - -6.4
      - 1
-     - 
+     -
      - 
      - :doc:`node_revb`
    * - node-cts-1
@@ -174,7 +174,7 @@ area is standard-cell area in um2. Each run has its own record.
      - -218.6
      - -4641.6
      - -162.5
-     - 
+     -
      - 
      - 3577
      - :doc:`node_cts`
@@ -184,7 +184,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 16.6
      - 0.0
      - 10.8
-     - 
+     -
      - 
      - 3694
      - :doc:`node_clock`
@@ -195,7 +195,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 0.0
      - 9.2
      - 18 markers
-     - 
+     -
      - 3694
      - :doc:`node_clock`
    * - node-route-2
@@ -204,7 +204,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 25.1
      - 0.0
      - 5.4
-     - 
+     -
      - 21092
      - 3694
      - :doc:`node_detail_route`
@@ -214,7 +214,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 11.7
      - 0.0
      - 5.5
-     - 
+     -
      - 0
      - 3841
      - :doc:`node_detail_route`
@@ -224,7 +224,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 52.7
      - 0.0
      - 6.3
-     - 
+     -
      - 0
      - 5193 (68.2%)
      - :doc:`tile-cts-2`, e8178cc
@@ -284,7 +284,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 44.6
      - 0.0
      - 4.5
-     - 
+     -
      - 0
      - 5126 (68.2%)
      - :doc:`release-1`, 37d6819
@@ -294,7 +294,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 57.0
      - 0.0
      - 6.4
-     - 
+     -
      - 0
      - 2570 (36.5%)
      - :doc:`release-1`, 3fb5efe
@@ -304,7 +304,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 3.8
      - 0.0
      - 3.8
-     - 
+     -
      - 0
      - 4064 (58.7%)
      - :doc:`release-1`, 51bf837
@@ -314,7 +314,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 65.0
      - 0.0
      - 14.3
-     - 
+     -
      - 0
      - 4883 (27,335 cells)
      - :doc:`tile-hold-1`, 3d55032
@@ -334,27 +334,27 @@ area is standard-cell area in um2. Each run has its own record.
      - 32.7
      - 0.0
      - 4.8
-     - 
+     -
      - 0
      - 2594 (24.0% start)
      - :doc:`switch-revb`, 49e164c
    * - switch-outline-2
      - mrn_switch
      - global route (stopped)
+     -
      - 
-     - 
-     - 
+     -
      - GRT-0116
-     - 
+     -
      - (40.9% start)
      - :doc:`switch-outline`, 1df9ef8
    * - switch-outline-3
      - mrn_switch
      - global route
      - -9.0
-     - 
+     -
      - 8.2
-     - 
+     -
      - 
      - (23.3% start)
      - :doc:`switch-outline`, 1df9ef8
@@ -376,7 +376,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 4.4
      - 9 markers
      - 0
-     - 
+     -
      - :doc:`node-ir-1`, a80f1cf
    * - switch-revb-2 (M1 in the band)
      - mrn_switch_revb
@@ -401,42 +401,42 @@ area is standard-cell area in um2. Each run has its own record.
    * - switch-revb-2 (corner rows at 10%)
      - mrn_switch_revb
      - detail route
+     -
      - 
-     - 
-     - 
+     -
      - 6,089 markers
      - 1,185
-     - 
+     -
      - :doc:`switch-revb-2`, 270231e
    * - switch-revb-2 (upper pins 1 um out)
      - mrn_switch_revb
      - detail route (stopped)
+     -
      - 
-     - 
-     - 
+     -
      - 6,044 markers
      - 89 (stopped)
-     - 
+     -
      - :doc:`switch-revb-2`, 2acc38c
    * - switch-revb-2 (port buffers beyond 20 um)
      - mrn_switch_revb
      - detail route
+     -
      - 
-     - 
-     - 
+     -
      - 6,321 markers
      - 27
-     - 
+     -
      - :doc:`switch-revb-2`, b03c16c
    * - switch-revb-3 (repairs on the inset database)
      - mrn_switch_revb
      - detail route, scripted repairs
+     -
      - 
-     - 
-     - 
+     -
      - 
      - 48 to 4,703
-     - 
+     -
      - :doc:`switch-revb-3`, 0e6d7f7
    * - switch-revb-3 (0.024 um straps)
      - mrn_switch_revb
@@ -461,22 +461,22 @@ area is standard-cell area in um2. Each run has its own record.
    * - switch-revb-3 (single-cut stacks on the tracks)
      - mrn_switch_revb
      - detail route (stopped)
+     -
      - 
-     - 
-     - 
+     -
      - 19,756 tracks over
      - 127
-     - 
+     -
      - :doc:`switch-revb-3`, 0e6d7f7
    * - switch-revb-3 (necks at the strap centres)
      - mrn_switch_revb
      - detail route (stopped)
+     -
      - 
-     - 
-     - 
+     -
      - 17,722 tracks over
      - 64
-     - 
+     -
      - :doc:`switch-revb-3`, 0e6d7f7
    * - switch-revb-3 (necks)
      - mrn_switch_revb
@@ -494,9 +494,9 @@ area is standard-cell area in um2. Each run has its own record.
      - 31.5
      - 0.0
      - 10.6
-     - 
+     -
      - 0
-     - 
+     -
      - :doc:`switch-revb-3`, 0e6d7f7 and working tree
    * - switch-revb-3 (necks and face straps)
      - mrn_switch_revb
@@ -504,19 +504,19 @@ area is standard-cell area in um2. Each run has its own record.
      - 45.2
      - 0.0
      - 11.7
-     - 
+     -
      - 0
      - 2484 (38.5%)
      - :doc:`switch-revb-3`, d856a00
    * - switch-revb-3 (Rev B top, first route)
      - mrn_node_revb
      - detail route
+     -
      - 
-     - 
-     - 
+     -
      - 
      - 502
-     - 
+     -
      - :doc:`switch-revb-3`, 0e6d7f7 and working tree
    * - switch-revb-3 (Rev B top, straps out of the halo)
      - mrn_node_revb
@@ -534,9 +534,9 @@ area is standard-cell area in um2. Each run has its own record.
      - 15.0
      - 0.0
      - 6.1
-     - 
+     -
      - 0
-     - 
+     -
      - :doc:`node-revb-hold`, 52728a0
    * - node-revb-hold (rebuilt top)
      - mrn_node_revb
@@ -544,7 +544,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 10.6
      - 0.0
      - 6.3
-     - 
+     -
      - 0
      - (62.2%)
      - :doc:`node-revb-hold`, f148585
@@ -554,7 +554,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 65.0
      - 0.0
      - 14.3
-     - 
+     -
      - 0
      - 4883 (66.0%)
      - :doc:`release-1.0`, 34ef614
@@ -564,7 +564,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 25.0
      - 0.0
      - 11.1
-     - 
+     -
      - 0
      - (36.6%)
      - :doc:`release-1.0`, 34ef614
@@ -574,7 +574,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 16.5
      - 0.0
      - 7.6
-     - 
+     -
      - 0
      - (58.8%)
      - :doc:`release-1.0`, 34ef614
@@ -584,7 +584,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 40.3
      - 0.0
      - 9.1
-     - 
+     -
      - 0
      - (37.9%)
      - :doc:`release-1.0`, 34ef614
@@ -594,7 +594,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 15.1
      - 0.0
      - 0.6
-     - 
+     -
      - 0
      - (62.3%)
      - :doc:`release-1.0`, 34ef614
@@ -604,7 +604,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 17.3
      - 0.0
      - 5.4
-     - 
+     -
      - 0
      - (62.4%)
      - :doc:`release-1.0`, fcbeef1
@@ -614,7 +614,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 65.0
      - 0.0
      - 14.3
-     - 
+     -
      - 0
      - (66.0%)
      - :doc:`release-1.1`, 89adfcc
@@ -624,7 +624,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 25.0
      - 0.0
      - 11.1
-     - 
+     -
      - 0
      - (36.6%)
      - :doc:`release-1.1`, 89adfcc
@@ -634,7 +634,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 16.5
      - 0.0
      - 7.6
-     - 
+     -
      - 0
      - (58.8%)
      - :doc:`release-1.1`, 89adfcc
@@ -644,7 +644,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 27.7
      - 0.0
      - 9.8
-     - 
+     -
      - 0
      - (36.2%)
      - :doc:`release-1.1`, 89adfcc
@@ -654,7 +654,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 10.6
      - 0.0
      - 6.3
-     - 
+     -
      - 0
      - (62.4%)
      - :doc:`release-1.1`, 89adfcc
@@ -664,7 +664,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 65.0
      - 0.0
      - 14.3
-     - 
+     -
      - 0
      - 27,326 (66.0%)
      - :doc:`release-1.2`, 54f363f
@@ -674,7 +674,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 25.0
      - 0.0
      - 11.1
-     - 
+     -
      - 0
      - 19,682 (36.6%)
      - :doc:`release-1.2`, 54f363f
@@ -684,7 +684,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 16.5
      - 0.0
      - 7.6
-     - 
+     -
      - 0
      - 30,683 (58.8%)
      - :doc:`release-1.2`, 54f363f
@@ -694,7 +694,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 45.2
      - 0.0
      - 11.7
-     - 
+     -
      - 0
      - 18,270 (38.5%)
      - :doc:`release-1.2`, 54f363f
@@ -704,49 +704,49 @@ area is standard-cell area in um2. Each run has its own record.
      - 24.6
      - 0.0
      - 8.4
-     - 
+     -
      - 0
      - 31,647 (62.0%)
      - :doc:`release-1.2`, 54f363f
    * - node-views-1
      - mrn_node, Rev A and B
      - views against flat timing
+     -
      - 
+     -
      - 
-     - 
-     - 
-     - 
+     -
      - 
      - :doc:`node-views-1`, 54f363f
    * - release-1.3
      - all five levels
      - sign-off (PASS), the same figures as release-1.2
+     -
      - 
-     - 
-     - 
+     -
      - 
      - 0
-     - 
+     -
      - :doc:`release-1.3`, 8639c65
    * - node-eco-a-1
      - mrn_node
      - detail route (last repair)
      - 27.5
-     - 
+     -
      - 6.0
-     - 
+     -
      - 520
-     - 
+     -
      - :doc:`node-eco-a-1`, db3d718 + trial
    * - node-eco-a-1 (offset 12 ps)
      - mrn_node
      - detail route (last repair)
      - 27.5
-     - 
+     -
      - 6.0
-     - 
+     -
      - 1985
-     - 
+     -
      - :doc:`node-eco-a-1`, db3d718 + trial
    * - tile-clock-1 (i)
      - mrn_tile
@@ -754,7 +754,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 50.7
      - 0.0
      - 7.0
-     - 
+     -
      - 0
      - 4659
      - :doc:`tile-clock-1`, 854c143
@@ -766,7 +766,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 15.9
      - 24,082
      - 0
-     - 
+     -
      - :doc:`switch-budgets-1`, 1fc20f1
    * - router-parasitics-1
      - mrn_node
@@ -776,7 +776,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 7.6
      - 10
      - 0
-     - 
+     -
      - :doc:`router-parasitics-1`, d90d1aa
    * - router-parasitics-1
      - mrn_node_revb
@@ -786,7 +786,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 8.7
      - 11
      - 0
-     - 
+     -
      - :doc:`router-parasitics-1`, d90d1aa
    * - node-ports-clock-1
      - mrn_node
@@ -834,7 +834,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 25.5
      - 0.0
      - 6.0
-     - 
+     -
      - 0
      - 3922
      - :doc:`release-1.4`, b0e2baf
@@ -844,7 +844,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 17.9
      - 0.0
      - 6.6
-     - 
+     -
      - 0
      - 4053
      - :doc:`release-1.4`, b0e2baf
@@ -854,7 +854,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 65.2
      - 0.0
      - 11.0
-     - 
+     -
      - 0
      - 4645
      - :doc:`clock-skew-1`, working tree after 1e6f561
@@ -864,7 +864,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 38.1
      - 0.0
      - 6.0
-     - 
+     -
      - 0
      - 3914
      - :doc:`top-buffers-1`, working tree after 1e6f561
@@ -874,7 +874,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 30.2
      - 0.0
      - 6.0
-     - 
+     -
      - 0
      - 3923
      - :doc:`top-buffers-1`, working tree after 1e6f561
@@ -884,7 +884,7 @@ area is standard-cell area in um2. Each run has its own record.
      - 38.2
      - 0.0
      - 6.2
-     - 
+     -
      - 0
      - 3914
      - :doc:`release-1.5`, afcb1cc
@@ -894,7 +894,77 @@ area is standard-cell area in um2. Each run has its own record.
      - 28.4
      - 0.0
      - 6.0
-     - 
+     -
      - 0
      - 3923
      - :doc:`release-1.5`, afcb1cc
+   * - partition-budgets-1 a
+     - mrn_node
+     - global route (failed: no room for hold repair)
+     -
+     - 
+     -
+     - 
+     -
+     - 
+     - :doc:`partition-budgets-1`, trial on c94f391
+   * - partition-budgets-1 b
+     - mrn_node
+     - fill
+     - 11.7
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 4160
+     - :doc:`partition-budgets-1`, trial on c94f391
+   * - partition-budgets-1 b
+     - mrn_node_revb
+     - fill
+     - 13.9
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 4133
+     - :doc:`partition-budgets-1`, trial on c94f391
+   * - partition-budgets-1 c
+     - mrn_node
+     - fill
+     - 19.4
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 3977
+     - :doc:`partition-budgets-1`, trial on c94f391
+   * - partition-budgets-1 c
+     - mrn_node_revb
+     - fill
+     - 12.0
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 3970
+     - :doc:`partition-budgets-1`, trial on c94f391
+   * - partition-budgets-1 d
+     - mrn_node
+     - fill
+     - 20.5
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 4171
+     - :doc:`partition-budgets-1`, trial on c94f391
+   * - partition-budgets-1 d
+     - mrn_node_revb
+     - fill
+     - 66.7
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 4054
+     - :doc:`partition-budgets-1`, trial on c94f391
