@@ -870,6 +870,14 @@ hold and delay cells, fell by 6.1 mW over the Rev A node (1.2 mW a tile and
 1.2 mW in the top). Release-1.5 draws 180.4 mW (Rev A) and 180.3 mW (Rev B):
 its fewer but larger hold cells on the tops leave the power where it was.
 
+Most of that saving rests on the register file's Liberty view, which has
+typical figures only, and on a run that never writes or reads an SRAM. To show
+the part that comes from the cells, ``scripts/power_table.py`` counts each
+SRAM at exactly the requirements' 2.0 mW, in place of its Liberty energy and
+leakage. Counted so, a tile drew 34.03 mW in release-1.2 and 32.42 mW in
+release-1.5, and the node 183.5 mW (Rev A) and 183.1 mW (Rev B) against
+175.8 mW and 175.7 mW, 4.2% and 4.0% less.
+
 Floorplan
 ---------
 

@@ -1,6 +1,15 @@
 include = "signoff/mrn_node_revb.limits.toml"
 design = "design.json"
 
+# The run whose activity gives power; make signoff-backpressure names another
+[vars]
+power_run = "test=workload"
+# Where each partition's own run reports its power
+level_reports = "build/signoff"
+
+[power]
+workload = "$power_run"
+
 [files]
 synth = "build/synth/mrn_node/synth.v"
 def = "build/flow/mrn_node_revb/final.def"
@@ -42,14 +51,14 @@ name = "mrn_tile"
 lef = "build/flow/mrn_tile/views/mrn_tile.lef"
 gds = "build/flow/mrn_tile/final.gds"
 lib = { slow = "build/flow/mrn_tile/views/mrn_tile_slow.lib", typical = "build/flow/mrn_tile/views/mrn_tile_typical.lib", fast = "build/flow/mrn_tile/views/mrn_tile_fast.lib" }
-report = "build/signoff/mrn_tile/report.json"
+report = "$level_reports/mrn_tile/report.json"
 
 [[macro]]
 name = "mrn_switch"
 lef = "build/flow/mrn_switch_revb/views/mrn_switch.lef"
 gds = "build/flow/mrn_switch_revb/final.gds"
 lib = { slow = "build/flow/mrn_switch_revb/views/mrn_switch_slow.lib", typical = "build/flow/mrn_switch_revb/views/mrn_switch_typical.lib", fast = "build/flow/mrn_switch_revb/views/mrn_switch_fast.lib" }
-report = "build/signoff/mrn_switch_revb/report.json"
+report = "$level_reports/mrn_switch_revb/report.json"
 
 # FIFO slices inside the tiles
 [[macro]]

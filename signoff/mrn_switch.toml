@@ -1,6 +1,13 @@
 include = "signoff/mrn_switch.limits.toml"
 design = "designs/mrn_switch.json"
 
+# The run whose activity gives power; make signoff-backpressure names another
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+
 [files]
 synth = "build/synth/mrn_switch/synth.v"
 def = "build/flow/mrn_switch/final.def"

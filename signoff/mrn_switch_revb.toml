@@ -1,6 +1,13 @@
 include = "signoff/mrn_switch_revb.limits.toml"
 design = "designs/mrn_switch.json"
 
+# The run whose activity gives power; make signoff-backpressure names another
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+
 # The Rev B switch is the Rev A netlist in the narrower outline
 [files]
 synth = "build/synth/mrn_switch/synth.v"

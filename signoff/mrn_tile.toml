@@ -1,6 +1,13 @@
 include = "signoff/mrn_tile.limits.toml"
 design = "designs/mrn_tile.json"
 
+# The run whose activity gives power; make signoff-backpressure names another
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+
 [files]
 synth = "build/synth/mrn_tile/synth.v"
 def = "build/flow/mrn_tile/final.def"
