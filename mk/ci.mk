@@ -77,7 +77,8 @@ signoff: layouts
 # Power and static IR drop at the activity of the run in which the branches withhold credits, so
 # that every FIFO fills and drains (the workload run bypasses them). A top counts each partition
 # at the power of the partition's own run, and only from a run that passes, so the partitions
-# get whole runs of their own at that activity and the tops run the power and IR checks alone.
+# get whole runs of their own at that activity, recorded under names of their own (-backpressure),
+# and the tops run the power and IR checks alone.
 BACKPRESSURE_RUN := +test=backpressure +seed=12
 BACKPRESSURE_OUT := $(BUILD)/signoff_backpressure
 BACKPRESSURE_PARTS := mrn_tile mrn_switch mrn_switch_revb
@@ -88,12 +89,13 @@ signoff-backpressure: layouts
 	@mkdir -p $(BACKPRESSURE_OUT)
 	@status=0; \
 	for level in $(BACKPRESSURE_PARTS); do \
-	  signoff run signoff/$$level.toml -D "power_run=$(BACKPRESSURE_RUN)" --out $(BACKPRESSURE_OUT)/$$level \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -D "power_run=$(BACKPRESSURE_RUN)" -D run_tag=-backpressure \
+	    --out $(BACKPRESSURE_OUT)/$$level \
 	    > $(BACKPRESSURE_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BACKPRESSURE_OUT)/$$level.log; \
 	done; \
 	for level in $(BACKPRESSURE_TOPS); do \
-	  signoff run signoff/$$level.toml --only power,ir -D "power_run=$(BACKPRESSURE_RUN)" \
+	  signoff run signoff/$$level.toml --only power,ir -D "power_run=$(BACKPRESSURE_RUN)" -D run_tag=-backpressure \
 	    -D level_reports=$(BACKPRESSURE_OUT) --out $(BACKPRESSURE_OUT)/$$level > $(BACKPRESSURE_OUT)/$$level.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|ERROR) +(power|ir) |note: each|figures:" $(BACKPRESSURE_OUT)/$$level.log; \
 	  tail -n 1 $(BACKPRESSURE_OUT)/$$level.log; \

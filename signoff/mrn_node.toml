@@ -1,9 +1,13 @@
 include = "signoff/mrn_node.limits.toml"
 design = "design.json"
 
-# The run whose activity gives power; make signoff-backpressure names another
+# The run whose activity gives power; make signoff-backpressure names another,
+# and a run of its own name
+name = "mrn_node$run_tag"
+
 [vars]
 power_run = "test=workload"
+run_tag = ""
 # Where each partition's own run reports its power
 level_reports = "build/signoff"
 

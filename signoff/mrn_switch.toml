@@ -1,9 +1,13 @@
 include = "signoff/mrn_switch.limits.toml"
 design = "designs/mrn_switch.json"
 
-# The run whose activity gives power; make signoff-backpressure names another
+# The run whose activity gives power; make signoff-backpressure names another,
+# and a run of its own name
+name = "mrn_switch$run_tag"
+
 [vars]
 power_run = "test=workload"
+run_tag = ""
 
 [power]
 workload = "$power_run"
