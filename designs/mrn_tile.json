@@ -54,7 +54,8 @@
       "+test=reset_traffic +seed=6",
       "+test=reset_apb +seed=7",
       "+test=errors +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=backpressure +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

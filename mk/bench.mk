@@ -22,7 +22,8 @@ BENCH_RUNS := \
   test=errors,seed=8 \
   test=registers,seed=9 \
   test=latency,seed=10 \
-  test=link_rules,seed=11
+  test=link_rules,seed=11 \
+  test=backpressure,seed=12
 
 BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP)
 
