@@ -1384,7 +1384,13 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
      - The first review's cases 1 and 2 and the second review's case 3
        (alternating credits against a multicast, a stopped branch with two
        inputs sharing a free one, a multicast beside a waiting input). Bounds
-       the gap between pops of every input and checks the shares.
+       the gap between pops of every input and checks the shares. On every
+       branch the switch's count is then held at 0 to 3 credits, one for each
+       higher-ranked input that waits on it and on a full branch. Each credit
+       above that count must let the streaming input pop exactly once, 8
+       cycles after the credit reaches the branch pin, while a fourth input
+       streams to a free branch without a gap. Filling each FIFO from empty
+       must take exactly its 128 flits and the downstream's depth.
    * - ``+test=drain``
      - The first review's case 3. Backlogs drain through shallow receivers
        while flits keep arriving, with order and count checked on every
@@ -1395,12 +1401,19 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
        ack for a tag never set, tag reuse, a last flit with no target,
        transfers with differing masks or tags), stray acks in the cycle
        before, at and after a set, overlapping and empty ranges,
-       ``up_overflow`` and ``br_credit_overflow``. A tag done and picked in
-       one cycle is not aimed at, and ``err_credit`` cannot be raised from
-       the ports.
+       ``up_overflow`` and ``br_credit_overflow``. An ack with no count at
+       every tag of every input, one ack more than the count in each group of
+       16 tags, and four tags done in one cycle after idle cycles, which must
+       leave in round-robin order from the tag after the last one sent. A tag
+       done and picked in one cycle is not aimed at, and ``err_credit``
+       cannot be raised from the ports.
    * - ``+test=registers``
      - Register map, reset values, read-only and unmapped accesses, RANGE
-       writes and RANGE_STATUS, and ERR events during a clearing write.
+       writes and RANGE_STATUS, and ERR events during a clearing write. Every
+       single-bit mask and a full mask from every input under ranges from each
+       mask bit up to bit 31, from bit 0 up to each bit, and one-bit, empty,
+       overlapping and adjacent ranges, with the branches reached and the bits
+       carried.
    * - ``+test=reset_traffic``
      - Core reset alone at 8 cycles in mid traffic with the bench's
        neighbours released up to 31 cycles later, APB reset alone in
@@ -1423,11 +1436,21 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
        (it loses the credits sent before its release, 2 in the run with seed
        10), and the node is reset alone while the senders are not. Both ends
        are then reset together and every credit must come back.
+   * - ``+test=backpressure``
+     - Each branch's downstream stops for 300 cycles in every 1,000, a
+       quarter period after the branch before it, while every input sends
+       whenever it holds a credit (about 0.8 flits a cycle for each branch).
+       Each FIFO must hold exactly 128 flits when its branch restarts and
+       must empty before its next stop, four times over, with the checks of
+       the random runs. It gives the activity of full FIFOs for power, and
+       runs in the tile's, the switch's and ``make bench``'s lists but not
+       the node's, which is full.
 
 The reset runs are also built with a random start state for every register.
 
-Every run ends with ``BENCH PASS`` under Verilator, the twelve together in
-2.4 s (latest full bench log, ``build/bench2/run4.log``).
+Every run ends with ``BENCH PASS`` under Verilator. The thirteen runs of
+``make bench`` take 4.0 s together (record bench-survivors-1), of which
+``backpressure`` takes 0.14 s.
 
 The protocols are model-checked in Murphi before their RTL is trusted (``make
 model``, outside CI). The results, with what each model leaves out, are in

@@ -898,3 +898,33 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 3923
      - :doc:`release-1.5`, afcb1cc
+   * - bench-survivors-1
+     - mrn_tile
+     - bench, mutants (29 of 30, 20 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench-survivors-1`, bfc206c
+   * - bench-survivors-1
+     - mrn_switch
+     - bench, mutants (29 of 30, 20 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench-survivors-1`, bfc206c
+   * - bench-survivors-1
+     - mrn_node
+     - bench, mutants (28 of 30, 18 of 20)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench-survivors-1`, bfc206c
