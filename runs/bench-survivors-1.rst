@@ -1,5 +1,5 @@
 bench-survivors-1: testbench cases for the mutant survivors, and a back-pressure run
-===================================================================================
+====================================================================================
 
 In release-1.5 the tile's mutants check caught 25 of its 30 drawn mutants
 against a bar of 26. Four survivors sat in the mask split's range compare and
