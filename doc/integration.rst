@@ -169,8 +169,10 @@ project's flat timing check and a flat chip run read it, the mean covers
 every register of the node and fell on a tile register at 233.1 ps on the
 same layout. Outputs then read up to 10 ps worse flat than in the block's
 sign-off, and inputs as much better. The top's repairs keep 6 ps of hold in
-hand, and every release runs the flat check at both corners (it passed in
-release-1.5).
+hand, and every release runs the flat check at both corners. Its setup and
+hold over the whole node passed in release-1.5 and release-1.6 (+6.2 ps and
++6.5 ps of hold at FF); its partition budget part fails, as the next
+paragraph says.
 
 A partition's views are timed against the partition budgets in the plan
 (Partition port budgets). This block's tops do not keep those budgets: the
@@ -191,6 +193,49 @@ about 110 um apart. The thinnest hold margins are about 6 ps at FF, at link
 and port-stage registers. The hand-off SPEF carries the coupling
 capacitances, so a chip-level noise and crosstalk-delay run can take the
 block's routed nets.
+
+Power at full FIFOs
+-------------------
+
+The workload run, from which sign-off takes the block's power, bypasses every
+FIFO, so no register file is written or read in it. A second run,
+``+test=backpressure``, stops each branch's downstream for 300 of every 1,000
+cycles, so that every FIFO fills to its 128 flits and drains while the inputs
+keep sending. ``make signoff-backpressure`` runs the sign-off command's own
+power and IR checks at that run's activity, each partition in a whole run of
+its own and each top counting the partitions at that power. In run
+release-1.6 (commit db99bc5) it gave these figures, which are estimates,
+since the register file's Liberty view has typical figures only and sign-off
+adds the requirements' 2.0 mW a macro to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Power (mW)
+     - Of which macros (mW)
+     - Static IR drop
+   * - tile
+     - 46.95
+     - 34.31 (nine SRAMs)
+     - 0.18%
+   * - switch, Rev A and Rev B
+     - 12.88 and 12.64
+     - 0
+     - 0.27% and 0.33%
+   * - node, Rev A
+     - 225.65 (top's own cells 25.0)
+     - 200.67 (the partitions)
+     - 0.50%
+   * - node, Rev B
+     - 225.57 (top's own cells 25.1)
+     - 200.43
+     - 0.60%
+
+The top's own cells draw 2.28 mW (Rev A) in the clock tree, 6.23 mW in
+sequential and 16.48 mW in combinational cells. The block's throughput figures
+come from the workload run only.
 
 Supply pins and grid
 --------------------

@@ -876,7 +876,11 @@ the part that comes from the cells, ``scripts/power_table.py`` counts each
 SRAM at exactly the requirements' 2.0 mW, in place of its Liberty energy and
 leakage. Counted so, a tile drew 34.03 mW in release-1.2 and 32.42 mW in
 release-1.5, and the node 183.5 mW (Rev A) and 183.1 mW (Rev B) against
-175.8 mW and 175.7 mW, 4.2% and 4.0% less.
+175.8 mW and 175.7 mW, 4.2% and 4.0% less. Release-1.6 rebuilds
+release-1.5's layouts and draws the same at the workload. At the
+back-pressure run, which writes and reads every FIFO, the node draws 225.7 mW
+(Rev A) and 225.6 mW (Rev B), 160.4 and 160.3 mW with each SRAM at 2.0 mW; the
+integration notes (Power at full FIFOs) give each level.
 
 Floorplan
 ---------

@@ -998,3 +998,33 @@ area is standard-cell area in um2. Each run has its own record.
      - 
      - 
      - :doc:`bench-survivors-1`, bfc206c
+   * - release-1.6
+     - mrn_node
+     - sign-off (pass), checks (flat timing fails on partition budgets)
+     - 38.2
+     - 0.0
+     - 6.2
+     -
+     - 0
+     - 3914
+     - :doc:`release-1.6`, db99bc5
+   * - release-1.6
+     - mrn_node_revb
+     - sign-off (pass), checks (flat timing fails on partition budgets)
+     - 28.4
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 3923
+     - :doc:`release-1.6`, db99bc5
+   * - release-1.6
+     - mrn_tile
+     - sign-off (pass; mutants 29 of 30)
+     - 65.3
+     - 0.0
+     - 11.0
+     -
+     - 0
+     - 4645
+     - :doc:`release-1.6`, db99bc5

@@ -46,6 +46,21 @@ mrn_switch,setup_slack_ns,0.025832
 mrn_switch,synth_cells,11234
 mrn_switch,timed_endpoints,15516
 mrn_switch,wire_length_um,363157
+mrn_switch-backpressure,bench_branch_writes_per_kcycle,4000
+mrn_switch-backpressure,bench_cycles,4797
+mrn_switch-backpressure,bench_input_flits_per_kcycle,4000
+mrn_switch-backpressure,cell_area_um2,2485.38
+mrn_switch-backpressure,core_area_um2,7132.77
+mrn_switch-backpressure,die_area_um2,7328.26
+mrn_switch-backpressure,excepted_endpoints,0
+mrn_switch-backpressure,exceptions,2
+mrn_switch-backpressure,hold_slack_ns,0.01591
+mrn_switch-backpressure,period_ns,0.943
+mrn_switch-backpressure,power_mw,12.8816
+mrn_switch-backpressure,setup_slack_ns,0.025832
+mrn_switch-backpressure,synth_cells,11234
+mrn_switch-backpressure,timed_endpoints,15516
+mrn_switch-backpressure,wire_length_um,363157
 mrn_switch_revb,bench_branch_writes_per_kcycle,4000
 mrn_switch_revb,bench_cycles,5097
 mrn_switch_revb,bench_input_flits_per_kcycle,4000
@@ -61,6 +76,21 @@ mrn_switch_revb,setup_slack_ns,0.045207
 mrn_switch_revb,synth_cells,11234
 mrn_switch_revb,timed_endpoints,15516
 mrn_switch_revb,wire_length_um,351406
+mrn_switch_revb-backpressure,bench_branch_writes_per_kcycle,4000
+mrn_switch_revb-backpressure,bench_cycles,4797
+mrn_switch_revb-backpressure,bench_input_flits_per_kcycle,4000
+mrn_switch_revb-backpressure,cell_area_um2,2484.02
+mrn_switch_revb-backpressure,core_area_um2,6544.9
+mrn_switch_revb-backpressure,die_area_um2,6735.14
+mrn_switch_revb-backpressure,excepted_endpoints,0
+mrn_switch_revb-backpressure,exceptions,2
+mrn_switch_revb-backpressure,hold_slack_ns,0.011658
+mrn_switch_revb-backpressure,period_ns,0.943
+mrn_switch_revb-backpressure,power_mw,12.6375
+mrn_switch_revb-backpressure,setup_slack_ns,0.045207
+mrn_switch_revb-backpressure,synth_cells,11234
+mrn_switch_revb-backpressure,timed_endpoints,15516
+mrn_switch_revb-backpressure,wire_length_um,351406
 mrn_tile,bench_branch_writes_per_kcycle,4000
 mrn_tile,bench_cycles,5097
 mrn_tile,bench_input_flits_per_kcycle,4000
@@ -76,3 +106,18 @@ mrn_tile,setup_slack_ns,0.065281
 mrn_tile,synth_cells,18014
 mrn_tile,timed_endpoints,38636
 mrn_tile,wire_length_um,335598
+mrn_tile-backpressure,bench_branch_writes_per_kcycle,4000
+mrn_tile-backpressure,bench_cycles,4797
+mrn_tile-backpressure,bench_input_flits_per_kcycle,4000
+mrn_tile-backpressure,cell_area_um2,4644.74
+mrn_tile-backpressure,core_area_um2,11326.4
+mrn_tile-backpressure,die_area_um2,11558
+mrn_tile-backpressure,excepted_endpoints,0
+mrn_tile-backpressure,exceptions,2
+mrn_tile-backpressure,hold_slack_ns,0.010952
+mrn_tile-backpressure,period_ns,0.943
+mrn_tile-backpressure,power_mw,46.9483
+mrn_tile-backpressure,setup_slack_ns,0.065281
+mrn_tile-backpressure,synth_cells,18014
+mrn_tile-backpressure,timed_endpoints,38636
+mrn_tile-backpressure,wire_length_um,335598
