@@ -1,5 +1,5 @@
-release-1.6: every level signs off
-===================================
+release-1.6: every level passes sign-off
+=========================================
 
 Run release-1.6 is ``make signoff SIGNOFF_FLAGS=--record -j3`` on a clean
 checkout of commit db99bc5, with an empty build folder, followed by
@@ -27,7 +27,8 @@ Verdicts
   SIGNOFF PASS mrn_node_revb: 29 passed
 
 Every level of both revisions gives SIGNOFF PASS. The verdict lines of each
-level are in ``release-1.6/``.
+level are in ``release-1.6/``. The project's flat timing check fails (below),
+so the design is not signed off as the requirements define it.
 
 .. list-table:: Mutants caught, drawn over all modules and in control logic
    :header-rows: 1
