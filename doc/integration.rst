@@ -170,8 +170,8 @@ every register of the node and fell on a tile register at 233.1 ps on the
 same layout. Outputs then read up to 10 ps worse flat than in the block's
 sign-off, and inputs as much better. The top's repairs keep 6 ps of hold in
 hand, and every release runs the flat check at both corners. Its setup and
-hold over the whole node passed in release-1.5 and release-1.6 (+6.2 ps and
-+6.5 ps of hold at FF); its partition budget part fails, as the next
+hold over the whole node passed in release-1.5 and release-1.6 (hold at FF
++6.2 ps and +6.5 ps), and its partition budget part fails, as the next
 paragraph says.
 
 A partition's views are timed against the partition budgets in the plan
