@@ -109,12 +109,12 @@ groups behind these counts, with the worst pin (Rev A unless named):
      - 768 ps (Rev B 783)
      - link 3 runs about 640 ps of repeated wire across the die from the
        west pins to tile 3
-   * - tiles 2 and 3 ``ack_tag``, ``range_lo``, ``grant`` (SS)
+   * - ``ack_tag``, ``range_lo`` (tiles 2 and 3), ``grant`` (tiles 0 to 2) (SS)
      - in, max 60% and 30%
      - 625 to 639 ps, grant 323 ps
      - the east branch stages, the north register block and the switch
        sit far from these pins
-   * - tile and switch ``tq_*``, ``fifo_credit``, ``sw_flit`` (SS)
+   * - tiles' ``tq_*``, ``fifo_credit``, ``sw_flit`` toward the switch (SS)
      - out, max 50%
      - 523 ps
      - the switch's target queues take more of the cycle than 50%
@@ -155,7 +155,7 @@ work's goals of 145,000 and 6,000.
    * - b
      - tile: minima back at 28 ps; maxima widened to what the tops deliver
        (``up_flit`` 80%, ``ack``/``range`` 72%, ``grant`` 38%, outputs to
-       the switch 60% and to the top 72%, scan 75%/70%); outputs toward
+       the switch 60%, ``up_credit`` and the merged acks 72%, scan 75%/70%); outputs toward
        the top hold 25 ps past the mean; switch: outputs hold 20 ps, grant
        60%, scan 70%/75%; top: switch trunk 8 stages
      - broken pins at FF down to 577 (Rev A) and 650 (Rev B), almost all
