@@ -67,3 +67,29 @@ sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(7),'$(clock)',)|" \
 cd "$$work"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 grep -h 'Verdict' run.log | tail -n 1; exit $$status
 endef
+
+# A layout's netlist against a synthesized one, register by register
+# $(call run_netlist_difference,TOP,SYNTH_DIR,FILES,NETLIST,WORK,CLOCKS,EXPECT) compares NETLIST
+# with SYNTH_DIR/synth.v, scan held off, the black boxes' ports taken from a reference of
+# FILES. EXPECT is equal (exit 0 passes) or differ, for the cone that an ECO must change
+# (exit 1 passes, and the diagnosis names the points and the suspect cells).
+# control_rule is off because the top has two clocks; glitches and crossings are
+# then not judged here.
+EQUIV_NETLISTS_JOB := tools/eqcheck/netlists.yaml
+
+define run_netlist_difference
+@mkdir -p $(5)
+@echo "equivalence of $(4) with $(2)/synth.v, scan held off, in $(5)"
+@set -e; work=$$(cd $(5) && pwd -P); \
+rm -rf "$$work/in" "$$work/job.yaml" "$$work/report.json" "$$work/run.log"; mkdir -p "$$work/in"; \
+$(SYNTH) ref --top $(1) $(addprefix --lib ,$(shell cat $(2)/liberty.txt)) $(addprefix --blackbox ,$($(1)_BOXES)) \
+  -o "$$work/in/ref.v" $(3) > "$$work/ref.log" 2>&1 || { tail -n 30 "$$work/ref.log"; exit 1; }; \
+python3 tools/eqcheck/drop_port.py $(2)/synth.v "$$work/in/golden.v" scan_out; \
+python3 tools/eqcheck/drop_port.py $(4) "$$work/in/candidate.v" scan_out; \
+sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(6),'$(clock)',)|" \
+  -e "s|@LIBERTY@|$(foreach lib,$(shell cat $(2)/liberty.txt),'$(lib)',)|" -e 's|,\]|]|g' $(EQUIV_NETLISTS_JOB) > "$$work/job.yaml"; \
+cd "$$work"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+grep -h 'diagnosis:\|Verdict' run.log | sed 's/^.*\[eqcheck\] //'; \
+case "$(7):$$status" in equal:0|differ:1) ;; \
+  *) echo "equivalence: exit $$status where the netlists should $(7) ($$work/run.log)"; exit 1;; esac
+endef
