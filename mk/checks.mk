@@ -11,10 +11,12 @@ CHECK_FROM ?= flow
 CHECK_CORNERS := SS FF
 
 # Levels of both revisions, by module, and the tops
-CHECK_ALL_LEVELS := tile switch node switch_revb node_revb
-CHECK_TOPS := node node_revb
+# node_revb_id is the Rev B top after the ID ECO (mk/flow_eco.mk), checked as Rev B
+CHECK_ALL_LEVELS := tile switch node switch_revb node_revb node_revb_id
+CHECK_TOPS := node node_revb node_revb_id
 check_module_switch_revb := mrn_switch
 check_module_node_revb := mrn_node
+check_module_node_revb_id := mrn_node
 check_module = $(or $(check_module_$(1)),mrn_$(1))
 # A level with constraints of its own reads those
 check_sdc_module = $(if $(wildcard constraints/mrn_$(1).func.sdc),mrn_$(1),$(call check_module,$(1)))
@@ -27,6 +29,8 @@ CHECK_PARTS_node := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_switch
 CHECK_PART_LEVELS_node := tile switch
 CHECK_PARTS_node_revb := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_switch=switch_revb
 CHECK_PART_LEVELS_node_revb := tile switch_revb
+CHECK_PARTS_node_revb_id := $(CHECK_PARTS_node_revb)
+CHECK_PART_LEVELS_node_revb_id := $(CHECK_PART_LEVELS_node_revb)
 
 check_netlists = $(call check_netlist,$(1)) $(foreach part,$(CHECK_PART_LEVELS_$(1)),$(call check_netlist,$(part)))
 # Each partition instance and the budgets that its level's constraints set in a mode
@@ -50,6 +54,9 @@ CHECK_CHAINS_switch_revb := $(CHECK_CHAINS_switch)
 CHECK_CHAINS_node_revb := $(CHECK_CHAINS_node)
 CHECK_OWN_CHAINS_switch_revb := $(CHECK_OWN_CHAINS_switch)
 CHECK_OWN_CHAINS_node_revb := $(CHECK_OWN_CHAINS_node)
+CHECK_CLOCKS_node_revb_id := $(CHECK_CLOCKS_node)
+CHECK_CHAINS_node_revb_id := $(CHECK_CHAINS_node)
+CHECK_OWN_CHAINS_node_revb_id := $(CHECK_OWN_CHAINS_node)
 CHECK_MAX_LATENCY_PS ?= 600
 CHECK_MAX_SKEW_PS ?= 100
 CHECK_SLVT_MAX_PCT ?= 35
@@ -138,6 +145,10 @@ $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call check_level_rules,$(level))))
 # Each top's switch and the partitions' views
 check_switch_node := switch
 check_switch_node_revb := switch_revb
+check_switch_node_revb_id := switch_revb
+# The ECO's top runs its own patched testbench, which expects Rev B's ID
+check_bench_node_revb_id := $(BUILD)/eco/revb_id/tb/mrn_tb.sv
+check_bench = $(or $(check_bench_$(1)),tb/mrn_tb.sv)
 check_views = $(or $(NODE_VIEWS),$(BUILD)/flow)
 
 # Four-state reset check
@@ -166,7 +177,7 @@ reset-xcheck-$(1):
 	  --clock core_clk --reset rst_n $(addprefix --control ,$(CHECK_CONTROLS_$(1)))) || exit 1; \
 	{ printf "%s\n" $(CHECK_CELL_MODELS) tb/fakeregfile_128x64.sv $(if $(check_switch_$(1)),rtl/mrn_pkg.sv); \
 	  cat $$$$dir/netlists.f; \
-	  printf "%s\n" $(if $(check_switch_$(1)),$$$$dir/shell.sv tb/mrn_tb.sv,$$$$dir/xcheck_dut.sv tb/reset_xcheck_tb.sv); } > $$$$dir/files.f; \
+	  printf "%s\n" $(if $(check_switch_$(1)),$$$$dir/shell.sv $(call check_bench,$(1)),$$$$dir/xcheck_dut.sv tb/reset_xcheck_tb.sv); } > $$$$dir/files.f; \
 	$(if $(check_switch_$(1)),\
 	  $(call check_netlist_sim,$$$$dir/files.f,mrn_tb,$(CHECK_XCHECK_TEST),$$$$dir/sim.log); rc=$$$$?; \
 	  last=$$$$(grep -v '^- ' $$$$dir/sim.log | tail -n 1); verdict="BENCH PASS"; failed="BENCH FAIL";,\
@@ -186,12 +197,15 @@ $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call reset_xcheck_rule,$(level))))
 # A partition's starting utilization is read from its floorplan, and a top reads its
 # partitions' abstracts.
 check_final_def = $(or $(CHECK_DEF_$(1)),$(BUILD)/flow/mrn_$(1)/final.def)
+# The ECO's top is held to Rev B's floorplan targets and settings
+check_floorplan_level_node_revb_id := node_revb
+check_floorplan_level = $(or $(check_floorplan_level_$(1)),$(1))
 
 define floorplan_final_rule
 .PHONY: floorplan-final-$(1)
 floorplan-final-$(1):
-	@python3 scripts/check_floorplan.py --level mrn_$(1) --def $(call check_final_def,$(1)) \
-	  --settings flow/settings/mrn_$(1).tcl --known flow/known_misses.txt \
+	@python3 scripts/check_floorplan.py --level mrn_$(call check_floorplan_level,$(1)) --def $(call check_final_def,$(1)) \
+	  --settings flow/settings/mrn_$(call check_floorplan_level,$(1)).tcl --known flow/known_misses.txt \
 	  $(if $(check_switch_$(1)),--lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
 	    --lef $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.lef,\
 	    --start-def $(BUILD)/flow/mrn_$(1)/1_floorplan.def) \
@@ -205,13 +219,18 @@ $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call floorplan_final_rule,$(level))
 # Ties between the revisions
 # Rev B's tiles must be Rev A's layouts and abstract, its west, south and east pins
 # must keep their Rev A shapes, and its north pins their order on the new edge.
+# The frozen Rev B top and the ECO's are each held to Rev A.
+CHECK_REV_B_TOPS := node_revb node_revb_id
 .PHONY: revision-tie
 revision-tie:
-	@python3 scripts/revision_tie.py \
-	  --def-a $(call check_final_def,node) --def-b $(call check_final_def,node_revb) \
-	  --gds-a $(BUILD)/flow/mrn_node/final.gds --gds-b $(BUILD)/flow/mrn_node_revb/final.gds --cell mrn_tile \
-	  --lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
-	  --stamp $(BUILD)/flow/mrn_node/stamps/views.sha --stamp $(BUILD)/flow/mrn_node_revb/stamps/views.sha
+	@for top in $(CHECK_REV_B_TOPS); do \
+	  echo "revision tie: mrn_node against mrn_$$top"; \
+	  python3 scripts/revision_tie.py \
+	    --def-a $(call check_final_def,node) --def-b $(BUILD)/flow/mrn_$$top/final.def \
+	    --gds-a $(BUILD)/flow/mrn_node/final.gds --gds-b $(BUILD)/flow/mrn_$$top/final.gds --cell mrn_tile \
+	    --lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
+	    --stamp $(BUILD)/flow/mrn_node/stamps/views.sha --stamp $(BUILD)/flow/mrn_node_revb/stamps/views.sha || exit 1; \
+	done
 
 # The tile's drawn mutant that holds slice 2's register-file write enable at 1
 # (mutants.csv of the tile's sign-off run): a proof that one slice so changed

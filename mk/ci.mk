@@ -5,7 +5,7 @@ CI_BUILD := $(BUILD)/ci
 # What every landing runs, in order; each step's log goes to build/ci/logs
 CI_STEPS := ci-reference ci-function-node ci-function-tile ci-function-switch \
 	ci-flow-tile ci-floorplan-tile ci-equiv-tile ci-early-tile ci-early-switch ci-early-node \
-	ci-slice-write-proof
+	ci-slice-write-proof ci-function-eco ci-eco-bench-frozen
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -22,6 +22,15 @@ ci-function-tile:
 	signoff run signoff/mrn_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
 ci-function-switch:
 	signoff run signoff/mrn_switch.toml --only lock,design,bench --out $(CI_BUILD)/function_switch
+
+# The ECO's configuration on the patched copy, and its bench on the frozen RTL,
+# which must fail at the ID read
+ci-function-eco:
+	$(MAKE) eco-copy
+	signoff run signoff/mrn_node_revb_id.toml --only lock,design,bench --out $(CI_BUILD)/function_eco
+
+ci-eco-bench-frozen:
+	$(MAKE) eco-bench-frozen
 
 # The own proof of the tile's write-enable mutant
 ci-slice-write-proof:
@@ -49,19 +58,21 @@ ci-early-switch: synth-switch
 ci-early-node: synth-node
 	signoff run signoff/mrn_node.toml --early $(BUILD)/synth/mrn_node/synth.v --out $(CI_BUILD)/early_node
 
-# Whole sign-off: every level of both revisions from its sources to GDS, one whole
-# run at a time, then the project's own checks once both tops exist. A level's run
+# Whole sign-off: every level of both revisions from its sources to GDS, and the
+# ECO on the frozen Rev B top, one whole run at a time, then the project's own
+# checks once the tops exist. A level's run
 # or a check stops nothing: everything is run and the target fails at the end if any
 # verdict is below OPEN or any check fails.
-SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node mrn_switch_revb mrn_node_revb
+SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node mrn_switch_revb mrn_node_revb mrn_node_revb_id
 SIGNOFF_FLAGS ?=
 # The timing checks read the netlists and parasitics that sign-off writes, since
 # the router's extraction read the Rev B top's south port stages 20 ps early at FF.
 SIGNOFF_TIMING_CHECKS := flat-timing clock-tree
-SIGNOFF_CHECKS := slvt-share scan-shift reset-xcheck floorplan-final revision-tie slice-write-proof
+SIGNOFF_CHECKS := slvt-share scan-shift reset-xcheck floorplan-final revision-tie slice-write-proof \
+	eco-cone eco-equiv eco-bench-frozen
 
 .PHONY: signoff layouts
-layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb
+layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb gds-node_revb_id eco-synth
 
 signoff: layouts
 	@status=0; \
@@ -82,7 +93,7 @@ signoff: layouts
 BACKPRESSURE_RUN := +test=backpressure +seed=12
 BACKPRESSURE_OUT := $(BUILD)/signoff_backpressure
 BACKPRESSURE_PARTS := mrn_tile mrn_switch mrn_switch_revb
-BACKPRESSURE_TOPS := mrn_node mrn_node_revb
+BACKPRESSURE_TOPS := mrn_node mrn_node_revb mrn_node_revb_id
 
 .PHONY: signoff-backpressure
 signoff-backpressure: layouts

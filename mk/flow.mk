@@ -16,7 +16,7 @@ flow_level = mrn_$(1)
 flow_design_switch_revb := mrn_switch
 flow_design_node_revb := mrn_node
 flow_design = $(or $(flow_design_$(1)),mrn_$(1))
-flow_settings = flow/settings/$(call flow_level,$(1)).tcl $(if $(flow_design_$(1)),flow/settings/$(flow_design_$(1)).tcl)
+flow_settings = flow/settings/$(call flow_level,$(1)).tcl $(flow_base_settings_$(1)) $(if $(flow_design_$(1)),flow/settings/$(flow_design_$(1)).tcl)
 
 # Database and predecessor of each stage
 flow_db_floorplan := 1_floorplan

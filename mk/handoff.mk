@@ -3,6 +3,8 @@
 # Each file is named by its module: GDS, final DEF, abstract LEF, Liberty at each
 # corner, netlist, SPEF, the pin table, and the constraints of each mode in
 # constraints/. A Rev B level hands off its module's Rev A constraints.
+# Rev B's top is handed off from the ECO's database (mk/flow_eco.mk), whose ID
+# reads "MRNB"; the frozen Rev B top is built and signed off but not handed off.
 
 HANDOFF_BUILD := $(BUILD)/handoff
 HANDOFF_LEVELS := tile switch node switch_revb node_revb
@@ -12,6 +14,9 @@ HANDOFF_LEVELS := tile switch node switch_revb node_revb
 # corner, from the filled layout and with every corner's partition views read.
 handoff_switch_node := switch
 handoff_switch_node_revb := switch_revb
+handoff_switch_node_revb_id := switch_revb
+handoff_source_node_revb := node_revb_id
+handoff_source = $(or $(handoff_source_$(1)),$(1))
 
 define handoff_top_view_rule
 handoff_partition_views_$(1) = $(foreach part,tile $(2),$(NODE_VIEWS)/mrn_$(part)/views/$(call flow_design,$(part)).lef \
@@ -40,7 +45,7 @@ $(foreach kind,.lef _slow.lib _typical.lib _fast.lib .v .spef,$(FLOW_BUILD)/mrn_
 views-$(1): $(FLOW_BUILD)/mrn_$(1)/views/done
 endef
 
-$(foreach level,node node_revb,$(eval $(call handoff_top_view_rule,$(level),$(handoff_switch_$(level)))))
+$(foreach level,node node_revb_id,$(eval $(call handoff_top_view_rule,$(level),$(handoff_switch_$(level)))))
 
 # Collected files of a level
 # The final DEF is written with the filled database, so its copy and the pin table
@@ -53,21 +58,21 @@ handoff_files_$(1) := $$(addprefix $$(handoff_dir_$(1))/$$(handoff_design_$(1)),
 	.lef _slow.lib _typical.lib _fast.lib .v .spef) \
 	$$(addprefix $$(handoff_dir_$(1))/,$$(handoff_sdc_$(1)))
 
-$$(handoff_dir_$(1))/$$(handoff_design_$(1)).gds: $(FLOW_BUILD)/mrn_$(1)/final.gds
+$$(handoff_dir_$(1))/$$(handoff_design_$(1)).gds: $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/final.gds
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$$(handoff_dir_$(1))/$$(handoff_design_$(1)).def: $(FLOW_BUILD)/mrn_$(1)/10_fill.odb
+$$(handoff_dir_$(1))/$$(handoff_design_$(1)).def: $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/10_fill.odb
 	@mkdir -p $$(dir $$@)
-	@test -s $(FLOW_BUILD)/mrn_$(1)/final.def || { echo "handoff: missing $(FLOW_BUILD)/mrn_$(1)/final.def"; exit 1; }
-	cp $(FLOW_BUILD)/mrn_$(1)/final.def $$@
+	@test -s $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/final.def || { echo "handoff: missing $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/final.def"; exit 1; }
+	cp $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/final.def $$@
 
-$$(handoff_dir_$(1))/$$(handoff_design_$(1))_pins.csv: $(FLOW_BUILD)/mrn_$(1)/10_fill.odb scripts/pin_table.py
+$$(handoff_dir_$(1))/$$(handoff_design_$(1))_pins.csv: $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/10_fill.odb scripts/pin_table.py
 	@mkdir -p $$(dir $$@)
-	python3 scripts/pin_table.py --def $(FLOW_BUILD)/mrn_$(1)/final.def --out $$@.tmp || { rm -f $$@.tmp; exit 1; }
+	python3 scripts/pin_table.py --def $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/final.def --out $$@.tmp || { rm -f $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
 
-$$(handoff_dir_$(1))/$$(handoff_design_$(1))%: $(FLOW_BUILD)/mrn_$(1)/views/$$(handoff_design_$(1))%
+$$(handoff_dir_$(1))/$$(handoff_design_$(1))%: $(FLOW_BUILD)/mrn_$(call handoff_source,$(1))/views/$$(handoff_design_$(1))%
 	@mkdir -p $$(dir $$@)
 	@test -s $$< || { echo "handoff: missing $$<"; exit 1; }
 	cp $$< $$@
@@ -83,5 +88,11 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(level))))
 
+# Rev B's handed-off netlist must equal the patched RTL's synthesis, so that it
+# carries "MRNB"
+.PHONY: handoff-revb-id
+handoff-revb-id: handoff-node_revb $(ECO_BUILD)/synth/synth.v
+	$(call run_netlist_difference,mrn_node,$(ECO_BUILD)/synth,$(ECO_RTL),$(abspath $(HANDOFF_BUILD)/mrn_node_revb/mrn_node.v),$(ECO_BUILD)/handoff_equiv,core_clk apb_clk,equal)
+
 .PHONY: handoff
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-revb-id
