@@ -22,7 +22,8 @@ FIFO_DEPTH = PARAMS["FIFO_DEPTH"]
 BR_CREDIT_MAX = PARAMS["BR_CREDIT_MAX"]
 CREDIT_HOLDOFF = PARAMS["CREDIT_HOLDOFF"]
 
-ID_VALUE = 0x4D524E41
+# ID of each revision ("MRNA", "MRNB")
+ID_VALUES = {"A": 0x4D524E41, "B": 0x4D524E42}
 
 # Error numbers of a tile (ERR bit 8k + e)
 UP_OVERFLOW = 0
@@ -100,8 +101,9 @@ class Ranges:
 
 # Registers
 class Registers:
-    def __init__(self, ranges=None):
+    def __init__(self, ranges=None, revision="A"):
         self.ranges = ranges or Ranges()
+        self.id_value = ID_VALUES[revision]
         self.err = 0
 
     def raise_errors(self, bits):
@@ -114,7 +116,7 @@ class Registers:
         error = False
         if word == 0x0:
             error = write
-            rdata = ID_VALUE
+            rdata = self.id_value
         elif word == 0x1:
             error = write
             rdata = ACK_TAGS | IN_CREDITS << 8 | CREDIT_HOLDOFF << 16
@@ -227,9 +229,9 @@ class Allocator:
 class Node:
     """Buffers, FIFOs and trackers without pipeline delays; one call to step() is one cycle."""
 
-    def __init__(self, branch_credits=(16, 16, 16, 16)):
+    def __init__(self, branch_credits=(16, 16, 16, 16), revision="A"):
         self.ranges = Ranges()
-        self.registers = Registers(self.ranges)
+        self.registers = Registers(self.ranges, revision)
         self.buffers = [deque() for _ in range(4)]
         self.fifos = [deque() for _ in range(4)]
         self.fifo_credits = [FIFO_DEPTH] * 4

@@ -71,6 +71,15 @@ def test_register_reads():
         assert registers.access(False, int(read["addr"], 16)) == (int(read["data"], 16), False)
 
 
+def test_id_of_each_revision():
+    cases = load("registers.json")
+    for revision, value in cases["id_by_revision"].items():
+        registers = ref.Registers(revision=revision)
+        for addr in (0x000, 0x003):
+            assert registers.access(False, addr) == (int(value, 16), False)
+        assert ref.Node(revision=revision).registers.access(False, 0x000) == (int(value, 16), False)
+
+
 def test_params_register():
     expected = ref.ACK_TAGS | ref.IN_CREDITS << 8 | ref.CREDIT_HOLDOFF << 16
     assert ref.Registers().access(False, 0x004) == (expected, False)
