@@ -90,6 +90,19 @@ $(eval $(call flow_gds_rule,node_revb_id))
 picture-node_revb_id: export PICTURE_LEFS = $(FLOW_GDS_EXTRA_LEFS_node_revb)
 $(eval $(call flow_picture_rule,node_revb_id))
 
+# Picture of the edit: the rewired and the added cell, with the rerouted nets
+.PHONY: picture-eco
+picture-eco: $(ECO_LAYOUT)/10_fill.odb
+	@report=$(ECO_LAYOUT)/reports/eco.rpt; \
+	cells=$$(awk '/^(added|rewired) /{print $$2}' $$report); nets=$$(awk '/^touched_nets /{$$1=""; print}' $$report); \
+	test -n "$$cells" || { echo "picture: $$report names no edited cell"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_PNG=$(ECO_LAYOUT)/eco_cells.png \
+	  PICTURE_LEFS="$(FLOW_GDS_EXTRA_LEFS_node_revb)" PICTURE_AROUND="$$cells" PICTURE_NETS="$$nets" \
+	  PICTURE_REACH=4 PICTURE_WIDTH=800 \
+	  openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT)/logs/picture_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/picture_eco.log; exit 1; }
+	@echo "picture: $(ECO_LAYOUT)/eco_cells.png"
+
 # Rev B's testbench on the patched copy, every run of the bench's list, and the
 # same bench on the frozen RTL, which must fail where it first reads ID at the
 # APB port

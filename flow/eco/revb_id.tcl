@@ -247,6 +247,7 @@ puts $out [format "before setup_wns_ps %.1f hold_wns_ps %.1f" {*}$before]
 puts $out [format "after setup_wns_ps %.1f hold_wns_ps %.1f" {*}$after]
 puts $out "route_markers $markers"
 puts $out "touched_nets [lmap net $touched {$net getName}]"
+puts $out "rewired [$id_gate getName] [[$id_gate getMaster] getName] B"
 puts $out "added [$new_gate getName] [[$new_gate getMaster] getName]"
 puts $out "fillers_covered $covered"
 close $out
