@@ -69,10 +69,11 @@ grep -h 'Verdict' run.log | tail -n 1; exit $$status
 endef
 
 # A layout's netlist against a synthesized one, register by register
-# $(call run_netlist_difference,TOP,SYNTH_DIR,FILES,NETLIST,WORK,CLOCKS,EXPECT) compares NETLIST
-# with SYNTH_DIR/synth.v, scan held off, the black boxes' ports taken from a reference of
-# FILES. EXPECT is equal (exit 0 passes) or differ, for the cone that an ECO must change
-# (exit 1 passes, and the diagnosis names the points and the suspect cells).
+# $(call run_netlist_difference,TOP,SYNTH_DIR,FILES,NETLIST,WORK,CLOCKS,EXPECT,REGISTERS) compares
+# NETLIST with SYNTH_DIR/synth.v, scan held off, the black boxes' ports taken from a reference
+# of FILES. EXPECT is equal (exit 0 passes) or differ, for the cone that an ECO must change:
+# exit 1 then passes only if the diagnosis names exactly REGISTERS (RTL names) as the points
+# that differ, and its lines name the suspect cells.
 # control_rule is off because the top has two clocks; glitches and crossings are
 # then not judged here.
 EQUIV_NETLISTS_JOB := tools/eqcheck/netlists.yaml
@@ -91,5 +92,11 @@ sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(6),'$(clock)',)|" \
 cd "$$work"; status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 grep -h 'diagnosis:\|Verdict' run.log | sed 's/^.*\[eqcheck\] //'; \
 case "$(7):$$status" in equal:0|differ:1) ;; \
-  *) echo "equivalence: exit $$status where the netlists should $(7) ($$work/run.log)"; exit 1;; esac
+  *) echo "equivalence: exit $$status where the netlists should $(7) ($$work/run.log)"; exit 1;; esac; \
+if [ "$(7)" = differ ]; then \
+  points=$$(grep -h 'diagnosis: points that differ' run.log | tail -n 1 | sed -e 's/^.*): //' -e 's/\$$_[A-Z_]*_:data//g' -e 's/,//g' | tr ' ' '\n' | sort | xargs); \
+  expected=$$(echo "$(8)" | tr ' ' '\n' | sort | xargs); \
+  if [ "$$points" != "$$expected" ]; then echo "equivalence: the points that differ are '$$points', not '$$expected'"; exit 1; fi; \
+  echo "equivalence: the differing points are exactly $$expected"; \
+fi
 endef
