@@ -44,12 +44,17 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/inputs.sha
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
 # The differing cone: the frozen top's routed netlist against the patched RTL's
-# synthesis, scan held off, and the same after the ECO, which must be equal
-.PHONY: eco-cone eco-equiv
+# synthesis, scan held off, which must differ at exactly the two low bits of the
+# held read data, and the same after the ECO, which must be equal
+ECO_CONE := u_regs.resp_q[0] u_regs.resp_q[1]
+.PHONY: eco-cone eco-equiv eco-equiv-layout
 eco-cone: $(ECO_BUILD)/synth/synth.v $(ECO_FROZEN)/10_fill.odb
-	$(call run_netlist_difference,mrn_node,$(ECO_BUILD)/synth,$(ECO_RTL),$(abspath $(ECO_FROZEN)/10_fill.v),$(ECO_BUILD)/cone,core_clk apb_clk,differ)
+	$(call run_netlist_difference,mrn_node,$(ECO_BUILD)/synth,$(ECO_RTL),$(abspath $(ECO_FROZEN)/10_fill.v),$(ECO_BUILD)/cone,core_clk apb_clk,differ,$(ECO_CONE))
 
-eco-equiv: $(ECO_BUILD)/synth/synth.v $(ECO_LAYOUT)/10_fill.odb
+eco-equiv: $(ECO_LAYOUT)/10_fill.odb
+	@$(MAKE) --no-print-directory eco-equiv-layout
+
+eco-equiv-layout: $(ECO_BUILD)/synth/synth.v
 	$(call run_netlist_difference,mrn_node,$(ECO_BUILD)/synth,$(ECO_RTL),$(abspath $(ECO_LAYOUT)/10_fill.v),$(ECO_BUILD)/equiv,core_clk apb_clk,equal)
 
 # The ECO on the frozen top's routed and filled database
@@ -67,7 +72,9 @@ $(ECO_FROZEN)/10_fill.spef $(ECO_FROZEN)/10_fill.v $(ECO_FROZEN)/final.def: $(EC
 $(ECO_LAYOUT)/stamps/eco.sha: FORCE $(eco_layout_inputs)
 	$(call flow_stamp,$(eco_layout_inputs))
 
-$(ECO_LAYOUT)/10_fill.odb: $(ECO_LAYOUT)/stamps/eco.sha
+# The edited database stands only once its netlist is proved equal to the
+# patched RTL's synthesis
+$(ECO_LAYOUT)/10_fill.odb: $(ECO_LAYOUT)/stamps/eco.sha | $(ECO_BUILD)/synth/synth.v
 	@mkdir -p $(ECO_LAYOUT)/logs
 	@echo "flow: mrn_node_revb_id eco"
 	@rm -f $@
@@ -77,6 +84,7 @@ $(ECO_LAYOUT)/10_fill.odb: $(ECO_LAYOUT)/stamps/eco.sha
 	@$(call pnr_log_check,$(ECO_LAYOUT)/logs/eco.log) || { rm -f $@; exit 1; }
 	@test -f $@
 	@cat $(ECO_LAYOUT)/reports/eco.rpt
+	@$(MAKE) --no-print-directory eco-equiv-layout || { rm -f $@; exit 1; }
 
 $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/10_fill.v $(ECO_LAYOUT)/10_fill.spef: $(ECO_LAYOUT)/10_fill.odb ;
 

@@ -21,6 +21,7 @@ if {[info exists ::env(PICTURE_AROUND)]} {
   set xs {}
   set ys {}
   foreach name [split $::env(PICTURE_AROUND)] {
+    if {$name eq ""} { continue }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "picture: no instance $name" }
     set box [$inst getBBox]
@@ -29,7 +30,7 @@ if {[info exists ::env(PICTURE_AROUND)]} {
     select -type Inst -name $name -highlight 0
   }
   foreach name [split [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : ""}]] {
-    select -type Net -name $name -highlight 1
+    if {$name ne ""} { select -type Net -name $name -highlight 1 }
   }
   set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - $reach}] \
     [expr {[tcl::mathfunc::min {*}$ys] / double($dbu) - $reach}] \

@@ -18,13 +18,19 @@ read_constraints
 read_routed_parasitics $start_spef
 set block [ord::get_db_block]
 
-proc eco_timing {label} {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  puts [format "eco: %s setup %.1f ps, hold %.1f ps" $label $setup $hold]
-  return [list $setup $hold]
+# Worst slacks, and the slacks at the edited registers' data pins
+proc eco_timing {label registers} {
+  set figures [list setup_wns_ps [worst_slack -max] hold_wns_ps [worst_slack -min]]
+  foreach register $registers {
+    set pin [get_pins "[$register getName]/D"]
+    set name [string map {\\ {}} [$register getName]]
+    lappend figures "$name/D_setup_ps" [get_property $pin slack_max] "$name/D_hold_ps" [get_property $pin slack_min]
+  }
+  foreach {figure value} $figures {
+    puts [format "eco: %s %s %.1f" $label $figure $value]
+  }
+  return $figures
 }
-set before [eco_timing "frozen database"]
 
 # Objects by query
 # A register by its RTL name; the layout's names escape the brackets and end in
@@ -64,23 +70,26 @@ proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
 
-# Registers in a net's fan-in, through gates only
-proc fanin_registers {net} {
-  set registers [dict create]
-  set seen [dict create]
+# A net that is 1 only at address 0: a tree of AND gates and buffers over the
+# QN outputs of every address register, with no inverter, since QN is the
+# complement of the address bit. The other decodes of the read mux invert some
+# bits and fail this.
+proc is_zero_decode {net address_registers} {
+  set leaves [dict create]
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets current]
     set driver [net_driver $current]
-    if {[dict exists $seen [$driver getName]]} { continue }
-    dict set seen [$driver getName] 1
+    set master [[$driver getMaster] getName]
     if {[is_register $driver]} {
-      dict set registers [$driver getName] 1
+      if {[lsearch -exact $address_registers [$driver getName]] < 0} { return 0 }
+      dict set leaves [$driver getName] 1
       continue
     }
+    if {![string match AND* $master] && ![string match BUF* $master]} { return 0 }
     foreach iterm [input_pins $driver] { lappend nets [$iterm getNet] }
   }
-  return [lsort [dict keys $registers]]
+  return [expr {[llength [dict keys $leaves]] == [llength $address_registers]}]
 }
 
 # Nets that a register's QN reaches through buffers and inverters, by polarity
@@ -110,6 +119,7 @@ set resp0 [find_register {u_regs.resp_q[0]}]
 set resp1 [find_register {u_regs.resp_q[1]}]
 set write_register [find_register u_regs.write_c]
 set write_polarity [register_polarities $write_register]
+set before [eco_timing before [list $resp0 $resp1]]
 set address_registers [lmap bit {0 1 2 3 4 5 6 7 8 9} {[find_register "u_regs.addr_c\[$bit\]"] getName}]
 
 # Bit 0: its read mux ANDs the AO21 that ORs the ID decode with the status term
@@ -125,8 +135,8 @@ if {[llength $id_gates] != 1} { error "eco: [llength $id_gates] AO21 gates feed 
 lassign [lindex $id_gates 0] mux0_pin id_gate
 set id_pin [$id_gate findITerm B]
 set id_net [$id_pin getNet]
-if {[fanin_registers $id_net] ne [lsort $address_registers]} {
-  error "eco: [$id_net getName] is not a decode of the address alone: [fanin_registers $id_net]"
+if {![is_zero_decode $id_net $address_registers]} {
+  error "eco: [$id_net getName] is not the decode of address 0 from the address registers"
 }
 # The AND partner of the AO21 in the mux must be not-write
 set mux0_pin_name [[$mux0_pin getMTerm] getName]
@@ -229,6 +239,7 @@ while {[gets $drc_channel line] >= 0} {
 }
 close $drc_channel
 puts "eco: $markers route markers"
+if {$markers > 0} { error "eco: the routed edit leaves $markers route markers ($drc_report)" }
 
 # Fill the part of the covered fillers that the gate left free, then the final database
 filler_placement $fill(cells)
@@ -239,12 +250,12 @@ write_def $results/final.def
 write_verilog $results/10_fill.v
 open_extract $results/final.def $results/10_fill.spef
 read_routed_parasitics $results/10_fill.spef
-set after [eco_timing "after the edit"]
+set after [eco_timing after [list $resp0 $resp1]]
 report_stage 10_fill
 report_paths 10_fill
 set out [open $results/reports/eco.rpt w]
-puts $out [format "before setup_wns_ps %.1f hold_wns_ps %.1f" {*}$before]
-puts $out [format "after setup_wns_ps %.1f hold_wns_ps %.1f" {*}$after]
+foreach {figure value} $before { puts $out [format "before %s %.1f" $figure $value] }
+foreach {figure value} $after { puts $out [format "after %s %.1f" $figure $value] }
 puts $out "route_markers $markers"
 puts $out "touched_nets [lmap net $touched {$net getName}]"
 puts $out "rewired [$id_gate getName] [[$id_gate getMaster] getName] B"
