@@ -329,8 +329,12 @@ Hand-off views
 ``make handoff`` writes one folder a level under ``build/handoff/``, and
 ``make handoff-<level>`` (``tile``, ``switch``, ``node``, ``switch_revb`` or
 ``node_revb``) writes one. Each folder comes from that level's filled layout
-under ``build/flow/mrn_<level>``, and its files are named by the module, so the
-Rev B folders hold ``mrn_switch`` and ``mrn_node`` files. Rev B builds the
+under ``build/flow/mrn_<level>``, except the Rev B top's, which comes from the
+layout of Rev B's ID ECO under ``build/flow/mrn_node_revb_id`` (below), and its
+files are named by the module, so the Rev B folders hold ``mrn_switch`` and
+``mrn_node`` files. ``make handoff`` ends by proving the Rev B top's netlist
+equal to the synthesis of the ECO's RTL (``make handoff-revb-id``), so that
+its ID reads "MRNB". Rev B builds the
 Rev A modules in its own outlines and reuses the Rev A tile, so there is no
 Rev B tile folder.
 
@@ -360,7 +364,7 @@ Rev B tile folder.
      -
    * - ``mrn_node_revb``
      - ``mrn_node``
-     - B
+     - B, after the ID ECO
      - ``mrn_tile``, ``mrn_switch_revb``
 
 .. list-table:: Files of each folder, for a module ``M``

@@ -487,8 +487,9 @@ does not name read as 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4D52_4E41
-     - Fixed value ("MRNA").
+     - 0x4D52_4E41 (Rev A), 0x4D52_4E42 (Rev B)
+     - Fixed value of the revision, "MRNA" or "MRNB" in ASCII, so that
+       software can tell the two apart.
    * - 0x004
      - PARAMS
      - RO

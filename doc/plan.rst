@@ -1245,6 +1245,41 @@ the top's M5 straps within the halo are taken out and its M6 straps end at the
 halo. One M5 pair had come to lie 0.15 um from the switch's west face, where it
 stopped the top's detailed route (switch-revb-3).
 
+Rev B's ID
+~~~~~~~~~~
+
+Rev B's ID register reads 0x4D52_4E42 ("MRNB"), where Rev A's reads 0x4D52_4E41.
+Rev B's layouts of release-1.6 are frozen, so the change is made as an ECO on
+the frozen Rev B top, and the RTL, testbench and flow in the repository stay as
+frozen for both revisions. ``eco/revb_id/`` holds the ECO's change to the RTL
+(the ID constant in ``rtl/mrn_regs.sv``) and to the testbench (the ID that it
+expects at the APB port), which make applies to a copy in
+``build/eco/revb_id/``. That copy's RTL is synthesized as the top is, and the
+equivalence tool, run between the frozen top's routed netlist and this
+synthesis, names the differing cone: the next state of ``u_regs.resp_q[0]`` and
+``resp_q[1]``, the read data's two low bits, the only bits in which the two IDs
+differ.
+
+The edit (``flow/eco/revb_id.tcl``) runs on the frozen top's routed and filled
+database and finds each object from the registers' names.
+
+- Bit 0. Its read mux ORs the ID decode with the status term in an AO21 whose
+  output is ANDed with not-write. The AO21's ID input is rewired to
+  ``write_c``, which that AND turns into 0, so the term reads the status bit
+  alone. This part changes metal only.
+- Bit 1. Its read mux ends in a NAND2 of two OA gates, and every OR group of
+  those is already 1 when ID is read, so no input of a placed cell can take the
+  ID term, and the design has no spare cells. One AO21 (ID decode and
+  not-write, or the old data) is added before the register's D pin, in the
+  nearest free sites.
+
+Every other cell is locked while the new gate is placed, only the fillers that
+it covers are taken out, and only the nets whose pins change are routed again.
+The result, in ``build/flow/mrn_node_revb_id/``, is signed off under
+``signoff/mrn_node_revb_id.toml`` with Rev B's limits and a ``[frozen]`` table
+that starts at the frozen top, and it is the Rev B top that is handed off. The
+tiles, the Rev B switch and every Rev A database stay as they were.
+
 Partition port budgets
 ----------------------
 
