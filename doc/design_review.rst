@@ -506,3 +506,65 @@ revision tie.
      - Rewritten from the release; the comment went with the trial
        settings.
      - ``doc/plan.rst``, ``signoff/pending``
+
+Review of Rev B's ID ECO
+------------------------
+
+Before the release, the ECO's patches, its script and its sign-off
+configuration were reviewed by a reviewer who had no part in the ECO, against
+the requirements' section on ECOs and the plan (Rev B's ID). The reviewer
+compared the frozen and the edited Rev B tops' DEFs and netlists, worked the
+read data of bits 0 and 1 through every register address and through writes,
+and built the patched testbench on the frozen and on the patched RTL. The
+edit was found no wider than the differing cone: three connections and one
+cell change, the fillers under the new cell excepted, and no start cell moves.
+Both bits read right for every address, and the patched bench reads ID at the
+APB pins at byte addresses 0x000 and 0x003 and fails on the frozen RTL. No
+serious fault was found and four minor ones were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 8.1
+     - The cone comparison accepted any difference, so an ID typed wrong in
+       the patch, or a patch wider than ID, would still have passed
+       ``make eco-cone``. Only the equivalence of the edited layout would
+       have caught it.
+     - minor
+     - ``make eco-cone`` now passes only when the points that differ are
+       exactly ``u_regs.resp_q[0]`` and ``resp_q[1]``. Seen to fail with an
+       expected cone of ``resp_q[0]`` alone.
+     - ``make eco-cone`` in ``make signoff``
+   * - 8.2
+     - The script's test of the ID decode asked only that the net's fan-in
+       be the ten address registers. The STATUS decode (``_14461_``) and the
+       ERR decode (``_14459_``) pass that test too.
+     - minor
+     - The decode must now be a tree of AND gates and buffers over every
+       address register's QN, with no inverter, which only address 0 is.
+       Seen to fail with either decode put in its place.
+     - ``flow/eco/revb_id.tcl``, record eco-revb-id-1
+   * - 8.3
+     - The script wrote the edited database whatever the route markers and
+       the timing, so a database with a wrong edit would have stood until the
+       equivalence or sign-off runs.
+     - minor
+     - Route markers now stop the script, and the edited database is
+       deleted unless its netlist is proved equal to the patched RTL's
+       synthesis in the same make step.
+     - ``make eco-layout`` (``eco-equiv-layout``)
+   * - 8.4
+     - The first evidence of the configuration was a run of the frozen and
+       equivalence checks alone, which leaves out goals, timing, DRC, LVS and
+       the bench.
+     - minor
+     - The whole configuration is run in every release; a whole run on the
+       development layouts passed every check but the record, which needs a
+       recorded run.
+     - sign-off of ``mrn_node_revb_id`` (release-1.7)

@@ -5,7 +5,7 @@ CI_BUILD := $(BUILD)/ci
 # What every landing runs, in order; each step's log goes to build/ci/logs
 CI_STEPS := ci-reference ci-function-node ci-function-tile ci-function-switch \
 	ci-flow-tile ci-floorplan-tile ci-equiv-tile ci-early-tile ci-early-switch ci-early-node \
-	ci-slice-write-proof ci-function-eco ci-eco-bench-frozen
+	ci-slice-write-proof ci-function-eco
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -23,14 +23,12 @@ ci-function-tile:
 ci-function-switch:
 	signoff run signoff/mrn_switch.toml --only lock,design,bench --out $(CI_BUILD)/function_switch
 
-# The ECO's configuration on the patched copy, and its bench on the frozen RTL,
-# which must fail at the ID read
+# The ECO's configuration on the patched copy. Its bench on the frozen RTL, which
+# must fail at the ID read, builds the node's bench once more and runs in make
+# signoff (eco-bench-frozen).
 ci-function-eco:
 	$(MAKE) eco-copy
 	signoff run signoff/mrn_node_revb_id.toml --only lock,design,bench --out $(CI_BUILD)/function_eco
-
-ci-eco-bench-frozen:
-	$(MAKE) eco-bench-frozen
 
 # The own proof of the tile's write-enable mutant
 ci-slice-write-proof:
