@@ -1028,3 +1028,73 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4645
      - :doc:`release-1.6`, db99bc5
+   * - eco-revb-id-1
+     - mrn_node_revb_id
+     - ECO on the frozen filled top (1 cell added, 5 nets rerouted)
+     - 30.2
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 3923
+     - :doc:`eco-revb-id-1`, 8bd9069 on release-1.6 layouts
+   * - release-1.7
+     - mrn_tile
+     - sign-off (pass; mutants 29 of 30)
+     - 65.3
+     - 0.0
+     - 11.0
+     -
+     - 0
+     - 4645
+     - :doc:`release-1.7`, 3276131
+   * - release-1.7
+     - mrn_switch
+     - sign-off (pass)
+     - 25.8
+     - 0.0
+     - 15.9
+     -
+     - 0
+     - 2485
+     - :doc:`release-1.7`, 3276131
+   * - release-1.7
+     - mrn_node
+     - sign-off (pass), checks (flat timing fails on partition budgets)
+     - 38.2
+     - 0.0
+     - 6.2
+     -
+     - 0
+     - 3914
+     - :doc:`release-1.7`, 3276131
+   * - release-1.7
+     - mrn_switch_revb
+     - sign-off (pass)
+     - 45.2
+     - 0.0
+     - 11.7
+     -
+     - 0
+     - 2484
+     - :doc:`release-1.7`, 3276131
+   * - release-1.7
+     - mrn_node_revb
+     - sign-off (pass), checks (flat timing fails on partition budgets)
+     - 28.4
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 3923
+     - :doc:`release-1.7`, 3276131
+   * - release-1.7
+     - mrn_node_revb_id
+     - sign-off (pass, frozen and goals met), checks (flat timing fails on partition budgets)
+     - 28.4
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 3923
+     - :doc:`release-1.7`, 3276131

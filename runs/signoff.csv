@@ -31,6 +31,22 @@ mrn_node_revb,setup_slack_ns,0.028367
 mrn_node_revb,synth_cells,10263
 mrn_node_revb,timed_endpoints,39282
 mrn_node_revb,wire_length_um,941679
+mrn_node_revb_id,bench_branch_writes_per_kcycle,4000
+mrn_node_revb_id,bench_cycles,5097
+mrn_node_revb_id,bench_input_flits_per_kcycle,4000
+mrn_node_revb_id,cell_area_um2,3923.13
+mrn_node_revb_id,core_area_um2,92484.9
+mrn_node_revb_id,die_area_um2,93147.3
+mrn_node_revb_id,excepted_endpoints,324
+mrn_node_revb_id,exceptions,10
+mrn_node_revb_id,hold_slack_ns,0.005981
+mrn_node_revb_id,max_delays_ns,15.943
+mrn_node_revb_id,period_ns,0.943
+mrn_node_revb_id,power_mw,180.324
+mrn_node_revb_id,setup_slack_ns,0.028367
+mrn_node_revb_id,synth_cells,10261
+mrn_node_revb_id,timed_endpoints,39282
+mrn_node_revb_id,wire_length_um,941690
 mrn_switch,bench_branch_writes_per_kcycle,4000
 mrn_switch,bench_cycles,5097
 mrn_switch,bench_input_flits_per_kcycle,4000
