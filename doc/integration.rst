@@ -544,3 +544,41 @@ The grid of Rev B is Rev A's. The M7 straps keep their x and pitch and end
 switch's centre stays within 0.07 um of Rev A's, so the pair that straddles it
 serves both revisions. The M5 and M6 straps of the top's own regions keep their
 pitch, and the strip holds no strap of the block.
+
+Rev B's ID ECO
+~~~~~~~~~~~~~~
+
+Rev B's ID reads 0x4D52_4E42 ("MRNB"). The change was made by an ECO on the
+frozen Rev B top of release-1.6 (``doc/plan.rst``, Rev B's ID), and the Rev B
+top is handed off from the ECO's database, ``build/flow/mrn_node_revb_id``.
+The tiles, the Rev B switch, every pin, the outline, the clock tree and the
+placement of every other cell are those of the frozen top. What moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Object
+     - Change
+     - Connections
+   * - ``eco_id_resp_bit1`` (AO21x1_ASAP7_75t_R)
+     - added, at (198.720, 215.460) um, 4.27 um from ``u_regs.resp_q[1]``
+     - A1 the decode of ID (``_14457_``), A2 not-write (``net2510``), B bit 1's
+       old data (``_14610_``), Y ``resp_q[1]``'s D (``eco_id_resp_d1``)
+   * - ``_19868_`` (AO21x1_ASAP7_75t_R)
+     - input B rewired, not moved or resized
+     - B from the decode of ID (``_14457_``) to ``write_c`` (``_14420_``)
+   * - nets ``_14457_``, ``_14420_``, ``net2510``, ``_14610_``,
+       ``eco_id_resp_d1``
+     - rerouted
+     - the five nets whose pins changed
+   * - ``FILLER_796_3669`` to ``FILLER_796_3675``
+     - fillers under the new cell taken out, two FILLERxp5 beside it
+     - none
+
+No cell was removed or resized. The Rev B top's sign-off timing is the frozen
+top's: setup +28.4 ps at SS and hold +6.0 ps at FF before and after, on the
+same paths. Of the edited registers, ``resp_q[1]``'s path gains the new gate
+(setup slack 306.1 to 271.1 ps, hold slack 34.8 to 49.2 ps, on the open
+extractor's parasitics in the ECO's own session) and ``resp_q[0]``'s moves by
+under 1 ps (record eco-revb-id-1).
