@@ -218,7 +218,7 @@ cells by the flow's count, flat hold +6.2 and +6.5 ps at FF).
 
 The hand-off (``make handoff``) wrote the views of all five hand-off levels,
 Rev B's top from the ECO's database, and proved that top's netlist equal to
-the patched RTL's synthesis (EQUIVALENT, strict, register by register, with
+the patched RTL's synthesis (equal, register by register, with
 ``scan_en`` at 0); its file list is ``release-1.7/handoff.txt``.
 The pictures in ``doc/images`` are release-1.6's, whose layouts these are; the
 ECO's picture is in record eco-revb-id-1.
