@@ -415,9 +415,9 @@ Rev B tile folder.
        hold budgets and then read the Rev A files.
 
 Every level's views are written by ``flow/views.tcl`` (``make views-tile``,
-``views-switch``, ``views-switch_revb``, ``views-node`` and
-``views-node_revb``), in one session for the abstract, netlist and parasitics
-and one session for each corner. Each corner gets a session of its own
+``views-switch``, ``views-switch_revb``, ``views-node`` and, for the Rev B top
+after the ID ECO, ``views-node_revb_id``), in one session for the abstract,
+netlist and parasitics and one session for each corner. Each corner gets a session of its own
 because, with several corners loaded, the fast view took the slow
 clock-to-output. A partition's Liberty is written without input drivers, since
 the top's cells drive those pins. The timing models leave out the
