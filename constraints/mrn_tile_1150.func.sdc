@@ -1,0 +1,14 @@
+# Port tile, 1.15 GHz grade, functional mode
+set sdc_dir [file dirname [file normalize [info script]]]
+set period 869
+
+# Core clock
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable is held low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+source $sdc_dir/mrn_tile_1150.ports.sdc
+source $sdc_dir/mrn_variation.sdc
