@@ -5,7 +5,9 @@
 # only when it differs.
 
 FLOW_BUILD := $(BUILD)/flow
-FLOW_LEVELS := tile switch node switch_revb node_revb
+FLOW_LEVELS := tile switch node switch_revb node_revb tile_1150 switch_1150 node_1150
+# Tops, which take the top's own steps
+FLOW_TOPS := node node_revb node_1150
 FLOW_STAGES := floorplan scan_swap pdn global_place repair_design detail_place \
 	cts global_route detail_route fill
 FLOW_COMMON := flow/common.tcl
@@ -15,6 +17,10 @@ flow_level = mrn_$(1)
 # Rev B levels build the Rev A modules under their own settings and folders
 flow_design_switch_revb := mrn_switch
 flow_design_node_revb := mrn_node
+# The 1.15 GHz grade builds the Rev A modules under its own settings, constraints and folders
+flow_design_tile_1150 := mrn_tile
+flow_design_switch_1150 := mrn_switch
+flow_design_node_1150 := mrn_node
 flow_design = $(or $(flow_design_$(1)),mrn_$(1))
 flow_settings = flow/settings/$(call flow_level,$(1)).tcl $(flow_base_settings_$(1)) $(if $(flow_design_$(1)),flow/settings/$(flow_design_$(1)).tcl)
 
@@ -57,9 +63,14 @@ flow_steps_tile_cts := flow/scan_reorder.tcl
 flow_steps_switch_repair_design := flow/port_buffer_pins.tcl
 flow_steps_switch_revb_pdn := flow/strap_necks.tcl
 flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
-flow_extra = $(flow_extra_$(2)) $(if $(filter node node_revb,$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
+flow_steps_tile_1150_cts := $(flow_steps_tile_cts)
+flow_steps_switch_1150_repair_design := $(flow_steps_switch_repair_design)
+flow_steps_node_1150_global_place := flow/node/port_banks.tcl
+flow_extra = $(flow_extra_$(2)) $(if $(filter $(FLOW_TOPS),$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
 
-flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(call flow_design,$(1))/synth.v)
+# The grade's levels take the grade's own synthesis
+$(foreach level,tile switch node,$(eval flow_synth_$(level)_1150 := mrn_$(level)_1150))
+flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(BUILD)/synth/$(or $(flow_synth_$(1)),$(call flow_design,$(1)))/synth.v)
 # A level with constraints of its own (constraints/<level>.func.sdc) reads those,
 # which may read its module's
 flow_sdc_module = $(if $(wildcard constraints/$(call flow_level,$(1)).func.sdc),$(call flow_level,$(1)),$(call flow_design,$(1)))
@@ -131,7 +142,7 @@ $(FLOW_BUILD)/$(call flow_level,$(1))/views/done: $(FLOW_BUILD)/$(call flow_leve
 views-$(1): $(FLOW_BUILD)/$(call flow_level,$(1))/views/done
 endef
 
-FLOW_PARTITION_LEVELS := tile switch switch_revb
+FLOW_PARTITION_LEVELS := tile switch switch_revb tile_1150 switch_1150
 $(foreach level,$(FLOW_PARTITION_LEVELS),$(eval $(call flow_view_rule,$(level))))
 
 # Each view file is made by its partition's views run, and named by its module

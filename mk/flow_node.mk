@@ -6,10 +6,10 @@
 
 NODE_VIEWS ?= $(FLOW_BUILD)
 
-# $(call node_rules,LEVEL,SWITCH LEVEL)
+# $(call node_rules,LEVEL,SWITCH LEVEL,TILE LEVEL)
 define node_rules
-node_view_files_$(1) = $(NODE_VIEWS)/mrn_tile/views/mrn_tile.lef \
-	$(NODE_VIEWS)/mrn_tile/views/mrn_tile_slow.lib $(NODE_VIEWS)/mrn_tile/views/mrn_tile_fast.lib \
+node_view_files_$(1) = $(NODE_VIEWS)/mrn_$(3)/views/mrn_tile.lef \
+	$(NODE_VIEWS)/mrn_$(3)/views/mrn_tile_slow.lib $(NODE_VIEWS)/mrn_$(3)/views/mrn_tile_fast.lib \
 	$(NODE_VIEWS)/mrn_$(2)/views/mrn_switch.lef \
 	$(NODE_VIEWS)/mrn_$(2)/views/mrn_switch_slow.lib $(NODE_VIEWS)/mrn_$(2)/views/mrn_switch_fast.lib
 NODE_DBS_$(1) := $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/mrn_$(1)/$(flow_db_$(stage)).odb)
@@ -23,8 +23,8 @@ $$(NODE_DBS_$(1)): export FLOW_PARTITION_VIEWS = $(abspath $(NODE_VIEWS))
 $$(NODE_DBS_$(1)): $(FLOW_BUILD)/mrn_$(1)/stamps/views.sha
 
 # The GDS takes the partitions' own layouts
-FLOW_GDS_EXTRA_LEFS_$(1) = $(abspath $(NODE_VIEWS)/mrn_tile/views/mrn_tile.lef $(NODE_VIEWS)/mrn_$(2)/views/mrn_switch.lef)
-FLOW_GDS_EXTRA_CELLS_$(1) = $(abspath $(FLOW_BUILD)/mrn_tile/final.gds $(FLOW_BUILD)/mrn_$(2)/final.gds)
+FLOW_GDS_EXTRA_LEFS_$(1) = $(abspath $(NODE_VIEWS)/mrn_$(3)/views/mrn_tile.lef $(NODE_VIEWS)/mrn_$(2)/views/mrn_switch.lef)
+FLOW_GDS_EXTRA_CELLS_$(1) = $(abspath $(FLOW_BUILD)/mrn_$(3)/final.gds $(FLOW_BUILD)/mrn_$(2)/final.gds)
 
 # Global route of the placed top, before its clock tree
 .PHONY: route-check-$(1)
@@ -35,9 +35,11 @@ route-check-$(1): $(FLOW_BUILD)/mrn_$(1)/6_detail_place.odb
 	@cat $(FLOW_BUILD)/mrn_$(1)/reports/route_check.rpt
 endef
 
-$(eval $(call node_rules,node,switch))
-$(eval $(call node_rules,node_revb,switch_revb))
+$(eval $(call node_rules,node,switch,tile))
+$(eval $(call node_rules,node_revb,switch_revb,tile))
+$(eval $(call node_rules,node_1150,switch_1150,tile_1150))
 
 # The top's picture draws the partitions from their abstracts
 picture-node: export PICTURE_LEFS = $(FLOW_GDS_EXTRA_LEFS_node)
 picture-node_revb: export PICTURE_LEFS = $(FLOW_GDS_EXTRA_LEFS_node_revb)
+picture-node_1150: export PICTURE_LEFS = $(FLOW_GDS_EXTRA_LEFS_node_1150)

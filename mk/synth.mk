@@ -15,20 +15,32 @@ mrn_tile_BOXES :=
 mrn_switch_BOXES :=
 mrn_node_BOXES := mrn_tile mrn_switch
 
+# The 1.15 GHz grade synthesizes Rev A's modules again against its own constraints
+GRADE_LEVELS := tile_1150 switch_1150 node_1150
+$(foreach level,tile switch node,$(eval mrn_$(level)_1150_TOP := mrn_$(level)) \
+	$(eval mrn_$(level)_1150_RTL := $(mrn_$(level)_RTL)) $(eval mrn_$(level)_1150_BOXES := $(mrn_$(level)_BOXES)))
+synth_top = $(or $($(1)_TOP),$(1))
+
 # Synthesis times the functional mode
 SDC_SHARED := constraints/mrn_variation.sdc /opt/signoff/sdc.tcl
 mrn_tile_SDC := constraints/mrn_tile.func.sdc
 mrn_switch_SDC := constraints/mrn_switch.func.sdc
 mrn_node_SDC := constraints/mrn_node.func.sdc
-level_constraints = $($(1)_SDC) constraints/$(1).ports.sdc $(SDC_SHARED)
+mrn_tile_1150_SDC := constraints/mrn_tile_1150.func.sdc
+mrn_switch_1150_SDC := constraints/mrn_switch_1150.func.sdc
+mrn_node_1150_SDC := constraints/mrn_node_1150.func.sdc
+mrn_tile_1150_SDC_EXTRA := constraints/mrn_tile_1150.budgets.sdc
+mrn_switch_1150_SDC_EXTRA := constraints/mrn_switch_1150.budgets.sdc
+level_constraints = $($(1)_SDC) constraints/$(1).ports.sdc $($(1)_SDC_EXTRA) $(SDC_SHARED)
 
 .PRECIOUS: $(SYNTH_OUT)/%/inputs.sha
-.PHONY: synth synth-tile synth-switch synth-node equiv-tile equiv-tile-placed early-tile early-switch early-node synth-force
+.PHONY: synth synth-tile synth-switch synth-node synth-grade equiv-tile equiv-tile-placed early-tile early-switch early-node synth-force
 
 synth: synth-tile synth-switch synth-node
 synth-tile: $(SYNTH_OUT)/mrn_tile/synth.v
 synth-switch: $(SYNTH_OUT)/mrn_switch/synth.v
 synth-node: $(SYNTH_OUT)/mrn_node/synth.v
+synth-grade: $(foreach level,$(GRADE_LEVELS),$(SYNTH_OUT)/mrn_$(level)/synth.v)
 
 # The stamp is rewritten only when the content of a source, a constraint, the script,
 # the black boxes or the tool versions changes, so a touched file rebuilds nothing.
@@ -38,7 +50,7 @@ $(SYNTH_OUT)/%/inputs.sha: synth-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_OUT)/%/synth.v: $(SYNTH_OUT)/%/inputs.sha
-	$(call run_synthesis,$*,$(SYNTH_OUT)/$*,$($*_SDC),$($*_BOXES),$($*_RTL))
+	$(call run_synthesis,$(call synth_top,$*),$(SYNTH_OUT)/$*,$($*_SDC),$($*_BOXES),$($*_RTL))
 
 # Equivalence of the tile's netlist with its RTL, before scan is inserted
 equiv-tile: $(SYNTH_OUT)/mrn_tile/synth.v
