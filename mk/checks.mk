@@ -12,11 +12,15 @@ CHECK_CORNERS := SS FF
 
 # Levels of both revisions, by module, and the tops
 # node_revb_id is the Rev B top after the ID ECO (mk/flow_eco.mk), checked as Rev B
-CHECK_ALL_LEVELS := tile switch node switch_revb node_revb node_revb_id
-CHECK_TOPS := node node_revb node_revb_id
+# The 1.15 GHz grade's levels (tile_1150, switch_1150, node_1150) build the Rev A modules
+CHECK_ALL_LEVELS := tile switch node switch_revb node_revb node_revb_id tile_1150 switch_1150 node_1150
+CHECK_TOPS := node node_revb node_revb_id node_1150
 check_module_switch_revb := mrn_switch
 check_module_node_revb := mrn_node
 check_module_node_revb_id := mrn_node
+check_module_tile_1150 := mrn_tile
+check_module_switch_1150 := mrn_switch
+check_module_node_1150 := mrn_node
 check_module = $(or $(check_module_$(1)),mrn_$(1))
 # A level with constraints of its own reads those
 check_sdc_module = $(if $(wildcard constraints/mrn_$(1).func.sdc),mrn_$(1),$(call check_module,$(1)))
@@ -31,6 +35,8 @@ CHECK_PARTS_node_revb := u_tile0=tile u_tile1=tile u_tile2=tile u_tile3=tile u_s
 CHECK_PART_LEVELS_node_revb := tile switch_revb
 CHECK_PARTS_node_revb_id := $(CHECK_PARTS_node_revb)
 CHECK_PART_LEVELS_node_revb_id := $(CHECK_PART_LEVELS_node_revb)
+CHECK_PARTS_node_1150 := u_tile0=tile_1150 u_tile1=tile_1150 u_tile2=tile_1150 u_tile3=tile_1150 u_switch=switch_1150
+CHECK_PART_LEVELS_node_1150 := tile_1150 switch_1150
 
 check_netlists = $(call check_netlist,$(1)) $(foreach part,$(CHECK_PART_LEVELS_$(1)),$(call check_netlist,$(part)))
 # Each partition instance and the budgets that its level's constraints set in a mode
@@ -57,6 +63,8 @@ CHECK_OWN_CHAINS_node_revb := $(CHECK_OWN_CHAINS_node)
 CHECK_CLOCKS_node_revb_id := $(CHECK_CLOCKS_node)
 CHECK_CHAINS_node_revb_id := $(CHECK_CHAINS_node)
 CHECK_OWN_CHAINS_node_revb_id := $(CHECK_OWN_CHAINS_node)
+$(foreach level,tile switch node,$(eval CHECK_CLOCKS_$(level)_1150 := $(CHECK_CLOCKS_$(level))) \
+	$(eval CHECK_CHAINS_$(level)_1150 := $(CHECK_CHAINS_$(level))) $(eval CHECK_OWN_CHAINS_$(level)_1150 := $(CHECK_OWN_CHAINS_$(level))))
 CHECK_MAX_LATENCY_PS ?= 600
 CHECK_MAX_SKEW_PS ?= 100
 CHECK_SLVT_MAX_PCT ?= 35
@@ -146,6 +154,10 @@ $(foreach level,$(CHECK_ALL_LEVELS),$(eval $(call check_level_rules,$(level))))
 check_switch_node := switch
 check_switch_node_revb := switch_revb
 check_switch_node_revb_id := switch_revb
+check_switch_node_1150 := switch_1150
+# Each top's tile level
+check_tile_node_1150 := tile_1150
+check_tile = $(or $(check_tile_$(1)),tile)
 # The ECO's top runs its own patched testbench, which expects Rev B's ID
 check_bench_node_revb_id := $(BUILD)/eco/revb_id/tb/mrn_tb.sv
 check_bench = $(or $(check_bench_$(1)),tb/mrn_tb.sv)
@@ -162,10 +174,12 @@ CHECK_XCHECK_CYCLES := 200
 CHECK_CONTROLS_tile := up_credit up_ack_valid up_ack_tag tq_valid tq_targets fifo_credit br_valid err
 CHECK_CONTROLS_switch := grant out0_valid out1_valid out2_valid out3_valid err_credit
 CHECK_CONTROLS_switch_revb := $(CHECK_CONTROLS_switch)
-CHECK_XCHECK_TEST := +test=registers +seed=9 +period_ns=$(BENCH_PERIOD_NS)
+# The grade's top runs the bench at its own core period
+check_bench_period_node_1150 := 0.869
+check_xcheck_test = +test=registers +seed=9 +period_ns=$(or $(check_bench_period_$(1)),$(BENCH_PERIOD_NS))
 
 reset_xcheck_netlists = $(call check_netlist,$(1)) $(if $(check_switch_$(1)),\
-	$(call check_views)/mrn_tile/views/mrn_tile.v $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.v)
+	$(call check_views)/mrn_$(call check_tile,$(1))/views/mrn_tile.v $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.v)
 
 define reset_xcheck_rule
 .PHONY: reset-xcheck-$(1)
@@ -179,7 +193,7 @@ reset-xcheck-$(1):
 	  cat $$$$dir/netlists.f; \
 	  printf "%s\n" $(if $(check_switch_$(1)),$$$$dir/shell.sv $(call check_bench,$(1)),$$$$dir/xcheck_dut.sv tb/reset_xcheck_tb.sv); } > $$$$dir/files.f; \
 	$(if $(check_switch_$(1)),\
-	  $(call check_netlist_sim,$$$$dir/files.f,mrn_tb,$(CHECK_XCHECK_TEST),$$$$dir/sim.log); rc=$$$$?; \
+	  $(call check_netlist_sim,$$$$dir/files.f,mrn_tb,$(call check_xcheck_test,$(1)),$$$$dir/sim.log); rc=$$$$?; \
 	  last=$$$$(grep -v '^- ' $$$$dir/sim.log | tail -n 1); verdict="BENCH PASS"; failed="BENCH FAIL";,\
 	  width=$$$$(awk 'END { print $$$$2 + 1 }' $$$$dir/control.txt); \
 	  $(call check_netlist_sim,$$$$dir/files.f,reset_xcheck_tb,-GWIDTH=$$$$width -GRUN_CYCLES=$(CHECK_XCHECK_CYCLES) +names=$$$$dir/control.txt,$$$$dir/sim.log); rc=$$$$?; \
@@ -206,7 +220,7 @@ define floorplan_final_rule
 floorplan-final-$(1):
 	@python3 scripts/check_floorplan.py --level mrn_$(call check_floorplan_level,$(1)) --def $(call check_final_def,$(1)) \
 	  --settings flow/settings/mrn_$(call check_floorplan_level,$(1)).tcl --known flow/known_misses.txt \
-	  $(if $(check_switch_$(1)),--lef $(call check_views)/mrn_tile/views/mrn_tile.lef \
+	  $(if $(check_switch_$(1)),--lef $(call check_views)/mrn_$(call check_tile,$(1))/views/mrn_tile.lef \
 	    --lef $(call check_views)/mrn_$(check_switch_$(1))/views/mrn_switch.lef,\
 	    --start-def $(BUILD)/flow/mrn_$(1)/1_floorplan.def) \
 	  $(if $(check_reference_$(1)),--reference-def $(call check_final_def,$(check_reference_$(1))))
@@ -249,3 +263,9 @@ scan-shift: $(foreach level,$(CHECK_ALL_LEVELS),scan-shift-$(level))
 reset-xcheck: $(foreach level,$(CHECK_ALL_LEVELS),reset-xcheck-$(level))
 floorplan-final: $(foreach level,$(CHECK_ALL_LEVELS),floorplan-final-$(level))
 checks: flat-timing clock-tree slvt-share scan-shift reset-xcheck floorplan-final revision-tie slice-write-proof
+
+# The grade's partition configurations hold the port budgets that their constraints set
+.PHONY: grade-ports
+grade-ports:
+	@python3 scripts/grade_ports.py mrn_tile_1150 --check signoff/mrn_tile_1150.toml
+	@python3 scripts/grade_ports.py mrn_switch_1150 --check signoff/mrn_switch_1150.toml

@@ -5,7 +5,7 @@ CI_BUILD := $(BUILD)/ci
 # What every landing runs, in order; each step's log goes to build/ci/logs
 CI_STEPS := ci-reference ci-function-node ci-function-tile ci-function-switch \
 	ci-flow-tile ci-floorplan-tile ci-equiv-tile ci-early-tile ci-early-switch ci-early-node \
-	ci-slice-write-proof ci-function-eco
+	ci-slice-write-proof ci-function-eco ci-function-grade ci-early-grade
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -29,6 +29,19 @@ ci-function-switch:
 ci-function-eco:
 	$(MAKE) eco-copy
 	signoff run signoff/mrn_node_revb_id.toml --only lock,design,bench --out $(CI_BUILD)/function_eco
+
+# The 1.15 GHz grade: its configurations' lock and design, and its levels'
+# constraints and taps as synthesized
+GRADE_CONFIGS := mrn_tile_1150 mrn_switch_1150 mrn_node_1150
+ci-function-grade:
+	$(MAKE) grade-ports
+	@for level in $(GRADE_CONFIGS); do \
+	  signoff run signoff/$$level.toml --only lock,design --out $(CI_BUILD)/function_$$level || exit 1; \
+	done
+ci-early-grade: synth-grade
+	@for level in $(GRADE_CONFIGS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/synth/$$level/synth.v --out $(CI_BUILD)/early_$$level || exit 1; \
+	done
 
 # The own proof of the tile's write-enable mutant
 ci-slice-write-proof:
@@ -61,16 +74,18 @@ ci-early-node: synth-node
 # checks once the tops exist. A level's run
 # or a check stops nothing: everything is run and the target fails at the end if any
 # verdict is below OPEN or any check fails.
-SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node mrn_switch_revb mrn_node_revb mrn_node_revb_id
+SIGNOFF_LEVELS := mrn_tile mrn_switch mrn_node mrn_switch_revb mrn_node_revb mrn_node_revb_id \
+	$(GRADE_CONFIGS)
 SIGNOFF_FLAGS ?=
 # The timing checks read the netlists and parasitics that sign-off writes, since
 # the router's extraction read the Rev B top's south port stages 20 ps early at FF.
 SIGNOFF_TIMING_CHECKS := flat-timing clock-tree
 SIGNOFF_CHECKS := slvt-share scan-shift reset-xcheck floorplan-final revision-tie slice-write-proof \
-	eco-cone eco-equiv eco-bench-frozen
+	eco-cone eco-equiv eco-bench-frozen grade-ports
 
 .PHONY: signoff layouts
-layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb gds-node_revb_id eco-synth
+layouts: gds-tile gds-switch gds-node gds-switch_revb gds-node_revb gds-node_revb_id eco-synth \
+	gds-tile_1150 gds-switch_1150 gds-node_1150
 
 signoff: layouts
 	@status=0; \
@@ -90,8 +105,8 @@ signoff: layouts
 # and the tops run the power and IR checks alone.
 BACKPRESSURE_RUN := +test=backpressure +seed=12
 BACKPRESSURE_OUT := $(BUILD)/signoff_backpressure
-BACKPRESSURE_PARTS := mrn_tile mrn_switch mrn_switch_revb
-BACKPRESSURE_TOPS := mrn_node mrn_node_revb mrn_node_revb_id
+BACKPRESSURE_PARTS := mrn_tile mrn_switch mrn_switch_revb mrn_tile_1150 mrn_switch_1150
+BACKPRESSURE_TOPS := mrn_node mrn_node_revb mrn_node_revb_id mrn_node_1150
 
 .PHONY: signoff-backpressure
 signoff-backpressure: layouts

@@ -7,7 +7,7 @@
 # reads "MRNB"; the frozen Rev B top is built and signed off but not handed off.
 
 HANDOFF_BUILD := $(BUILD)/handoff
-HANDOFF_LEVELS := tile switch node switch_revb node_revb
+HANDOFF_LEVELS := tile switch node switch_revb node_revb tile_1150 switch_1150 node_1150
 
 # The top's own views
 # Written by the partitions' script, one session for the abstract and one a
@@ -15,11 +15,13 @@ HANDOFF_LEVELS := tile switch node switch_revb node_revb
 handoff_switch_node := switch
 handoff_switch_node_revb := switch_revb
 handoff_switch_node_revb_id := switch_revb
+handoff_switch_node_1150 := switch_1150
+handoff_tile_node_1150 := tile_1150
 handoff_source_node_revb := node_revb_id
 handoff_source = $(or $(handoff_source_$(1)),$(1))
 
 define handoff_top_view_rule
-handoff_partition_views_$(1) = $(foreach part,tile $(2),$(NODE_VIEWS)/mrn_$(part)/views/$(call flow_design,$(part)).lef \
+handoff_partition_views_$(1) = $(foreach part,$(or $(handoff_tile_$(1)),tile) $(2),$(NODE_VIEWS)/mrn_$(part)/views/$(call flow_design,$(part)).lef \
 	$(foreach corner,$(FLOW_VIEW_CORNERS),$(NODE_VIEWS)/mrn_$(part)/views/$(call flow_design,$(part))_$(corner).lib))
 handoff_view_inputs_$(1) = flow/views.tcl $(FLOW_COMMON) $(call flow_settings,$(1)) $(call flow_sdc_files,$(1)) \
 	$(FLOW_BUILD)/mrn_$(1)/10_fill.odb $$(handoff_partition_views_$(1))
@@ -45,7 +47,7 @@ $(foreach kind,.lef _slow.lib _typical.lib _fast.lib .v .spef,$(FLOW_BUILD)/mrn_
 views-$(1): $(FLOW_BUILD)/mrn_$(1)/views/done
 endef
 
-$(foreach level,node node_revb_id,$(eval $(call handoff_top_view_rule,$(level),$(handoff_switch_$(level)))))
+$(foreach level,node node_revb_id node_1150,$(eval $(call handoff_top_view_rule,$(level),$(handoff_switch_$(level)))))
 
 # Collected files of a level
 # The final DEF is written with the filled database, so its copy and the pin table

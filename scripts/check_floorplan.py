@@ -11,6 +11,8 @@ from pathlib import Path
 
 # Targets from the requirements (Targets, Floorplan)
 UTILIZATION_TARGET = {"mrn_tile": 53.0, "mrn_switch": 48.0, "mrn_switch_revb": 52.0}
+# The 1.15 GHz grade keeps Rev A's floorplan targets
+GRADE_OF = {"mrn_tile_1150": "mrn_tile", "mrn_switch_1150": "mrn_switch", "mrn_node_1150": "mrn_node"}
 UTILIZATION_GROWTH = 12.0
 TOP_LAYER = {"mrn_tile": "M6", "mrn_switch": "M6", "mrn_node": "M7",
              "mrn_switch_revb": "M6", "mrn_node_revb": "M7"}
@@ -215,7 +217,7 @@ def layer_index(layer):
 
 def check(args):
     failures, notes = [], []
-    level = args.level
+    level = GRADE_OF.get(args.level, args.level)
     settings = read_settings(args.settings)
     is_top = level in TOPS
     revision = settings.get("revision", "A")
@@ -460,7 +462,7 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
+    parser.add_argument("--level", required=True, choices=sorted(list(TOP_LAYER) + list(GRADE_OF)))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--known", help="known misses: one 'level:check reason' a line")
