@@ -3,13 +3,13 @@
 # Set from the grade's flat prototype (record grade-budgets-1): each group's
 # worst over the four tiles at SS and FF, with 6 ps of hold and 10 ps of setup
 # margin for the top (scripts/grade_budgets.py), and where the tile's own paths
-# bound it, its own slack. The link inputs take 10 ps, under which the tile
-# needs hold buffers on every bit, and 75%, to which the tile's input register
-# reaches. The ranges, the error outputs, the acks to the port stages and the
+# bound it, its own slack. The link inputs take 14 ps, under which the tile
+# needs hold buffers on every bit once its input register is clocked within
+# sign-off's window, and 75%, to which that register reaches. The ranges, the error outputs, the acks to the port stages and the
 # scan pins are the long wires between the north band and the tiles.
 array set budget {
   upstream_valid {8 0.60}
-  upstream_in  {10 0.75}
+  upstream_in  {14 0.75}
   upstream_out {-2 0.74}
   acks_in      {20 0.78}
   branch_out   {-31 0.66}

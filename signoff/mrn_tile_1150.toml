@@ -48,12 +48,12 @@ input_ns = [0.0080, 6.0000]
 [[timing.port]]
 name = ["up_flit*"]
 modes = ["func"]
-input_ns = [0.0100, 0.6517]
+input_ns = [0.0140, 0.6517]
 
 [[timing.port]]
 name = ["up_flit*"]
 modes = ["shift"]
-input_ns = [0.0100, 7.5000]
+input_ns = [0.0140, 7.5000]
 
 [[timing.port]]
 name = ["up_credit", "up_ack_valid", "up_ack_tag*"]
