@@ -65,7 +65,6 @@ flow_steps_switch_revb_pdn := flow/strap_necks.tcl
 flow_steps_switch_revb_repair_design := flow/port_buffer_pins.tcl
 flow_steps_tile_1150_cts := $(flow_steps_tile_cts)
 flow_steps_switch_1150_repair_design := $(flow_steps_switch_repair_design)
-flow_steps_node_1150_global_place := flow/node/port_banks.tcl
 flow_extra = $(flow_extra_$(2)) $(if $(filter $(FLOW_TOPS),$(1)),$(flow_node_steps_$(2))) $(flow_steps_$(1)_$(2))
 
 # The grade's levels take the grade's own synthesis
