@@ -568,3 +568,153 @@ serious fault was found and four minor ones were.
        development layouts passed every check but the record, which needs a
        recorded run.
      - sign-off of ``mrn_node_revb_id`` (release-1.7)
+
+Review of the speed grade plan
+------------------------------
+
+The plan for the 1.15 GHz grade (plan, Speed grade) was reviewed against
+the requirements' targets before the partitions were closed, first for the
+five faults below (9.1 to 9.5) and then by a reviewer who had no part in the
+grade's plan, who read the plan, the grade's constraints, budgets, sign-off
+configurations and settings, the derivation script and the flat reports of
+the prototype, and looked above all for budgets that cannot close across
+boundaries and corners (9.6 to 9.14). The reviewer ran the derivation script
+on a copy of the reports and no flow, sign-off or flat check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 9.1
+     - Link 3 has no planned way to close at 869 ps. Its port stage drove
+       about 640 ps of repeated wire to tile 3, which it reached 768 ps after
+       the tile's mean at SS in Rev A, and the node's worst flat path had
+       32.5 ps at 943 ps.
+     - serious
+     - Link 3's and link 2's port stages were placed along their runs with
+       banks from the pins (runs g to o of grade-budgets-1), which brought
+       link 3 to tile 3 within the tile's budget, but broke sign-off's window
+       for port registers or the flat paths from the pins, and were not kept.
+       With the stages beside the pins link 3's flat path closes at 869 ps,
+       and it misses the tile's budget (``signoff/pending``).
+     - flat timing of the prototype and of the release run, with link 3's
+       worst path named (record grade-budgets-1)
+   * - 9.2
+     - Aligning the switch's clock alone does not pass the budget check:
+       links 0 and 1 came early into tiles 0 and 1, tiles 2 and 3 broke on
+       link 3, acks, ranges and the east branch outputs, and one tile layout
+       must meet the worst of its four places.
+     - serious
+     - Each tile budget is the worst of its four places at both corners in
+       the prototype. The switch's column takes nine trunk stages. One more
+       padding buffer on the west group's gates (links 0 and 1) and fewer on
+       the east group's met those budgets but put port registers outside
+       sign-off's 43.45 ps window, so both groups keep Rev A's padding and
+       the misses stand in ``signoff/pending``.
+     - the flat check with partition budgets on the grade, at SS and FF in
+       both modes, in the release run
+   * - 9.3
+     - In the functional mode the node's scan ports took 50% of the cycle,
+       each partition's scan pins 50%, and the top's repeaters about 110 ps
+       between: 979 ps in an 869 ps cycle.
+     - serious
+     - The node's scan ports take 25% (217 ps), the tile's scan inputs 75%
+       and outputs 76%, the switch's 60%, so the three add up to less than
+       the cycle wherever the partitions meet their own budgets.
+     - the same flat check, scan pins included
+   * - 9.4
+     - The node's constraints bound every APB-to-core path by the number 943.
+     - medium
+     - The grade's bound is its functional period (``crossing_bound`` set
+       from ``grade_period`` in ``mrn_node_1150.ports.sdc``, 869 ps in both
+       modes).
+     - the grade's constraints, read in grade-budgets-1; sign-off's
+       crossing and exception checks on ``mrn_node_1150``
+   * - 9.5
+     - Level names ending in ``_fast`` would collide with the FF views, and
+       editing the shared constraints would rebuild the frozen levels.
+     - medium
+     - The levels are ``mrn_tile_1150``, ``mrn_switch_1150`` and
+       ``mrn_node_1150``, with constraints, budgets, settings, designs and
+       sign-off configurations of their own, and the top's configuration
+       names each view by its level's folder.
+     - the release run's released layouts hash-identical to release-1.7's
+   * - 9.6
+     - The budgets of one abutted connection can leave no room at some
+       clock offsets: tile outputs to the switch (54%) and switch inputs
+       (40%) add up to 817 ps against 841 ps, and the grant pair (59% and
+       40%) to 860 ps, so partitions that used their whole budgets could
+       not both close at any one offset between their means.
+     - serious
+     - The pairs overlap as in Rev A (Partition port budgets). Each budget
+       is judged against the figure that the flat top measures for each
+       pin, and the flat paths themselves are timed in the same check, so a
+       pair that cannot close shows as a flat path. No pair check was added
+       to the derivation script.
+     - the flat check on the grade (setup and hold of the flat paths)
+   * - 9.7
+     - The plan's figures for the switch's alignment did not match the
+       prototype's reports, in which the switch was clocked later than the
+       tiles at both corners.
+     - serious
+     - The plan and the record give the means per corner of the run that
+       the grade's settings hold.
+     - grade-budgets-1 (means per corner of run m)
+   * - 9.8
+     - The budgets files did not follow from one named run: they had been
+       rewritten after the last flat run, and the derivation script on the
+       newer reports proposed other values.
+     - serious
+     - The budgets file names the run that it was set from and, for each
+       group whose budget differs from the script's proposal, the partition's
+       own slack that bounded it. The release run's flat check judges every
+       budget.
+     - grade-budgets-1 (proposal, budget and bound per group); the flat check
+       in the release run
+   * - 9.9
+     - The sign-off port entries were stale: the node's scan entry asked for
+       30% where the constraints set 25%, and twelve tile and two switch
+       entries were looser than the constraints.
+     - serious
+     - The partitions' entries are written from their constraints by
+       ``scripts/grade_ports.py``, and ``make grade-ports`` fails when a
+       configuration differs (seen to fail with one budget changed); the
+       node's scan entry is 24.99%.
+     - ``make grade-ports`` in CI and in ``make signoff``
+   * - 9.10
+     - Earliest-arrival entries written as a share loosen in the shift mode
+       (3% of 10 ns is 300 ps against 28 ps), and rounding to whole percent
+       loosened them by up to 7.4 ps in the functional mode.
+     - medium
+     - The grade's entries are per mode, in ns, with the constraints' own
+       earliest arrival. Rev A's entries are left as signed off.
+     - ``make grade-ports``
+   * - 9.11
+     - The threshold plan rested on synthesis figures, while Rev A's
+       switch rose from 0.3% SLVT in synthesis to 26.9% after layout.
+     - medium
+     - The SLVT share is measured on the routed levels and over the node.
+     - ``make slvt-share`` in the release run
+   * - 9.12
+     - The insertion, skew and placed-cell figures of the plan had nothing
+       behind them.
+     - medium
+     - The flat clock tree check runs on the grade's top, and its placed
+       and hold cells are reported beside Rev A's.
+     - ``make clock-tree``, the release record
+   * - 9.13
+     - The bench ran the grade's reset check at Rev A's period.
+     - minor
+     - The grade's top runs it at 0.869 ns.
+     - ``make reset-xcheck-node_1150``
+   * - 9.14
+     - A comment in the top's settings contradicted the stage regions.
+     - minor
+     - The stage regions were given back to Rev A's, and the settings'
+       comments give the clock tree and routing as set.
+     - ``flow/settings/mrn_node_1150.tcl``

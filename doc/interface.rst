@@ -684,6 +684,47 @@ In functional mode ``scan_en`` is low. In shift mode the 24 chains run from
 clocks. After a shift the functional state is arbitrary, so both resets must
 be applied before functional traffic.
 
+The 1.15 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade (``mrn_node_1150``) has Rev A's ports, pins, registers and
+behaviour, and runs ``core_clk`` at 869 ps (1.15 GHz). Its neighbours run at
+the same clock, so each link budget keeps Rev A's share of the cycle, counted
+the same way. APB, the resets and the shift mode are as above.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Dir
+     - Budget
+     - Share of 869 ps
+   * - ``upK_valid``, ``upK_flit``
+     - in
+     - 387 ps
+     - 44.5%, as 420 of 943
+   * - ``upK_credit``, ``upK_ack_valid``, ``upK_ack_tag``
+     - out
+     - 350 ps
+     - 40.3%, as 380 of 943
+   * - ``brJ_valid``, ``brJ_flit``
+     - out
+     - 433 ps
+     - 49.8%, as 470 of 943
+   * - ``brJ_credit``, ``brJ_ack_valid``, ``brJ_ack_port``, ``brJ_ack_tag``
+     - in
+     - 433 ps
+     - 49.8%, as 470 of 943
+   * - ``scan_in``, ``scan_out`` (functional mode only)
+     - in, out
+     - 217 ps
+     - 25%
+   * - APB, against ``apb_clk``
+     - in, out
+     - 2.0 ns
+     - of 5 ns
+
 Latency and throughput
 ----------------------
 

@@ -1280,6 +1280,297 @@ The result, in ``build/flow/mrn_node_revb_id/``, is signed off under
 that starts at the frozen top, and it is the Rev B top that is handed off. The
 tiles, the Rev B switch and every Rev A database stay as they were.
 
+Speed grade (1.15 GHz)
+----------------------
+
+The 1.15 GHz grade is Rev A built again at a core period of 869 ps. Its RTL
+and testbench are Rev A's as released, and it keeps Rev A's outline
+(342.252 x 289.98 um), pins and power grid, so that it drops into the same
+place in the fabric. Every other Rev A target stands: 28 ps of setup and 8 ps
+of hold uncertainty, setup at SS and hold at SS and FF, insertion at most
+600 ps and skew at most 100 ps, SLVT at most 35% of the cells, 2% of IR drop
+per rail split as in Rev A, the channels, pin sides and the tile's 53%
+starting utilization. APB (2.0 ns at 200 MHz) and scan shift (100 MHz) do not
+change, and the bench's throughput goals of 3,960 per kcycle count per cycle.
+
+The grade's levels are ``mrn_tile_1150``, ``mrn_switch_1150`` and
+``mrn_node_1150``. The names keep clear of ``_fast``, which the views already
+use for the FF corner, and each has its own synthesis, constraints, budgets,
+flow settings, layout folder and sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Files
+   * - Constraints
+     - ``constraints/mrn_*_1150.func.sdc``, ``.shift.sdc`` and ``.ports.sdc``
+   * - Partition budgets
+     - ``constraints/mrn_tile_1150.budgets.sdc``, ``mrn_switch_1150.budgets.sdc``
+   * - Flow settings
+     - ``flow/settings/mrn_*_1150.tcl``, each reading Rev A's and changing
+       only what this section names
+   * - Sign-off
+     - ``signoff/mrn_*_1150.toml`` and the locked ``.limits.toml``
+   * - Designs
+     - ``designs/mrn_*_1150.json`` (the period and the grade's constraints)
+
+No input of a released level changes, so make rebuilds none of them. Every
+value that follows from the period is computed from it: the partitions' shares,
+the node's link budgets and scan share, and the APB crossing bound, which is
+one core period (``crossing_bound`` in ``mrn_node_1150.ports.sdc``, 869 ps
+where Rev A writes 943).
+
+Node port budgets
+~~~~~~~~~~~~~~~~~
+
+The neighbours run at the same clock, so the link budgets keep Rev A's share
+of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Share
+     - Rev A (943 ps)
+     - Grade (869 ps)
+   * - ``upK_valid``, ``upK_flit`` in
+     - 44.5%
+     - 420 ps
+     - 387 ps
+   * - ``upK_credit``, ``upK_ack_*`` out
+     - 40.3%
+     - 380 ps
+     - 350 ps
+   * - ``brJ_valid``, ``brJ_flit`` out
+     - 49.8%
+     - 470 ps
+     - 433 ps
+   * - ``brJ_credit``, ``brJ_ack_*`` in
+     - 49.8%
+     - 470 ps
+     - 433 ps
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 25%
+     - 50%
+     - 217 ps
+   * - APB, against ``apb_clk``
+     - 40%
+     - 2.0 ns
+     - 2.0 ns
+
+The scan ports take less than in Rev A. In the functional mode a scan path
+runs from the node's pin through the top's repeaters to a partition's scan
+pin, and Rev A's shares (50% at the node's pins and 50% at the partition's,
+with about 110 ps of repeaters between) add up to more than the cycle. In the
+grade the node's ports take 25%, the top's repeaters what the prototype
+measured, and the partitions the rest (scan inputs within 75% of the tile's
+cycle and 60% of the switch's), so the three add up to less than 869 ps by
+construction.
+
+Budgets from a flat prototype
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.06 GHz the partitions were closed first and their budgets were mended
+afterwards, four times, each time against layouts that could no longer move
+(Partition port budgets). The grade turns that round. A first pass of both
+partitions at 869 ps, with Rev A's shares, gives placed and routed layouts and
+their views, and the top is built around those at 869 ps. The flat timing
+check on that prototype measures, for every partition pin, the earliest and
+latest arrival after the partition's own mean clock arrival, and for every
+output the time that the level needs. ``scripts/grade_budgets.py`` takes each
+pin group's worst over a tile's four places, both corners and both modes,
+and proposes the budget that keeps 6 ps of hold and 10 ps of setup margin for
+the top. A budget that the partition's own paths could not meet was set at
+what they could, and the top was changed instead where it could be. The top is then changed where a figure shows a cause that it can
+remove, and the partitions are closed against the budgets that result.
+
+Two limits bound what a budget can ask. The earliest input arrival that a
+tile can take without hold buffers is set by its input register, which its
+tree clocks well ahead of its mean at SS but only a few ps at FF, so the link
+inputs need 14 ps (at 4 ps the tile padded every link bit and lost 50 ps of
+setup, run e). The latest is set by the tile's own paths, whose slack per pin group bounded
+several budgets (the link inputs at 75%, the ranges at 75%, the acks at 78%),
+and by sign-off's window for port registers, which at 869 ps holds them within
+43.45 ps of the mean: the tile's input register came 44.4 to 47.7 ps early
+behind Rev A's padding buffer, and sits behind a BUFx5 in the grade.
+
+The top removes one cause of the 1.06 GHz misses and keeps Rev A's
+arrangement elsewhere. The switch's column of trunk buffers has nine stages
+where Rev A has seven. In the prototype the switch was clocked 23 ps (SS) and
+29 ps (FF) ahead of the tiles' mean; in the grade its mean lies within a few
+ps of the tiles' at SS and about 12 ps ahead at FF, since the trunk's
+buffers and the partitions' own trees scale differently between the corners.
+
+The other causes were worked on in the top and given back. Links 0 and 1
+reach tiles 0 and 1 early because their port stages' flit registers are
+clocked ahead of the tiles' mean, and branch 2's and 3's take the tiles'
+outputs late. One more padding buffer on the west group's gates and one or
+two fewer on the east group's moved those figures as planned, but at 869 ps
+sign-off holds every port register within 43.45 ps of the mean over the
+top's registers, and the groups are already spread across most of that
+window. Each such change put one group outside it (record grade-budgets-1,
+runs n and o), and a padding buffer moves a group by about 13 ps at SS.
+The port stages keep Rev A's groups, and the links' earliest arrival at tiles 0
+and 1 stays a miss in ``signoff/pending``.
+
+Long links
+~~~~~~~~~~
+
+At 1.06 GHz link 3 ran about 640 ps of repeated wire from its port stage
+beside the west pins to tile 3, and reached the tile 768 ps after its mean at
+SS. In the grade's prototype it reached tile 3 at 697 ps and link 2 tile 2 at
+700 ps. The wire from the pins to each stage used little of the 454 ps that
+the 387 ps input budget leaves, so the stages were placed along the runs, link
+3's in its lane and link 2's in the south strip, with banks of repeaters from
+the pins (runs g to o). That brought link 3 to 502 to 564 ps and link 2 to
+590 to 611 ps. It did not hold together with the rest: 40 um along the lane
+the enable of link 3's early clock gate from ``up3_valid`` missed by 53 ps,
+the stages' flit registers left sign-off's window for port registers (link 3's
+by 87.5 ps ahead of the mean) and, once clocked back into it, the top's hold
+repair crowded the lane and the flat paths from the pins missed by 33 ps.
+The grade keeps both stages beside their pins. The flat paths of both links
+close, and the tile takes the links at up to 75% of the cycle (its input
+register is clocked ahead of its mean), which link 2 meets and link 3 misses
+by @LINK3@ ps (``signoff/pending``).
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each budget below is an earliest arrival in ps after the partition's mean
+clock arrival (for an output, minus the time until which the output must
+hold), and a latest arrival (input) or the time that the level above takes
+(output) as a share of the period, so that the shift mode scales it. The last
+column gives the settled run's worst figure (run m of grade-budgets-1) at SS
+unless marked. Five groups miss their budget there by 2.7 to 19.2 ps, at 22
+pins: ``up_valid`` at tile 1, the acks at tile 3, tile 0's branch outputs,
+tile 3's FIFO credit and its acks to link 3's stage. They stand in
+``signoff/pending``.
+
+.. list-table:: Tile budgets at 869 ps
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Ports
+     - Earliest
+     - Latest
+     - Worst place in the prototype
+   * - ``up_valid``
+     - 8
+     - 60% (521)
+     - 5.0 at tile 1 (FF), 421.1 at tile 3
+   * - ``up_flit``
+     - 10
+     - 75% (652)
+     - 16.8 at tile 0 (FF), 564.7 at tile 2
+   * - ``ack_valid``, ``ack_tag``
+     - 20
+     - 78% (678)
+     - 16.1 at tile 3 (FF), 591.3 at tile 0
+   * - ``br_credit``
+     - 11
+     - 60% (521)
+     - 15.1 at tile 3 (FF), 387.2 at tile 1
+   * - ``tile_id``
+     - 28
+     - 68% (591)
+     - tied in every place
+   * - ``rst_n``, ``range_lo``, ``range_hi``
+     - 28
+     - 75% (652)
+     - 32.0 at tile 3 (FF), 569.6 at tile 2
+   * - ``grant``
+     - 28
+     - 40% (348)
+     - 55.7 at tile 3 (FF), 261.8 at tile 0
+   * - ``xb_valid``, ``xb_flit``
+     - 16
+     - 58% (504)
+     - 18.1 at tile 2 (FF), 436.4 at tile 1
+   * - ``scan_in``
+     - 28
+     - 75% (652)
+     - 58.2 at tile 3 (FF), 552.0 at tile 1
+   * - ``up_credit``, ``up_ack_valid``, ``up_ack_tag`` (out)
+     - -2
+     - 74% (643)
+     - 662.2 at tile 3
+   * - ``br_valid``, ``br_flit`` (out)
+     - -31
+     - 66% (574)
+     - hold until 34.3 at tile 0 (SS), 431.2 at tile 0
+   * - ``err`` (out)
+     - -13
+     - 74% (643)
+     - 430.9 at tile 1
+   * - ``tq_valid``, ``tq_targets``, ``sw_flit``, ``fifo_credit`` (out)
+     - -16
+     - 54% (469)
+     - 472.0 at tile 3
+   * - ``scan_out`` (out)
+     - 0
+     - 76% (660)
+     - 554.9 at tile 2
+
+.. list-table:: Switch budgets at 869 ps
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Ports
+     - Earliest
+     - Latest
+     - Worst place in the prototype
+   * - ``tq_valid``, ``tq_targets``, ``fifo_credit``
+     - 20
+     - 40% (348)
+     - 65.0 (FF), 250.9
+   * - ``in0_flit`` to ``in3_flit``
+     - 17
+     - 40% (348)
+     - 47.2 (FF), 271.1
+   * - ``rst_n``
+     - 16
+     - 60% (521)
+     - 42.2 (FF), 198.4
+   * - ``scan_in``
+     - 0
+     - 60% (521)
+     - 29.3 (FF), 370.2
+   * - ``grant`` (out)
+     - 0
+     - 59% (513)
+     - 422.2
+   * - ``out0_*`` to ``out3_*``, ``err_credit`` (out)
+     - -23
+     - 50% (434.5)
+     - hold until 21.4 (FF), 303.8
+   * - ``scan_out`` (out)
+     - 0
+     - 60% (521)
+     - 402.2
+
+Thresholds, clock tree and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps for the slow corner at 869 ps with all three thresholds, and
+puts SLVT only where its estimate needs it. The flops and clock buffers stay
+at LVT and RVT as in Rev A. At 1.06 GHz the node had 10.7% SLVT cells, and
+the grade is expected well under 35% on every level, since the grade's
+synthesis left 0.3% (switch) to 5.8% (tile) of its cells at SLVT. The SLVT
+share check counts it per level and over the node.
+
+The clock tree is Rev A's trunk with the changes above. The tiles' mean
+clock arrival in the flat node was 413 to 426 ps at SS in the settled run,
+under the 600 ps cap, and the flat clock tree check holds insertion and skew
+to their limits.
+
+Dynamic power scales with the clock, so the grade draws about 8.5% more than
+Rev A at the same activity, with each SRAM counted at 2.0 mW as the locked
+limits give. The IR drop grows in the same proportion and stays within each
+level's share of 2%.
+
 Partition port budgets
 ----------------------
 
