@@ -1400,8 +1400,8 @@ behind Rev A's padding buffer, and sits behind a BUFx5 in the grade.
 The top removes one cause of the 1.06 GHz misses and keeps Rev A's
 arrangement elsewhere. The switch's column of trunk buffers has nine stages
 where Rev A has seven. In the prototype the switch was clocked 23 ps (SS) and
-29 ps (FF) ahead of the tiles' mean; in the grade its mean lies within a few
-ps of the tiles' at SS and about 12 ps ahead at FF, since the trunk's
+29 ps (FF) ahead of the tiles' mean; in the grade its mean lies 1 to 6 ps
+after the tiles' at SS and 15 to 19 ps ahead at FF, since the trunk's
 buffers and the partitions' own trees scale differently between the corners.
 
 The other causes were worked on in the top and given back. Links 0 and 1
@@ -1434,7 +1434,7 @@ repair crowded the lane and the flat paths from the pins missed by 33 ps.
 The grade keeps both stages beside their pins. The flat paths of both links
 close, and the tile takes the links at up to 75% of the cycle (its input
 register is clocked ahead of its mean), which link 2 meets and link 3 misses
-by @LINK3@ ps (``signoff/pending``).
+by 29.5 ps (``signoff/pending``).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -1443,11 +1443,12 @@ Each budget below is an earliest arrival in ps after the partition's mean
 clock arrival (for an output, minus the time until which the output must
 hold), and a latest arrival (input) or the time that the level above takes
 (output) as a share of the period, so that the shift mode scales it. The last
-column gives the settled run's worst figure (run m of grade-budgets-1) at SS
-unless marked. Five groups miss their budget there by 2.7 to 19.2 ps, at 22
-pins: ``up_valid`` at tile 1, the acks at tile 3, tile 0's branch outputs,
-tile 3's FIFO credit and its acks to link 3's stage. They stand in
-``signoff/pending``.
+column gives the worst figure of the layouts that the grade holds (run p of
+grade-budgets-1, the same as the release run's) at SS unless marked. Four
+groups miss their budget there: ``up_valid`` and ``up_flit`` (links 0 and 1
+early at tiles 0 and 1 at FF, links 2 and 3 late at tiles 2 and 3), tile 3's
+acks to link 3's stage and tile 0's branch outputs to branch 0's stage, at 30
+pins at SS and 627 at FF. They stand in ``signoff/pending``.
 
 .. list-table:: Tile budgets at 869 ps
    :header-rows: 1
@@ -1456,23 +1457,23 @@ tile 3's FIFO credit and its acks to link 3's stage. They stand in
    * - Ports
      - Earliest
      - Latest
-     - Worst place in the prototype
+     - Worst figure in the grade's layouts
    * - ``up_valid``
      - 8
      - 60% (521)
-     - 5.0 at tile 1 (FF), 421.1 at tile 3
+     - 1.5 at tile 1 (FF), 550.3 at tile 3
    * - ``up_flit``
-     - 10
+     - 14
      - 75% (652)
-     - 16.8 at tile 0 (FF), 564.7 at tile 2
+     - -1.3 at tile 1 (FF), 681.3 at tile 3
    * - ``ack_valid``, ``ack_tag``
      - 20
      - 78% (678)
-     - 16.1 at tile 3 (FF), 591.3 at tile 0
+     - 29.4 at tile 3 (FF), 560.2 at tile 0
    * - ``br_credit``
      - 11
      - 60% (521)
-     - 15.1 at tile 3 (FF), 387.2 at tile 1
+     - 17.3 at tile 3 (FF), 346.8 at tile 1
    * - ``tile_id``
      - 28
      - 68% (591)
@@ -1480,39 +1481,39 @@ tile 3's FIFO credit and its acks to link 3's stage. They stand in
    * - ``rst_n``, ``range_lo``, ``range_hi``
      - 28
      - 75% (652)
-     - 32.0 at tile 3 (FF), 569.6 at tile 2
+     - 92.3 at tile 3 (FF), 578.9 at tile 2
    * - ``grant``
      - 28
      - 40% (348)
-     - 55.7 at tile 3 (FF), 261.8 at tile 0
+     - 54.4 at tile 1 (FF), 271.2 at tile 2
    * - ``xb_valid``, ``xb_flit``
      - 16
      - 58% (504)
-     - 18.1 at tile 2 (FF), 436.4 at tile 1
+     - 23.5 at tile 1 (FF), 428.3 at tile 1
    * - ``scan_in``
      - 28
      - 75% (652)
-     - 58.2 at tile 3 (FF), 552.0 at tile 1
+     - 46.5 at tile 1 (FF), 570.4 at tile 3
    * - ``up_credit``, ``up_ack_valid``, ``up_ack_tag`` (out)
      - -2
      - 74% (643)
-     - 662.2 at tile 3
+     - 669.6 at tile 3
    * - ``br_valid``, ``br_flit`` (out)
      - -31
      - 66% (574)
-     - hold until 34.3 at tile 0 (SS), 431.2 at tile 0
+     - hold until 5.9 at tile 3, 636.5 at tile 0
    * - ``err`` (out)
      - -13
      - 74% (643)
-     - 430.9 at tile 1
+     - 473.0 at tile 1
    * - ``tq_valid``, ``tq_targets``, ``sw_flit``, ``fifo_credit`` (out)
      - -16
      - 54% (469)
-     - 472.0 at tile 3
+     - 464.5 at tile 3
    * - ``scan_out`` (out)
      - 0
      - 76% (660)
-     - 554.9 at tile 2
+     - 588.2 at tile 3
 
 .. list-table:: Switch budgets at 869 ps
    :header-rows: 1
@@ -1521,35 +1522,35 @@ tile 3's FIFO credit and its acks to link 3's stage. They stand in
    * - Ports
      - Earliest
      - Latest
-     - Worst place in the prototype
+     - Worst figure in the grade's layouts
    * - ``tq_valid``, ``tq_targets``, ``fifo_credit``
      - 20
      - 40% (348)
-     - 65.0 (FF), 250.9
+     - 64.8 (FF), 221.8
    * - ``in0_flit`` to ``in3_flit``
      - 17
      - 40% (348)
-     - 47.2 (FF), 271.1
+     - 47.9 (FF), 274.5
    * - ``rst_n``
      - 16
      - 60% (521)
-     - 42.2 (FF), 198.4
+     - 71.1 (FF), 237.8
    * - ``scan_in``
      - 0
      - 60% (521)
-     - 29.3 (FF), 370.2
+     - 25.6 (FF), 410.9
    * - ``grant`` (out)
      - 0
      - 59% (513)
-     - 422.2
+     - 423.2
    * - ``out0_*`` to ``out3_*``, ``err_credit`` (out)
      - -23
      - 50% (434.5)
-     - hold until 21.4 (FF), 303.8
+     - hold until 16.0 (FF), 300.7
    * - ``scan_out`` (out)
      - 0
      - 60% (521)
-     - 402.2
+     - 411.0
 
 Thresholds, clock tree and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1561,8 +1562,8 @@ the grade is expected well under 35% on every level, since the grade's
 synthesis left 0.3% (switch) to 5.8% (tile) of its cells at SLVT. The SLVT
 share check counts it per level and over the node.
 
-The clock tree is Rev A's trunk with the changes above. The tiles' mean
-clock arrival in the flat node was 413 to 426 ps at SS in the settled run,
+The clock tree is Rev A's trunk with the change above. The tiles' mean
+clock arrival in the flat node is 411.8 to 416.4 ps at SS (run p),
 under the 600 ps cap, and the flat clock tree check holds insertion and skew
 to their limits.
 
