@@ -1098,3 +1098,53 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 3923
      - :doc:`release-1.7`, 3276131
+   * - grade-budgets-1 a
+     - mrn_node_1150
+     - prototype: fill, flat check (2,207 budget pins broken at SS)
+     - 20.7
+     - 0.0
+     - 6.0
+     -
+     - 0
+     - 4026
+     - :doc:`grade-budgets-1`, working tree before e6b9684
+   * - grade-budgets-1 m
+     - mrn_node_1150
+     - fill, flat check (22 budget pins broken; 1,394 port registers outside sign-off's window)
+     - 10.1
+     - 0.0
+     - 15.0
+     -
+     - 0
+     - 4064
+     - :doc:`grade-budgets-1`, working tree before e6b9684
+   * - grade-budgets-1 p
+     - mrn_tile_1150
+     - fill
+     - 1.7
+     - 0.0
+     - 7.2
+     -
+     - 0
+     - 4750
+     - :doc:`grade-budgets-1`, 0e0aa59
+   * - grade-budgets-1 p
+     - mrn_switch_1150
+     - fill
+     - 7.3
+     - 0.0
+     - 8.8
+     -
+     - 0
+     - 2494
+     - :doc:`grade-budgets-1`, 0e0aa59
+   * - grade-budgets-1 p
+     - mrn_node_1150
+     - fill, flat check (setup 6.0 at SS, hold -1.9 at FF; 30 and 627 budget pins broken)
+     - 12.2
+     - 0.0
+     - 15.0
+     -
+     - 0
+     - 4030
+     - :doc:`grade-budgets-1`, 0e0aa59 and the top's settings of 7b65569
