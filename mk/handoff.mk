@@ -2,7 +2,8 @@
 #
 # Each file is named by its module: GDS, final DEF, abstract LEF, Liberty at each
 # corner, netlist, SPEF, the pin table, and the constraints of each mode in
-# constraints/. A Rev B level hands off its module's Rev A constraints.
+# constraints/. A Rev B level hands off its module's Rev A constraints, and a
+# level of the 1.15 GHz grade its own alone.
 # Rev B's top is handed off from the ECO's database (mk/flow_eco.mk), whose ID
 # reads "MRNB"; the frozen Rev B top is built and signed off but not handed off.
 
@@ -55,7 +56,7 @@ $(foreach level,node node_revb_id node_1150,$(eval $(call handoff_top_view_rule,
 define handoff_level_rule
 handoff_dir_$(1) := $(HANDOFF_BUILD)/mrn_$(1)
 handoff_design_$(1) := $(call flow_design,$(1))
-handoff_sdc_$(1) := $(call flow_sdc_files,$(1))
+handoff_sdc_$(1) := $(if $(filter tile_1150 switch_1150 node_1150,$(1)),$(sort $(wildcard constraints/mrn_$(1).*.sdc)) constraints/mrn_variation.sdc,$(call flow_sdc_files,$(1)))
 handoff_files_$(1) := $$(addprefix $$(handoff_dir_$(1))/$$(handoff_design_$(1)),.gds .def _pins.csv \
 	.lef _slow.lib _typical.lib _fast.lib .v .spef) \
 	$$(addprefix $$(handoff_dir_$(1))/,$$(handoff_sdc_$(1)))
