@@ -174,6 +174,8 @@ CHECK_XCHECK_CYCLES := 200
 CHECK_CONTROLS_tile := up_credit up_ack_valid up_ack_tag tq_valid tq_targets fifo_credit br_valid err
 CHECK_CONTROLS_switch := grant out0_valid out1_valid out2_valid out3_valid err_credit
 CHECK_CONTROLS_switch_revb := $(CHECK_CONTROLS_switch)
+CHECK_CONTROLS_tile_1150 := $(CHECK_CONTROLS_tile)
+CHECK_CONTROLS_switch_1150 := $(CHECK_CONTROLS_switch)
 # The grade's top runs the bench at its own core period
 check_bench_period_node_1150 := 0.869
 check_xcheck_test = +test=registers +seed=9 +period_ns=$(or $(check_bench_period_$(1)),$(BENCH_PERIOD_NS))
