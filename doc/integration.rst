@@ -327,8 +327,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder a level under ``build/handoff/``, and
-``make handoff-<level>`` (``tile``, ``switch``, ``node``, ``switch_revb`` or
-``node_revb``) writes one. Each folder comes from that level's filled layout
+``make handoff-<level>`` (``tile``, ``switch``, ``node``, ``switch_revb``,
+``node_revb``, or ``tile_1150``, ``switch_1150`` and ``node_1150`` for the
+1.15 GHz grade) writes one. Each folder comes from that level's filled layout
 under ``build/flow/mrn_<level>``, except the Rev B top's, which comes from the
 layout of Rev B's ID ECO under ``build/flow/mrn_node_revb_id`` (below), and its
 files are named by the module, so the Rev B folders hold ``mrn_switch`` and
@@ -366,6 +367,18 @@ Rev B tile folder.
      - ``mrn_node``
      - B, after the ID ECO
      - ``mrn_tile``, ``mrn_switch_revb``
+   * - ``mrn_tile_1150``
+     - ``mrn_tile``
+     - A, 1.15 GHz grade
+     -
+   * - ``mrn_switch_1150``
+     - ``mrn_switch``
+     - A, 1.15 GHz grade
+     -
+   * - ``mrn_node_1150``
+     - ``mrn_node``
+     - A, 1.15 GHz grade
+     - ``mrn_tile_1150``, ``mrn_switch_1150``
 
 .. list-table:: Files of each folder, for a module ``M``
    :header-rows: 1
@@ -582,3 +595,37 @@ same paths. Of the edited registers, ``resp_q[1]``'s path gains the new gate
 (setup slack 306.1 to 271.1 ps, hold slack 34.8 to 49.2 ps, on the open
 extractor's parasitics in the ECO's own session) and ``resp_q[0]``'s moves by
 under 1 ps (record eco-revb-id-1).
+
+The 1.15 GHz grade
+------------------
+
+The grade (``mrn_node_1150``) drops into Rev A's place: the same outline
+(342.252 x 289.98 um), pins, pin layers and power grid, with ``core_clk`` at
+869 ps. Its neighbours must run the same clock, and see the link budgets of
+the interface specification (The 1.15 GHz grade): 387 ps for flits in, 350 ps
+for credits and acks out, 433 ps for branch flits out and for branch credits
+and acks in. APB, the resets, scan shift and the throughput are Rev A's.
+
+What differs from Rev A lies inside the outline:
+
+- Every level is laid out again from its own synthesis at 869 ps, so no
+  layout, view or netlist of Rev A serves the grade, and Rev A's views
+  must never be mixed with the grade's. The modules keep Rev A's names, so
+  the views of the grade are told apart by their folder
+  (``build/handoff/mrn_tile_1150/`` and so on).
+- The switch's clock arrives two trunk stages later, in line with the
+  tiles' at SS (plan, Speed grade).
+- The tile's input register sits behind a BUFx5 on its early clock gate,
+  so that it stays within sign-off's window for port registers at 869 ps.
+- The partitions' port budgets are those of the grade's own budgets files,
+  taken from its flat prototype, and differ from Rev A's shares.
+- In the functional mode the scan ports take 25% of the cycle, where Rev A's
+  take half.
+
+In run release-1.8 the grade's top drew 192.5 mW at the workload run's
+activity in sign-off (187.9 mW with each SRAM counted at 2.0 mW, against
+175.8 mW for Rev A), with static IR drops of 0.28% (tile), 0.39% (switch) and
+0.62% (top). Its partitions' views hold only inside this top, as Rev A's do:
+the budgets that its flat check still breaks are listed in
+``signoff/pending``. Its hand-off folders are ``build/handoff/mrn_tile_1150/``,
+``mrn_switch_1150/`` and ``mrn_node_1150/``.

@@ -146,6 +146,16 @@ From the prototype to the settings
      - every group within the window; flat setup 16.3 ps short at
        ``br3_ack_port[1]`` and hold 0.5 ps short at ``br0_flit[427]``; not
        kept
+   * - s
+     - after the release run had started: the tile's third run of SRAM
+       clock gates behind a BUFx12f as the other two; top as in r but with
+       link 3's gates as in p
+     - flat clock skew 87.4 ps at SS (run p: 100.7 ps, over the 100 ps
+       limit); flat setup 7.4 ps short at ``br3_ack_port[1]``; not released
+   * - t
+     - as s, hold margin 15
+     - flat clock skew 87.3 ps; flat setup 9.3 ps short and hold 11.9 ps
+       short at ``scan_in[23]`` into the APB side; not released
 
 The budgets as set
 ------------------
@@ -231,8 +241,13 @@ links 2 and 3 into tiles 2 and 3, tile 3's acks to link 3's stage) and 627 at
 FF (the earliest arrival of links 0 and 1), and on one node port: the hold of
 ``br0_flit[398]`` at FF, 1.9 ps short, counted from the mean over every
 register of the node, which lies later than the top's own (with a margin of
-20 instead of 15 the top missed elsewhere, run r). These stand in
-``signoff/pending``. The top's flow does not see the partitions' budgets,
+20 instead of 15 the top missed elsewhere, run r). Its flat clock tree
+check reads 100.7 ps of skew at SS (limit 100 ps), from tile 0's input link
+registers (445.9 ps) to an SRAM of tile 3's third slice run (345.2 ps), the
+one run of the tile's SRAM clock gates without a padding buffer. Runs s and
+t padded that run and read 87.4 and 87.3 ps, but each top around that tile
+missed the flat check at its ports elsewhere, since every layout of the top
+places its port repairs differently. These stand in ``signoff/pending``. The top's flow does not see the partitions' budgets,
 only their timing views, so a budget is met where the top's own timing
 happens to meet it; a flow that times the partition pins against their
 budgets was not built. No pair check was added to ``grade_budgets.py``

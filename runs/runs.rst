@@ -1148,3 +1148,33 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4030
      - :doc:`grade-budgets-1`, 0e0aa59 and the top's settings of 7b65569
+   * - release-1.8
+     - mrn_tile_1150
+     - sign-off (pass)
+     - 1.5
+     - 0.0
+     - 7.4
+     -
+     - 0
+     - 4750
+     - :doc:`release-1.8`, a8a70e2
+   * - release-1.8
+     - mrn_switch_1150
+     - sign-off (pass)
+     - 19.5
+     - 0.0
+     - 8.8
+     -
+     - 0
+     - 2494
+     - :doc:`release-1.8`, a8a70e2
+   * - release-1.8
+     - mrn_node_1150
+     - sign-off (pass), checks (flat timing and flat clock tree fail)
+     - 12.3
+     - 0.0
+     - 15.2
+     -
+     - 0
+     - 4030
+     - :doc:`release-1.8`, a8a70e2

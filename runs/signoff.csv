@@ -15,6 +15,22 @@ mrn_node,setup_slack_ns,0.038246
 mrn_node,synth_cells,10263
 mrn_node,timed_endpoints,39282
 mrn_node,wire_length_um,922374
+mrn_node_1150,bench_branch_writes_per_kcycle,4000
+mrn_node_1150,bench_cycles,5124
+mrn_node_1150,bench_input_flits_per_kcycle,4000
+mrn_node_1150,cell_area_um2,4030.31
+mrn_node_1150,core_area_um2,98564.6
+mrn_node_1150,die_area_um2,99246.2
+mrn_node_1150,excepted_endpoints,324
+mrn_node_1150,exceptions,10
+mrn_node_1150,hold_slack_ns,0.015233
+mrn_node_1150,max_delays_ns,15.869
+mrn_node_1150,period_ns,0.869
+mrn_node_1150,power_mw,192.537
+mrn_node_1150,setup_slack_ns,0.012271
+mrn_node_1150,synth_cells,10266
+mrn_node_1150,timed_endpoints,39282
+mrn_node_1150,wire_length_um,950828
 mrn_node_revb,bench_branch_writes_per_kcycle,4000
 mrn_node_revb,bench_cycles,5097
 mrn_node_revb,bench_input_flits_per_kcycle,4000
@@ -77,6 +93,21 @@ mrn_switch-backpressure,setup_slack_ns,0.025832
 mrn_switch-backpressure,synth_cells,11234
 mrn_switch-backpressure,timed_endpoints,15516
 mrn_switch-backpressure,wire_length_um,363157
+mrn_switch_1150,bench_branch_writes_per_kcycle,4000
+mrn_switch_1150,bench_cycles,5124
+mrn_switch_1150,bench_input_flits_per_kcycle,4000
+mrn_switch_1150,cell_area_um2,2493.53
+mrn_switch_1150,core_area_um2,7132.77
+mrn_switch_1150,die_area_um2,7328.26
+mrn_switch_1150,excepted_endpoints,0
+mrn_switch_1150,exceptions,2
+mrn_switch_1150,hold_slack_ns,0.008839
+mrn_switch_1150,period_ns,0.869
+mrn_switch_1150,power_mw,19.1549
+mrn_switch_1150,setup_slack_ns,0.01953
+mrn_switch_1150,synth_cells,11217
+mrn_switch_1150,timed_endpoints,15516
+mrn_switch_1150,wire_length_um,367397
 mrn_switch_revb,bench_branch_writes_per_kcycle,4000
 mrn_switch_revb,bench_cycles,5097
 mrn_switch_revb,bench_input_flits_per_kcycle,4000
@@ -137,3 +168,18 @@ mrn_tile-backpressure,setup_slack_ns,0.065281
 mrn_tile-backpressure,synth_cells,18014
 mrn_tile-backpressure,timed_endpoints,38636
 mrn_tile-backpressure,wire_length_um,335598
+mrn_tile_1150,bench_branch_writes_per_kcycle,4000
+mrn_tile_1150,bench_cycles,5124
+mrn_tile_1150,bench_input_flits_per_kcycle,4000
+mrn_tile_1150,cell_area_um2,4749.77
+mrn_tile_1150,core_area_um2,11326.4
+mrn_tile_1150,die_area_um2,11558
+mrn_tile_1150,excepted_endpoints,0
+mrn_tile_1150,exceptions,2
+mrn_tile_1150,hold_slack_ns,0.007411
+mrn_tile_1150,period_ns,0.869
+mrn_tile_1150,power_mw,35.5079
+mrn_tile_1150,setup_slack_ns,0.00151
+mrn_tile_1150,synth_cells,18072
+mrn_tile_1150,timed_endpoints,38636
+mrn_tile_1150,wire_length_um,341935
