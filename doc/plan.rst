@@ -1383,19 +1383,20 @@ latest arrival after the partition's own mean clock arrival, and for every
 output the time that the level needs. ``scripts/grade_budgets.py`` takes each
 pin group's worst over a tile's four places, both corners and both modes,
 and proposes the budget that keeps 6 ps of hold and 10 ps of setup margin for
-the top. A budget that the partition's own paths could not meet was set at
-what they could, and the top was changed instead where it could be. The top is then changed where a figure shows a cause that it can
-remove, and the partitions are closed against the budgets that result.
+the top. Where the partition's own paths could not meet a proposed budget,
+the budget was set at what they could meet, and the top was changed where a
+figure showed a cause that it could remove. The partitions were then closed
+against the budgets that resulted.
 
-Two limits bound what a budget can ask. The earliest input arrival that a
-tile can take without hold buffers is set by its input register, which its
-tree clocks well ahead of its mean at SS but only a few ps at FF, so the link
-inputs need 14 ps (at 4 ps the tile padded every link bit and lost 50 ps of
-setup, run e). The latest is set by the tile's own paths, whose slack per pin group bounded
-several budgets (the link inputs at 75%, the ranges at 75%, the acks at 78%),
-and by sign-off's window for port registers, which at 869 ps holds them within
-43.45 ps of the mean: the tile's input register came 44.4 to 47.7 ps early
-behind Rev A's padding buffer, and sits behind a BUFx5 in the grade.
+Two limits bound what a budget can ask. The earliest input arrival that a tile
+can take without hold buffers is set by its input register, which its tree
+clocks well ahead of its mean at SS but only a few ps at FF, so the link inputs
+need 14 ps (at 4 ps the tile padded every link bit and lost 50 ps of setup, run
+e). The latest is set by the tile's own paths, whose slack per pin group
+bounded several budgets (the link inputs at 75%, the ranges at 75%, the acks at
+78%), and by sign-off's window for port registers, which at 869 ps holds them
+within 43.45 ps of the mean: the tile's input register came 44.4 to 47.7 ps
+early behind Rev A's padding buffer, and sits behind a BUFx5 in the grade.
 
 The top removes one cause of the 1.06 GHz misses and keeps Rev A's
 arrangement elsewhere. The switch's column of trunk buffers has nine stages
@@ -1404,17 +1405,16 @@ where Rev A has seven. In the prototype the switch was clocked 23 ps (SS) and
 after the tiles' at SS and 15 to 19 ps ahead at FF, since the trunk's
 buffers and the partitions' own trees scale differently between the corners.
 
-The other causes were worked on in the top and given back. Links 0 and 1
-reach tiles 0 and 1 early because their port stages' flit registers are
-clocked ahead of the tiles' mean, and branch 2's and 3's take the tiles'
-outputs late. One more padding buffer on the west group's gates and one or
-two fewer on the east group's moved those figures as planned, but at 869 ps
-sign-off holds every port register within 43.45 ps of the mean over the
-top's registers, and the groups are already spread across most of that
-window. Each such change put one group outside it (record grade-budgets-1,
-runs n and o), and a padding buffer moves a group by about 13 ps at SS.
-The port stages keep Rev A's groups, and the links' earliest arrival at tiles 0
-and 1 stays a miss in ``signoff/pending``.
+The other causes were worked on in the top and given back. Links 0 and 1 reach
+tiles 0 and 1 early because their port stages' flit registers are clocked ahead
+of the tiles' mean, and branch 2's and 3's take the tiles' outputs late. One
+more padding buffer on the west group's gates and one or two fewer on the east
+group's moved those figures as planned, but at 869 ps sign-off holds every port
+register within 43.45 ps of the mean over the top's registers, and the groups
+are already spread across most of that window. Each such change put one group
+outside it (record grade-budgets-1, runs n and o), and a padding buffer moves a
+group by about 13 ps at SS. The port stages keep Rev A's groups, and the links'
+earliest arrival at tiles 0 and 1 stays a miss in ``signoff/pending``.
 
 Long links
 ~~~~~~~~~~
@@ -1433,8 +1433,8 @@ by 87.5 ps ahead of the mean) and, once clocked back into it, the top's hold
 repair crowded the lane and the flat paths from the pins missed by 33 ps.
 The grade keeps both stages beside their pins. The flat paths of both links
 close, and the tile takes the links at up to 75% of the cycle (its input
-register is clocked ahead of its mean), which link 2 meets and link 3 misses
-by 29.5 ps (``signoff/pending``).
+register is clocked ahead of its mean), which both links miss, link 2 by
+19.7 ps and link 3 by 29.5 ps (``signoff/pending``).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -1557,10 +1557,11 @@ Thresholds, clock tree and power
 
 Synthesis maps for the slow corner at 869 ps with all three thresholds, and
 puts SLVT only where its estimate needs it. The flops and clock buffers stay
-at LVT and RVT as in Rev A. At 1.06 GHz the node had 10.7% SLVT cells, and
-the grade is expected well under 35% on every level, since the grade's
-synthesis left 0.3% (switch) to 5.8% (tile) of its cells at SLVT. The SLVT
-share check counts it per level and over the node.
+at LVT and RVT as in Rev A. Synthesis left 0.3% (switch) to 5.8% (tile) of the
+cells at SLVT, but layout repair adds most of the share, as it took Rev A's
+switch from 0.3% to 26.9%. Release-1.8 measured 13.9% in the tile, 28.1% in
+the switch and 13.8% over the node, under 35% on every level; the SLVT share
+check counts it per level and over the node.
 
 The clock tree is Rev A's trunk with the change above. The tiles' mean
 clock arrival in the flat node is 411.8 to 416.4 ps at SS (run p),
