@@ -7,9 +7,8 @@ checkout of commit a8a70e2, with an empty build folder, followed by
 (``mrn_tile_1150``, ``mrn_switch_1150`` and ``mrn_node_1150``) among them,
 made the ECO on the frozen Rev B top, ran the sign-off command on each of the
 nine configurations, one whole run at a time, then the project's own checks,
-and then the back-pressure power runs. At the time of this record the back-pressure
-runs and ``make handoff`` had not finished; their results are added below when
-they do.
+and then the back-pressure power runs. ``make handoff -j3`` ran in the same checkout
+beside the back-pressure runs, which read none of the files that it writes.
 
 No input of a released level changed, and each released level's final DEF
 has the same SHA-256 as in release-1.7. The grade's layouts are those of run
@@ -63,7 +62,15 @@ Project checks
 --------------
 
 On the released levels every check gives what it gave in release-1.7: all
-pass but flat timing on the partition budgets, with the same broken pins.
+pass but flat timing on the partition budgets, with the same broken pins. The
+ECO's checks passed: the frozen top's netlist differs from the patched RTL's
+synthesis at exactly ``u_regs.resp_q[0]`` and ``resp_q[1]``, the edited
+layout is equal to it, and the patched bench on the frozen RTL fails as it
+must::
+
+  eco bench on the frozen RTL: ERROR cycle 91: ID reads 4d524e41, BENCH FAIL as it must
+
+Both revision ties passed.
 
 On the grade:
 
@@ -145,3 +152,17 @@ CI
 ``make ci`` passed on a clean clone of commit d4ea9a4 with an empty HOME, 14
 steps in 16 min 46 s, run beside this release run, the grade's lock, design,
 port-entry and early runs among them.
+
+Hand-off
+--------
+
+``make handoff`` wrote 121 files in nine folders (``release-1.8/handoff.txt``)
+and proved Rev B's handed-off top equal to the ECO's synthesis. At commit
+a8a70e2 the grade's folders also took the Rev A module's constraints beside
+the grade's own; from commit 523c476 a grade folder holds its own alone.
+
+Back-pressure power
+-------------------
+
+The back-pressure runs (``make signoff-backpressure``, five partition runs
+and four tops' power and IR) had not finished when this record was written.
