@@ -633,8 +633,8 @@ on a copy of the reports and no flow, sign-off or flat check.
      - The grade's bound is its functional period (``crossing_bound`` set
        from ``grade_period`` in ``mrn_node_1150.ports.sdc``, 869 ps in both
        modes).
-     - the grade's constraints, read in grade-budgets-1; sign-off's
-       crossing and exception checks on ``mrn_node_1150``
+     - the grade's constraints, read in release-1.8; sign-off's crossings
+       and exceptions checks on ``mrn_node_1150``
    * - 9.5
      - Level names ending in ``_fast`` would collide with the FF views, and
        editing the shared constraints would rebuild the frozen levels.

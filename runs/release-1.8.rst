@@ -102,6 +102,11 @@ On the grade:
    * - Port entries (``make grade-ports``)
      - passes on both partitions
 
+The grade's top bounds every path between the APB and core clocks by its own
+period: ``constraints/mrn_node_1150.ports.sdc`` sets ``crossing_bound`` from
+``grade_period`` (869 ps, where Rev A writes 943), and sign-off's crossings
+and exceptions checks passed on it (``release-1.8/mrn_node_1150.txt``).
+
 Grade beside Rev A
 ------------------
 
