@@ -685,7 +685,7 @@ clocks. After a shift the functional state is arbitrary, so both resets must
 be applied before functional traffic.
 
 The 1.15 GHz grade
-~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~
 
 The grade (``mrn_node_1150``) has Rev A's ports, pins, registers and
 behaviour, and runs ``core_clk`` at 869 ps (1.15 GHz). Its neighbours run at
