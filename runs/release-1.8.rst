@@ -155,8 +155,9 @@ CI
 --
 
 ``make ci`` passed on a clean clone of commit d4ea9a4 with an empty HOME, 14
-steps in 16 min 46 s, run beside this release run, the grade's lock, design,
-port-entry and early runs among them.
+steps in 16 min 46 s, and again on commit aad0c92 in 17 min 47 s, each run
+beside this release run, the grade's lock, design, port-entry and early runs
+among them.
 
 Hand-off
 --------
