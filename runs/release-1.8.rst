@@ -170,5 +170,9 @@ the grade's own; from commit 523c476 a grade folder holds its own alone.
 Back-pressure power
 -------------------
 
-The back-pressure runs (``make signoff-backpressure``, five partition runs
-and four tops' power and IR) had not finished when this record was written.
+Of the back-pressure runs (``make signoff-backpressure``), the five
+partition runs passed, the grade's two among them, and the Rev A and Rev B
+tops' power and IR runs passed with the figures of release-1.7 (225.6 mW
+each). The ECO top's and the grade's top's runs, and the power table, had not
+finished when this record was last written, at the end of the session; the
+grade's node power at full FIFOs is therefore not recorded.
