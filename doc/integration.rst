@@ -622,10 +622,10 @@ What differs from Rev A lies inside the outline:
 - In the functional mode the scan ports take 25% of the cycle, where Rev A's
   take half.
 
-In run release-1.8 the grade's top drew 192.5 mW at the workload run's
-activity in sign-off (187.9 mW with each SRAM counted at 2.0 mW, against
-175.8 mW for Rev A), with static IR drops of 0.28% (tile), 0.39% (switch) and
-0.62% (top). Its partitions' views hold only inside this top, as Rev A's do:
-the budgets that its flat check still breaks are listed in
+In run release-1.8 (commit a8a70e2) the grade's top drew 192.5 mW at the
+workload run's activity in sign-off (187.9 mW with each SRAM counted at 2.0 mW,
+against 175.8 mW for Rev A), with static IR drops of 0.28% (tile), 0.39%
+(switch) and 0.62% (top). Its partitions' views hold only inside this top, as
+Rev A's do: the budgets that its flat check still breaks are listed in
 ``signoff/pending``. Its hand-off folders are ``build/handoff/mrn_tile_1150/``,
 ``mrn_switch_1150/`` and ``mrn_node_1150/``.

@@ -147,9 +147,10 @@ From the prototype to the settings
        ``br3_ack_port[1]`` and hold 0.5 ps short at ``br0_flit[427]``; not
        kept
    * - s
-     - after the release run had started: the tile's third run of SRAM
-       clock gates behind a BUFx12f as the other two; top as in r but with
-       link 3's gates as in p
+     - after the release run had started, in a worktree of 0e0aa59 with
+       the settings uncommitted: the tile's third run of SRAM clock gates
+       behind a BUFx12f as the other two; top as in q (hold margin 20,
+       Rev A's groups)
      - flat clock skew 87.4 ps at SS (run p: 100.7 ps, over the 100 ps
        limit); flat setup 7.4 ps short at ``br3_ack_port[1]``; not released
    * - t
@@ -240,20 +241,20 @@ Run p's flat check fails on 30 budget pins at SS (tile 0's branch outputs,
 links 2 and 3 into tiles 2 and 3, tile 3's acks to link 3's stage) and 627 at
 FF (the earliest arrival of links 0 and 1), and on one node port: the hold of
 ``br0_flit[398]`` at FF, 1.9 ps short, counted from the mean over every
-register of the node, which lies later than the top's own (with a margin of
-20 instead of 15 the top missed elsewhere, run r). Its flat clock tree
-check reads 100.7 ps of skew at SS (limit 100 ps), from tile 0's input link
-registers (445.9 ps) to an SRAM of tile 3's third slice run (345.2 ps), the
-one run of the tile's SRAM clock gates without a padding buffer. Runs s and
-t padded that run and read 87.4 and 87.3 ps, but each top around that tile
-missed the flat check at its ports elsewhere, since every layout of the top
-places its port repairs differently. These stand in ``signoff/pending``. The top's flow does not see the partitions' budgets,
-only their timing views, so a budget is met where the top's own timing
-happens to meet it; a flow that times the partition pins against their
-budgets was not built. No pair check was added to ``grade_budgets.py``
-(design review 9.6). The runs were judged at the flow's own extraction, and
-sign-off ran only its slack and clocks checks on run p's top and its clocks
-check on the tile before the release.
+register of the node, which lies later than the top's own (with a margin of 20
+instead of 15 the top missed elsewhere, run r). Its flat clock tree check reads
+100.7 ps of skew at SS (limit 100 ps), from tile 0's input link registers
+(445.9 ps) to an SRAM of tile 3's third slice run (345.2 ps), the one run of
+the tile's SRAM clock gates without a padding buffer. Runs s and t padded that
+run and read 87.4 and 87.3 ps, but each top around that tile missed the flat
+check at its ports elsewhere, since every layout of the top places its port
+repairs differently. These stand in ``signoff/pending``. The top's flow does
+not see the partitions' budgets, only their timing views, so a budget is met
+where the top's own timing happens to meet it; a flow that times the partition
+pins against their budgets was not built. No pair check was added to
+``grade_budgets.py`` (design review 9.6). The runs were judged at the flow's
+own extraction, and sign-off ran only its slack and clocks checks on run p's
+top and its clocks check on the tile before the release.
 
 Sign-off's window for port registers
 -------------------------------------
