@@ -9,6 +9,8 @@
 
 HANDOFF_BUILD := $(BUILD)/handoff
 HANDOFF_LEVELS := tile switch node switch_revb node_revb tile_1150 switch_1150 node_1150
+# Levels whose folders take their own constraints alone, not their module's
+HANDOFF_OWN_SDC_LEVELS := tile_1150 switch_1150 node_1150
 
 # The top's own views
 # Written by the partitions' script, one session for the abstract and one a
@@ -56,7 +58,7 @@ $(foreach level,node node_revb_id node_1150,$(eval $(call handoff_top_view_rule,
 define handoff_level_rule
 handoff_dir_$(1) := $(HANDOFF_BUILD)/mrn_$(1)
 handoff_design_$(1) := $(call flow_design,$(1))
-handoff_sdc_$(1) := $(if $(filter tile_1150 switch_1150 node_1150,$(1)),$(sort $(wildcard constraints/mrn_$(1).*.sdc)) constraints/mrn_variation.sdc,$(call flow_sdc_files,$(1)))
+handoff_sdc_$(1) := $(if $(filter $(HANDOFF_OWN_SDC_LEVELS),$(1)),$(sort $(wildcard constraints/mrn_$(1).*.sdc)) constraints/mrn_variation.sdc,$(call flow_sdc_files,$(1)))
 handoff_files_$(1) := $$(addprefix $$(handoff_dir_$(1))/$$(handoff_design_$(1)),.gds .def _pins.csv \
 	.lef _slow.lib _typical.lib _fast.lib .v .spef) \
 	$$(addprefix $$(handoff_dir_$(1))/,$$(handoff_sdc_$(1)))

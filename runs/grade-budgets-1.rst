@@ -2,17 +2,16 @@ grade-budgets-1: the 1.15 GHz grade's prototype and budgets
 =============================================================
 
 The grade's partitions were budgeted from a flat prototype before they were
-closed (plan, Speed grade). Every run below built the grade's three levels
-with the flow (``make views-tile_1150 views-switch_1150 flow-node_1150-fill``,
-four threads) and ran the flat timing check on them
-(``make flat-timing-node_1150``, the flow's netlists and parasitics, SS and
-FF, both modes). Runs a to m were made in the working tree before commit
-e6b9684, which landed run m's budgets, and runs n to r on the commits after
-it and their working trees, with the clock groups of the port stages set for
-sign-off's window for port registers. Run p holds the grade's settings as
-committed in 7b65569 (the comments aside), and the release run builds the
-same layouts. A full run of the three levels took 10 to 13 minutes, a run of the
-top alone about 8.
+closed (plan, Speed grade). Every run below built the grade's three levels with the flow (``make views-
+tile_1150 views-switch_1150 flow-node_1150-fill``, four threads) and ran the
+flat timing check on them (``make flat-timing-node_1150``, the flow's netlists
+and parasitics, SS and FF, both modes). Runs a to m were made in the working
+tree before commit e6b9684, which landed run m's budgets, and runs n to r on
+the commits after it and their working trees, with the clock groups of the port
+stages set for sign-off's window for port registers. Run p holds the grade's
+settings as committed in 7b65569 (the comments aside), and the release run
+builds the same layouts. A full run of the three levels took 10 to 13 minutes,
+a run of the top alone about 8.
 
 Why this differs from the attempts at 1.06 GHz
 ----------------------------------------------
