@@ -9,7 +9,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
-set_clock_uncertainty -setup 28 [get_clocks apb_clk]
+set_clock_uncertainty -setup 150 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
 # Scan enable is held high while the chains shift
