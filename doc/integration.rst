@@ -86,8 +86,8 @@ Link integration rules
 * Senders keep one mask and one tag for all flits of a transfer, use tags
   below ``ACK_TAGS`` (read it in PARAMS) and reuse a tag only after its merged
   ack.
-* Branch ranges are set through APB while no flit is inside the block, for
-  example after reset before the first flit.
+* Branch ranges are set through APB while no flit is inside the block and no
+  transfer is open, for example after reset before the first flit.
 
 Integration limits
 ------------------

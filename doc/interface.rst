@@ -416,16 +416,17 @@ follows it. The guarantees at the ports are these:
   and within 4(N + 1) cycles when every other input holds a waiting flit
   throughout. The grant can be seen at the pins as the flit's credit on
   ``upK_credit`` one cycle after its entry is freed.
-* A branch whose downstream stops blocks only the flits that target it. Such
-  a flit, while it is the oldest waiting, keeps one FIFO credit of each of its
-  other branches for itself, and every other branch keeps draining.
+* A branch whose downstream stops blocks the flits that target it and, on
+  their inputs, the flits queued behind them. Such a flit, while it is the
+  oldest waiting, keeps one FIFO credit of each of its other branches for
+  itself, and every other branch keeps draining.
 
 Changing a range while traffic runs is undefined. A range may be changed when
-no flit is inside the node between the upstream pins and the branch FIFOs,
-which is the case once every upstream sender holds all 10 of its credits. A
-flit inside the node when a range changes may target and carry the bits of
-either range, but it is still written to every branch that it was granted to,
-and the credits and the ack counts stay consistent.
+no flit is inside the node and no input has a transfer open, which is the case
+once every upstream sender holds all 10 of its credits and has sent the last
+flit of its transfer. A flit inside the node when a range changes may target
+and carry the bits of either range, but it is still written to every branch
+that it was granted to, and the credits and the ack counts stay consistent.
 
 Acks
 ----
@@ -442,9 +443,10 @@ count of its tag is set to the number of branches that the flit targets (1 to
 4). Each ack lowers it by one. When it reaches 0 the tag is done, and the node
 sends one merged ack on ``upK_ack_valid`` and ``upK_ack_tag``. A last flit
 with no target is done at once. Done tags of one input are sent one per cycle
-in round-robin order of tags, starting after the last tag sent. Without other
-done tags waiting, the merged ack appears on ``upK_ack_valid`` within 8 cycles
-of the cycle in which the final branch ack is presented.
+in round-robin order of tags, starting after the last tag sent, or at tag 0
+after a reset. Without other done tags waiting, the merged ack appears on
+``upK_ack_valid`` within 8 cycles of the cycle in which the final branch ack
+is presented.
 
 The sender may reuse a tag once it has received the merged ack for it. The
 count follows only the transfer's last flit, so the rule that a transfer keeps
@@ -557,7 +559,8 @@ flit, ack or credit at the pins, or the flit leaving the input buffer for
      - A flit arrives on link K with the input buffer full.
      - The flit is dropped. No credit is returned for it. Whether a flit
        that arrives in the cycle in which the last full entry is freed is
-       taken or dropped is free.
+       taken or dropped is free. A dropped flit still takes part in the
+       transfer check, so a dropped last flit closes its transfer.
    * - 1
      - ``tag_range``
      - A flit arrives on link K with a tag of ``ACK_TAGS`` or above.
@@ -613,7 +616,8 @@ Clocks, resets and modes
 
 ``core_clk`` runs at 943 ps and ``apb_clk`` at 5 ns, with no relation between
 them. In shift mode both run at 100 MHz with ``scan_en`` high. Both clocks
-must run during every reset.
+must run during every reset. ``apb_clk`` may stop while no APB access is under
+way.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -648,9 +652,10 @@ integration rule requires the link neighbours to be reset with it. The ranges
 and ERR return to their reset values. No port accepts a transfer while the
 logic behind it is in reset. Flits on ``upK_valid`` and credits and acks on the
 branch inputs are ignored during the reset. ``upK_credit`` and ``brJ_valid``
-stay 0 through the reset and the 32-cycle holdoff after it, and APB accesses
-end with ``apb_pslverr`` until the core is ready. The APB side itself is not
-disturbed.
+stay 0 through the reset and the 32-cycle holdoff after it. An APB access that
+starts 25 ns or more after ``core_rst_n`` falls ends with ``apb_pslverr`` until
+the core is ready. One that starts earlier races the reset. The APB side
+itself is not disturbed.
 
 The core is ready for APB accesses when it has finished its holdoff and has
 seen the APB request line low. An access that starts 60 ns or more after
@@ -754,6 +759,14 @@ are 99% of it.
 Where requests meet
 -------------------
 
+The cases of acks, picks and branch credits below name a cycle of the logic
+inside the node. At the pins, an ack presented on ``brJ_ack_valid`` in cycle c
+meets the count set by a last flit whose credit is high on ``upK_credit`` in
+cycle c + 4, and the pick whose merged ack is on ``upK_ack_valid`` in
+cycle c + 4 (outside the initial credit return). A credit presented on
+``brK_credit`` in cycle c meets a flit that appears on ``brK_valid`` in
+cycle c + 4, or c + 5 when the flit is read from the SRAM.
+
 .. list-table:: Outcomes when requests meet on one address or resource
    :header-rows: 1
    :widths: 40 60
@@ -786,7 +799,8 @@ Where requests meet
        holds its reset value. A request left over from before the reset is
        never applied afterwards.
    * - An APB access during a core reset or its holdoff
-     - Ends with ``apb_pslverr``. No effect. Read data 0.
+     - Ends with ``apb_pslverr`` from the time given under Core reset. No
+       effect. Read data 0.
    * - An APB access in progress when ``apb_rst_n`` falls
      - Abandoned. A write is applied in full or not at all.
    * - An APB access in the first cycle after ``apb_rst_n`` rises
