@@ -210,7 +210,10 @@ comes.
 
 Credits owed are counted in the tile (``owed``, reset to ``IN_CREDITS``) and
 one is sent per cycle once the holdoff has passed. In steady state the credit
-leaves at the edge of the pop that frees its entry.
+leaves at the edge of the pop that frees its entry. A flit with no target is
+granted even in the holdoff, so a sender that was not reset with the node can
+raise the count by one in each holdoff cycle. The count therefore reaches at
+most ``IN_CREDITS`` + ``CREDIT_HOLDOFF`` = 42 and is 6 bits wide.
 
 Branch FIFO credits
 ~~~~~~~~~~~~~~~~~~~
@@ -1785,7 +1788,10 @@ bench through ``dut.u_tile0`` and ``dut.u_switch``.
        without credit in the holdoff, a sender is released 40 cycles late
        (it loses the credits sent before its release, 2 in the run with seed
        10), and the node is reset alone while the senders are not. Both ends
-       are then reset together and every credit must come back.
+       are then reset together and every credit must come back. Last, the
+       node is reset alone again and inputs 0 and 2 send 6 and 31 flits with
+       mask 0 in the holdoff, which must come back as 16 and 41 credits
+       (10 on the idle inputs) before random traffic runs on every link.
    * - ``+test=backpressure``
      - Each branch's downstream stops for 300 cycles in every 1,000, a
        quarter period after the branch before it, while every input sends
