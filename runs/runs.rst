@@ -1178,3 +1178,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4030
      - :doc:`release-1.8`, a8a70e2
+   * - credit-owed-1
+     - mrn_tile
+     - sign-off (record fails against release-1.8)
+     - 46.4
+     - 0.0
+     - 8.5
+     -
+     - 0
+     - 4669
+     - :doc:`credit-owed-1`, fb39483
