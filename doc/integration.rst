@@ -562,8 +562,9 @@ Rev B's ID ECO
 ~~~~~~~~~~~~~~
 
 Rev B's ID reads 0x4D52_4E42 ("MRNB"). The change was made by an ECO on the
-frozen Rev B top of release-1.6 (``doc/plan.rst``, Rev B's ID), and the Rev B
-top is handed off from the ECO's database, ``build/flow/mrn_node_revb_id``.
+frozen Rev B top, as rebuilt around the current tile (``doc/plan.rst``, Rev B's
+ID), and the Rev B top is handed off from the ECO's database,
+``build/flow/mrn_node_revb_id``.
 The tiles, the Rev B switch, every pin, the outline, the clock tree and the
 placement of every other cell are those of the frozen top. What moved:
 
@@ -575,26 +576,27 @@ placement of every other cell are those of the frozen top. What moved:
      - Change
      - Connections
    * - ``eco_id_resp_bit1`` (AO21x1_ASAP7_75t_R)
-     - added, at (198.720, 215.460) um, 4.27 um from ``u_regs.resp_q[1]``
-     - A1 the decode of ID (``_14457_``), A2 not-write (``net2510``), B bit 1's
+     - added, at (198.720, 220.050) um, 4.05 um from ``u_regs.resp_q[1]``
+     - A1 the decode of ID (``_14457_``), A2 not-write (``net1705``), B bit 1's
        old data (``_14610_``), Y ``resp_q[1]``'s D (``eco_id_resp_d1``)
    * - ``_19868_`` (AO21x1_ASAP7_75t_R)
      - input B rewired, not moved or resized
      - B from the decode of ID (``_14457_``) to ``write_c`` (``_14420_``)
-   * - nets ``_14457_``, ``_14420_``, ``net2510``, ``_14610_``,
+   * - nets ``_14457_``, ``_14420_``, ``net1705``, ``_14610_``,
        ``eco_id_resp_d1``
      - rerouted
      - the five nets whose pins changed
-   * - ``FILLER_796_3669`` to ``FILLER_796_3675``
-     - fillers under the new cell taken out, two FILLERxp5 beside it
+   * - ``FILLER_813_3670``, ``FILLER_813_3672`` and ``FILLER_813_3674``
+     - fillers under the new cell taken out
      - none
 
-No cell was removed or resized. The Rev B top's sign-off timing is the frozen
-top's: setup +28.4 ps at SS and hold +6.0 ps at FF before and after, on the
-same paths. Of the edited registers, ``resp_q[1]``'s path gains the new gate
-(setup slack 306.1 to 271.1 ps, hold slack 34.8 to 49.2 ps, on the open
-extractor's parasitics in the ECO's own session) and ``resp_q[0]``'s moves by
-under 1 ps (record eco-revb-id-1).
+No cell was removed or resized. In run release-1.9 (commit ce67ddc) the Rev B
+top's sign-off timing is the frozen top's: setup +33.3 ps at SS and hold
++4.1 ps at FF before and after, on the same paths. Of the edited registers,
+``resp_q[1]``'s path gains the new gate (setup slack 314.2 to 273.9 ps, hold
+slack 33.3 to 48.3 ps, on the open extractor's parasitics in the ECO's own
+session) and ``resp_q[0]``'s setup slack moves from 391.5 to 386.3 ps (record
+eco-revb-id-1 for the first run of the edit).
 
 The 1.15 GHz grade
 ------------------
@@ -622,10 +624,12 @@ What differs from Rev A lies inside the outline:
 - In the functional mode the scan ports take 25% of the cycle, where Rev A's
   take half.
 
-In run release-1.8 (commit a8a70e2) the grade's top drew 192.5 mW at the
-workload run's activity in sign-off (187.9 mW with each SRAM counted at 2.0 mW,
-against 175.8 mW for Rev A), with static IR drops of 0.28% (tile), 0.39%
-(switch) and 0.62% (top). Its partitions' views hold only inside this top, as
+In run release-1.9 (commit ce67ddc) the grade's top drew 194.6 mW at the
+workload run's activity in sign-off (190.0 mW with each SRAM counted at 2.0 mW,
+against 177.1 mW for Rev A), with static IR drops of 0.24% (tile), 0.39%
+(switch) and 0.54% (top). In that run the grade's top misses sign-off's
+window for port registers at SS by 0.6 ps (``signoff/pending``), so it is not
+signed off. Its partitions' views hold only inside this top, as
 Rev A's do: the budgets that its flat check still breaks are listed in
 ``signoff/pending``. Its hand-off folders are ``build/handoff/mrn_tile_1150/``,
 ``mrn_switch_1150/`` and ``mrn_node_1150/``.

@@ -1252,9 +1252,11 @@ Rev B's ID
 ~~~~~~~~~~
 
 Rev B's ID register reads 0x4D52_4E42 ("MRNB"), where Rev A's reads 0x4D52_4E41.
-Rev B's layouts of release-1.6 are frozen, so the change is made as an ECO on
-the frozen Rev B top, and the RTL, testbench and flow in the repository stay as
-frozen for both revisions. ``eco/revb_id/`` holds the ECO's change to the RTL
+Rev B's design is frozen, so the change is made as an ECO on the frozen Rev B
+top, and the RTL, testbench and flow in the repository stay as frozen for both
+revisions. Make rebuilds the frozen top from them around the current tile,
+which release-1.9 laid out again for the 6-bit count of credits owed, and the
+ECO then edits that database. ``eco/revb_id/`` holds the ECO's change to the RTL
 (the ID constant in ``rtl/mrn_regs.sv``) and to the testbench (the ID that it
 expects at the APB port), which make applies to a copy in
 ``build/eco/revb_id/``. That copy's RTL is synthesized as the top is, and the
@@ -1451,7 +1453,10 @@ grade-budgets-1, the same as the release run's) at SS unless marked. Four
 groups miss their budget there: ``up_valid`` and ``up_flit`` (links 0 and 1
 early at tiles 0 and 1 at FF, links 2 and 3 late at tiles 2 and 3), tile 3's
 acks to link 3's stage and tile 0's branch outputs to branch 0's stage, at 30
-pins at SS and 627 at FF. They stand in ``signoff/pending``.
+pins at SS and 627 at FF. Release-1.9, whose tile and top were laid out again
+for the 6-bit count of credits owed, breaks 7 pins at SS and 312 at FF (link 1
+early at tile 1, links 2 and 3 late, tile 3's acks). They stand in
+``signoff/pending``.
 
 .. list-table:: Tile budgets at 869 ps
    :header-rows: 1
@@ -1562,8 +1567,8 @@ Synthesis maps for the slow corner at 869 ps with all three thresholds, and
 puts SLVT only where its estimate needs it. The flops and clock buffers stay
 at LVT and RVT as in Rev A. Synthesis left 0.3% (switch) to 5.8% (tile) of the
 cells at SLVT, but layout repair adds most of the share, as it took Rev A's
-switch from 0.3% to 26.9%. Release-1.8 measured 13.9% in the tile, 28.1% in
-the switch and 13.8% over the node, under 35% on every level; the SLVT share
+switch from 0.3% to 26.9%. Release-1.9 measured 14.0% in the tile, 28.1% in
+the switch and 13.7% over the node, under 35% on every level; the SLVT share
 check counts it per level and over the node.
 
 The clock tree is Rev A's trunk with the change above. The tiles' mean
@@ -1868,8 +1873,9 @@ Placed cells
 The requirements plan about 110,000 placed cells in all (19,000 a tile,
 22,000 for the switch and 12,000 of the top's own), and call every size an
 estimate. Release-1.2 placed 159,705 in Rev A and 159,257 in Rev B,
-release-1.4 144,972 and 146,423, and release-1.5 places 144,251 and
-144,265. The tables count each level's final layout by kind
+release-1.4 144,972 and 146,423, release-1.5 144,251 and 144,265, and
+release-1.9, with the tile laid out again for the 6-bit count of credits owed,
+143,946 and 143,581. The tables count each level's final layout by kind
 (``scripts/cell_kinds.py``, which fails on a cell that fits no kind); fill and
 tap cells are left out, and so are the five partition instances of the top.
 
@@ -2068,6 +2074,71 @@ tap cells are left out, and so are the five partition instances of the top.
      - 18,270
      - 27,927
 
+.. list-table:: Placed cells by kind, release-1.9
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13
+
+   * - Kind
+     - tile
+     - switch
+     - top own
+     - switch Rev B
+     - top own Rev B
+   * - logic
+     - 9,082
+     - 8,578
+     - 5,270
+     - 8,578
+     - 5,270
+   * - flops
+     - 8,696
+     - 2,717
+     - 4,975
+     - 2,717
+     - 4,975
+   * - clock tree
+     - 501
+     - 145
+     - 351
+     - 149
+     - 353
+   * - hold and delay
+     - 349
+     - 225
+     - 4,183
+     - 250
+     - 4,248
+   * - repair buffers
+     - 2,944
+     - 2,078
+     - 7,416
+     - 1,926
+     - 7,249
+   * - port buffers
+     - 2,414
+     - 4,650
+     - 40
+     - 4,650
+     - 18
+   * - repeaters
+     - 0
+     - 0
+     - 5,018
+     - 0
+     - 4,898
+   * - tie cells and macros
+     - 587
+     - 0
+     - 8
+     - 0
+     - 8
+   * - placed
+     - 24,573
+     - 18,393
+     - 27,261
+     - 18,270
+     - 27,019
+
 Each kind has its cause.
 
 * Logic and flops are the synthesized netlist. The top's flops are mostly its
@@ -2077,7 +2148,8 @@ Each kind has its cause.
   (about 2,300) and the link and crossbar inputs (about 950). With the SRAMs
   and the input registers clocked from the tile tree's first net (Tile
   clock), 150 remain (tile-clock-1), and 171 once the first two SRAM runs
-  wait for the last (clock-skew-1).
+  wait for the last (clock-skew-1). The tile laid out again in release-1.9
+  places 349.
 * The Rev A switch's inputs now take budgets derived from the Rev A node as
   the Rev B switch's do, and its hold cells fell from 1,652 to 225
   (switch-budgets-1). Its far port buffers moved beside their pins, which
