@@ -1,5 +1,5 @@
 release-1.9: the tile with the 6-bit count of credits owed, and every level through sign-off again
-===================================================================================================
+==================================================================================================
 
 Run release-1.9 is ``make signoff SIGNOFF_FLAGS=--record -j3`` on a clean
 checkout of commit ce67ddc, with an empty build folder, followed by
