@@ -70,19 +70,21 @@ Link 3's port stage is clocked 44.1 ps before the top's mean arrival at SS,
 0.6 ps outside the grade's window, where release-1.8's grade top read
 30.1 ps. The grade's settings did not change; its top's layout and clock tree
 were rebuilt around the new tile's views. No fix was tried in this run (new
-row grade-port-skew in ``signoff/pending``). The verdict lines of each are in
-``release-1.9/``, and sign-off's ``--record`` wrote the figures to
-``signoff.csv``, with the project checks'
-lines in ``release-1.9/checks.txt``. The tile's ``tool:`` row was tried
+row grade-port-skew in ``signoff/pending``).
+
+The verdict lines of each configuration are in ``release-1.9/``, and the
+project checks' lines in ``release-1.9/checks.txt``. Sign-off's ``--record``
+wrote the figures to ``signoff.csv``. The tile's ``tool:`` row was tried
 again: both tiles' mutant runs keep slice 2's ``wen_in`` held at 1 as a
 survivor, as before. Every configuration's bench check passed; the node's
 twelve runs include ``link_rules`` with its new case, which printed::
 
-  no-target flits in the holdoff: last sent 36 cycles after the release, credits 16 10 41 10 Rev B's ECO edited
-the rebuilt frozen top as it did the old one: sign-off's frozen check reads
-0 changes to ports, pins, pin order, outline, clock tree and placement, and
-its goals read 1 cell added (``eco_id_resp_bit1``, now at (198.720, 220.050)
-um), 0 removed, resized or moved, and 5 nets rerouted.
+  no-target flits in the holdoff: last sent 36 cycles after the release, credits 16 10 41 10
+
+Rev B's ECO edited the rebuilt frozen top as it did the old one: sign-off's
+frozen check reads 0 changes to ports, pins, pin order, outline, clock tree
+and placement, and its goals read 1 cell added (``eco_id_resp_bit1``, now at
+(198.720, 220.050) um), 0 removed, resized or moved, and 5 nets rerouted.
 
 Released levels
 ---------------
