@@ -47,7 +47,8 @@ input link with everything else of commit 0b21a7e:
      - BENCH FAIL, 8 errors
      - BENCH PASS, 3,942 cycles
 
-The failing run's lines of the new check::
+On the 4-bit count the check named only inputs 0 and 2, so inputs 1 and 3
+returned their 10. The failing run's lines of the new check::
 
   ERROR cycle 3228: input 0: 0 credits after a reset of the node alone with 6 no-target flits in the holdoff, expected 16
   ERROR cycle 3228: input 2: 9 credits after a reset of the node alone with 31 no-target flits in the holdoff, expected 41
@@ -103,8 +104,9 @@ Not checked
   be sent in the holdoff, since the core reset restores the reset ranges,
   which cover every mask bit, and the registers cannot be written before the
   core is ready.
-- The flood reaches about 35 credits owed, by the latency of the grant, not
-  the bound of 42, which cannot be reached from the pins. It is still above
+- The flood reaches about 35 credits owed, a figure reasoned from the
+  documented grant latency and not probed inside the design, not the bound of
+  42, which cannot be reached from the pins. It is still above
   31, so a 5-bit count would fail the run as well.
 - A late synchronizer (first credit at edge 39) is not exercised. The flits
   are sampled from edge 7 on, so the case would still hold.
