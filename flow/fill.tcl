@@ -1,7 +1,8 @@
 # Filler cells, then the final database, netlist and parasitics
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-load_stage 9_detail_route
+# FLOW_START names the database of a stage that a level puts after routing
+load_stage [expr {[info exists ::env(FLOW_START)] ? $::env(FLOW_START) : "9_detail_route"}]
 
 # Fillers alone: decap cells placed after routing can break spacing to the wires
 filler_placement $fill(cells)

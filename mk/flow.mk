@@ -44,6 +44,11 @@ flow_prev_cts := detail_place
 flow_prev_global_route := cts
 flow_prev_detail_route := global_route
 flow_prev_fill := detail_route
+# A level may put a stage of its own ahead of one of these; the later stage then
+# starts from that stage's database (FLOW_START). The grade's top takes a clock
+# ECO on its routed database before its fill (mk/flow_eco.mk).
+flow_start_node_1150_fill := 9_clock_eco
+flow_start_db = $(or $(flow_start_$(1)_$(2)),$(flow_db_$(flow_prev_$(2))))
 
 # Scripts that a stage sources besides its own
 flow_extra_global_place := flow/scan_stitch.tcl
@@ -80,12 +85,13 @@ flow_env = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_DESIGN=$(call flow_design,$(1
 	FLOW_RESULTS=$(abspath $(FLOW_BUILD)/$(call flow_level,$(1))) \
 	FLOW_THREADS=$(PNR_THREADS) \
 	FLOW_NETLIST=$(abspath $(call flow_netlist,$(1))) \
-	FLOW_SDC=$(abspath constraints/$(call flow_sdc_module,$(1)).func.sdc)
+	FLOW_SDC=$(abspath constraints/$(call flow_sdc_module,$(1)).func.sdc) \
+	$(if $(flow_start_$(1)_$(2)),FLOW_START=$(flow_start_$(1)_$(2)))
 
 # Inputs of a stage, by content
 flow_inputs = flow/$(2).tcl $(FLOW_COMMON) $(call flow_settings,$(1)) \
 	$(call flow_extra,$(1),$(2)) $(call flow_sdc_files,$(1)) \
-	$(if $(flow_prev_$(2)),$(FLOW_BUILD)/$(call flow_level,$(1))/$(flow_db_$(flow_prev_$(2))).odb,$(call flow_netlist,$(1)))
+	$(if $(flow_prev_$(2)),$(FLOW_BUILD)/$(call flow_level,$(1))/$(call flow_start_db,$(1),$(2)).odb,$(call flow_netlist,$(1)))
 
 # Rewrites the stamp only when the hash differs, so make sees a change of content alone
 define flow_stamp

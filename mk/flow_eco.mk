@@ -131,3 +131,24 @@ eco-bench-frozen: $(ECO_BUILD)/copy.done
 	else \
 	  echo "eco bench on the frozen RTL: no failure at the ID read ($$log)"; exit 1; \
 	fi
+
+# Clock ECO on the grade top's routed database (flow/eco/node_1150_clock.tcl):
+# a stage between its detailed routing and its fill, which starts from it
+GRADE_TOP_LAYOUT := $(FLOW_BUILD)/mrn_node_1150
+grade_clock_eco_inputs := flow/eco/node_1150_clock.tcl $(FLOW_COMMON) $(call flow_settings,node_1150) \
+	$(call flow_sdc_files,node_1150) $(GRADE_TOP_LAYOUT)/9_detail_route.odb
+
+$(GRADE_TOP_LAYOUT)/stamps/clock_eco.sha: FORCE $(grade_clock_eco_inputs)
+	$(call flow_stamp,$(grade_clock_eco_inputs))
+
+$(GRADE_TOP_LAYOUT)/9_clock_eco.odb: $(GRADE_TOP_LAYOUT)/stamps/clock_eco.sha
+	@mkdir -p $(GRADE_TOP_LAYOUT)/logs
+	@echo "flow: mrn_node_1150 clock_eco"
+	@rm -f $@
+	@$(call flow_env,node_1150,clock_eco) $(call pnr_session,flow/eco/node_1150_clock.tcl,$(GRADE_TOP_LAYOUT)/logs/clock_eco.log)
+	@$(call pnr_log_check,$(GRADE_TOP_LAYOUT)/logs/clock_eco.log) || { rm -f $@; exit 1; }
+	@test -f $@
+	@cat $(GRADE_TOP_LAYOUT)/reports/9_clock_eco.rpt
+
+.PHONY: flow-node_1150-clock_eco
+flow-node_1150-clock_eco: $(GRADE_TOP_LAYOUT)/9_clock_eco.odb
