@@ -1278,3 +1278,13 @@ area is standard-cell area in um2. Each run has its own record.
      - 0
      - 4025
      - :doc:`release-1.9`, ce67ddc
+   * - grade-port-skew-1
+     - mrn_node_1150
+     - clock ECO, sign-off's timing and clocks groups only (pass)
+     - 23.2
+     - 0.0
+     - 13.9
+     -
+     -
+     - 4025
+     - :doc:`grade-port-skew-1`, 9e5ecca
