@@ -881,9 +881,10 @@ leakage. Counted so, a tile drew 34.03 mW in release-1.2 and 32.42 mW in
 release-1.5, and the node 183.5 mW (Rev A) and 183.1 mW (Rev B) against
 175.8 mW and 175.7 mW, 4.2% and 4.0% less. Release-1.6 rebuilds
 release-1.5's layouts and draws the same at the workload. At the
-back-pressure run, which writes and reads every FIFO, the node draws 225.7 mW
-(Rev A) and 225.6 mW (Rev B), 160.4 and 160.3 mW with each SRAM at 2.0 mW; the
-integration notes (Power at full FIFOs) give each level.
+back-pressure run, which writes and reads every FIFO, the node drew 225.7 mW
+(Rev A) and 225.6 mW (Rev B) in release-1.6, 160.4 and 160.3 mW with each SRAM
+at 2.0 mW, and on release-1.10's layouts 226.7 and 226.4 mW (161.4 and
+161.1 mW); the integration notes (Power at full FIFOs) give each level.
 
 Floorplan
 ---------
@@ -1420,6 +1421,15 @@ are already spread across most of that window. Each such change put one group
 outside it (record grade-budgets-1, runs n and o), and a padding buffer moves a
 group by about 13 ps at SS. The port stages keep Rev A's groups, and the links'
 earliest arrival at tiles 0 and 1 stays a miss in ``signoff/pending``.
+
+Link 3's 576 flit registers hang on a clock path of their own from the hub of
+the stage's gates down. In the grade's top that hub, ``clock_link3_gates``, is
+the regular-threshold variant of its BUFx12f, set by a clock ECO between the
+top's detailed routing and its fill (``flow/eco/node_1150_clock.tcl``); the
+variant has the same footprint and pins, so no cell or wire moves. It clocks
+the group about 5 ps later at SS, 39.8 ps ahead of the top's mean and inside
+the window, where the low-threshold hub leaves it 44.1 ps ahead; link 3's
+setup to tile 3 is then +23.6 ps at SS (record grade-port-skew-1).
 
 Long links
 ~~~~~~~~~~
