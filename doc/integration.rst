@@ -203,10 +203,11 @@ FIFO, so no register file is written or read in it. A second run,
 cycles, so that every FIFO fills to its 128 flits and drains while the inputs
 keep sending. ``make signoff-backpressure`` runs the sign-off command's own
 power and IR checks at that run's activity, each partition in a whole run of
-its own and each top counting the partitions at that power. In run
-release-1.6 (commit db99bc5) it gave these figures, which are estimates,
+its own and each top counting the partitions at that power. On the layouts
+of release-1.10 (commit c686740) it gave these figures, which are estimates,
 since the register file's Liberty view has typical figures only and sign-off
-adds the requirements' 2.0 mW a macro to it.
+adds the requirements' 2.0 mW a macro to it (``runs/release-1.10.rst``, Power
+at full FIFOs, which names the runs).
 
 .. list-table::
    :header-rows: 1
@@ -217,24 +218,32 @@ adds the requirements' 2.0 mW a macro to it.
      - Of which macros (mW)
      - Static IR drop
    * - tile
-     - 46.95
-     - 34.31 (nine SRAMs)
-     - 0.18%
+     - 47.26
+     - 34.32 (nine SRAMs)
+     - 0.17%
    * - switch, Rev A and Rev B
      - 12.88 and 12.64
      - 0
      - 0.27% and 0.33%
    * - node, Rev A
-     - 225.65 (top's own cells 25.0)
-     - 200.67 (the partitions)
-     - 0.50%
-   * - node, Rev B
-     - 225.57 (top's own cells 25.1)
-     - 200.43
-     - 0.60%
+     - 226.65 (top's own cells 24.7)
+     - 201.94 (the partitions)
+     - 0.58%
+   * - node, Rev B (before and after the ID ECO)
+     - 226.40 (top's own cells 24.7)
+     - 201.69
+     - 0.77%
+   * - 1.15 GHz grade: tile, switch
+     - 50.12 and 14.07
+     - 35.50 and 0
+     - 0.20% and 0.39%
+   * - 1.15 GHz grade: node
+     - 241.78 (top's own cells 27.2)
+     - 214.55
+     - 0.53%
 
-The top's own cells draw 2.28 mW (Rev A) in the clock tree, 6.23 mW in
-sequential and 16.48 mW in combinational cells. The block's throughput figures
+The Rev A top's own cells draw 2.26 mW in the clock tree, 6.33 mW in
+sequential and 16.13 mW in combinational cells. The block's throughput figures
 come from the workload run only.
 
 Supply pins and grid
@@ -590,9 +599,9 @@ placement of every other cell are those of the frozen top. What moved:
      - fillers under the new cell taken out
      - none
 
-No cell was removed or resized. In run release-1.9 (commit ce67ddc) the Rev B
-top's sign-off timing is the frozen top's: setup +33.3 ps at SS and hold
-+4.1 ps at FF before and after, on the same paths. Of the edited registers,
+No cell was removed or resized. In run release-1.10 (commit c686740), as in
+release-1.9, the Rev B top's sign-off timing is the frozen top's: setup
++33.3 ps at SS and hold +4.1 ps at FF before and after, on the same paths. Of the edited registers,
 ``resp_q[1]``'s path gains the new gate (setup slack 314.2 to 273.9 ps, hold
 slack 33.3 to 48.3 ps, on the open extractor's parasitics in the ECO's own
 session) and ``resp_q[0]``'s setup slack moves from 391.5 to 386.3 ps (record
@@ -619,17 +628,22 @@ What differs from Rev A lies inside the outline:
   tiles' at SS (plan, Speed grade).
 - The tile's input register sits behind a BUFx5 on its early clock gate,
   so that it stays within sign-off's window for port registers at 869 ps.
+- In the top, the hub buffer of link 3's gated flit registers
+  (``clock_link3_gates``) is the regular-threshold BUFx12f where Rev A's is
+  the low-threshold one, a clock ECO on the routed top that keeps those
+  registers within the same window (plan, Speed grade).
 - The partitions' port budgets are those of the grade's own budgets files,
   taken from its flat prototype, and differ from Rev A's shares.
 - In the functional mode the scan ports take 25% of the cycle, where Rev A's
   take half.
 
-In run release-1.9 (commit ce67ddc) the grade's top drew 194.6 mW at the
+In run release-1.10 (commit c686740) the grade's top drew 194.6 mW at the
 workload run's activity in sign-off (190.0 mW with each SRAM counted at 2.0 mW,
 against 177.1 mW for Rev A), with static IR drops of 0.24% (tile), 0.39%
-(switch) and 0.54% (top). In that run the grade's top misses sign-off's
-window for port registers at SS by 0.6 ps (``signoff/pending``), so it is not
-signed off. Its partitions' views hold only inside this top, as
+(switch) and 0.54% (top), and all three levels gave SIGNOFF PASS. The grade
+is not signed off as the requirements define it, since the project's flat
+check of its top fails (``signoff/pending``). Its partitions' views hold only
+inside this top, as
 Rev A's do: the budgets that its flat check still breaks are listed in
 ``signoff/pending``. Its hand-off folders are ``build/handoff/mrn_tile_1150/``,
 ``mrn_switch_1150/`` and ``mrn_node_1150/``.
