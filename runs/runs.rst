@@ -1288,3 +1288,93 @@ area is standard-cell area in um2. Each run has its own record.
      -
      - 4025
      - :doc:`grade-port-skew-1`, 9e5ecca
+   * - release-1.10
+     - mrn_tile
+     - sign-off (pass)
+     - 46.4
+     - 0.0
+     - 8.5
+     -
+     - 0
+     - 4669
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_switch
+     - sign-off (pass)
+     - 25.8
+     - 0.0
+     - 15.9
+     -
+     - 0
+     - 2485
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_node
+     - sign-off (pass), checks (flat timing fails on the partition budgets)
+     - 28.0
+     - 0.0
+     - 3.0
+     -
+     - 0
+     - 3880
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_switch_revb
+     - sign-off (pass)
+     - 45.2
+     - 0.0
+     - 11.7
+     -
+     - 0
+     - 2484
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_node_revb
+     - sign-off (pass), checks (flat timing fails on the partition budgets)
+     - 33.3
+     - 0.0
+     - 4.1
+     -
+     - 0
+     - 3855
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_node_revb_id
+     - sign-off (pass), checks (flat timing fails on the partition budgets)
+     - 33.3
+     - 0.0
+     - 4.1
+     -
+     - 0
+     - 3855
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_tile_1150
+     - sign-off (pass)
+     - 2.4
+     - 0.0
+     - 9.6
+     -
+     - 0
+     - 4775
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_switch_1150
+     - sign-off (pass)
+     - 19.5
+     - 0.0
+     - 8.8
+     -
+     - 0
+     - 2494
+     - :doc:`release-1.10`, c686740
+   * - release-1.10
+     - mrn_node_1150
+     - sign-off (pass), checks (flat timing fails)
+     - 23.2
+     - 0.0
+     - 13.9
+     -
+     - 0
+     - 4025
+     - :doc:`release-1.10`, c686740

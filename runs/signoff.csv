@@ -23,11 +23,11 @@ mrn_node_1150,core_area_um2,98564.6
 mrn_node_1150,die_area_um2,99246.2
 mrn_node_1150,excepted_endpoints,324
 mrn_node_1150,exceptions,10
-mrn_node_1150,hold_slack_ns,0.015312
+mrn_node_1150,hold_slack_ns,0.013936
 mrn_node_1150,max_delays_ns,15.869
 mrn_node_1150,period_ns,0.869
 mrn_node_1150,power_mw,194.589
-mrn_node_1150,setup_slack_ns,0.023797
+mrn_node_1150,setup_slack_ns,0.023185
 mrn_node_1150,synth_cells,10266
 mrn_node_1150,timed_endpoints,39282
 mrn_node_1150,wire_length_um,929176
@@ -108,6 +108,21 @@ mrn_switch_1150,setup_slack_ns,0.01953
 mrn_switch_1150,synth_cells,11217
 mrn_switch_1150,timed_endpoints,15516
 mrn_switch_1150,wire_length_um,367397
+mrn_switch_1150-backpressure,bench_branch_writes_per_kcycle,4000
+mrn_switch_1150-backpressure,bench_cycles,4824
+mrn_switch_1150-backpressure,bench_input_flits_per_kcycle,4000
+mrn_switch_1150-backpressure,cell_area_um2,2493.53
+mrn_switch_1150-backpressure,core_area_um2,7132.77
+mrn_switch_1150-backpressure,die_area_um2,7328.26
+mrn_switch_1150-backpressure,excepted_endpoints,0
+mrn_switch_1150-backpressure,exceptions,2
+mrn_switch_1150-backpressure,hold_slack_ns,0.008839
+mrn_switch_1150-backpressure,period_ns,0.869
+mrn_switch_1150-backpressure,power_mw,14.0718
+mrn_switch_1150-backpressure,setup_slack_ns,0.01953
+mrn_switch_1150-backpressure,synth_cells,11217
+mrn_switch_1150-backpressure,timed_endpoints,15516
+mrn_switch_1150-backpressure,wire_length_um,367397
 mrn_switch_revb,bench_branch_writes_per_kcycle,4000
 mrn_switch_revb,bench_cycles,5097
 mrn_switch_revb,bench_input_flits_per_kcycle,4000
@@ -156,18 +171,18 @@ mrn_tile,wire_length_um,348213
 mrn_tile-backpressure,bench_branch_writes_per_kcycle,4000
 mrn_tile-backpressure,bench_cycles,4797
 mrn_tile-backpressure,bench_input_flits_per_kcycle,4000
-mrn_tile-backpressure,cell_area_um2,4644.74
+mrn_tile-backpressure,cell_area_um2,4669.26
 mrn_tile-backpressure,core_area_um2,11326.4
 mrn_tile-backpressure,die_area_um2,11558
 mrn_tile-backpressure,excepted_endpoints,0
 mrn_tile-backpressure,exceptions,2
-mrn_tile-backpressure,hold_slack_ns,0.010952
+mrn_tile-backpressure,hold_slack_ns,0.008484
 mrn_tile-backpressure,period_ns,0.943
-mrn_tile-backpressure,power_mw,46.9483
-mrn_tile-backpressure,setup_slack_ns,0.065281
-mrn_tile-backpressure,synth_cells,18014
-mrn_tile-backpressure,timed_endpoints,38636
-mrn_tile-backpressure,wire_length_um,335598
+mrn_tile-backpressure,power_mw,47.264
+mrn_tile-backpressure,setup_slack_ns,0.046359
+mrn_tile-backpressure,synth_cells,18032
+mrn_tile-backpressure,timed_endpoints,38644
+mrn_tile-backpressure,wire_length_um,348213
 mrn_tile_1150,bench_branch_writes_per_kcycle,4000
 mrn_tile_1150,bench_cycles,5124
 mrn_tile_1150,bench_input_flits_per_kcycle,4000
@@ -183,3 +198,18 @@ mrn_tile_1150,setup_slack_ns,0.002381
 mrn_tile_1150,synth_cells,18060
 mrn_tile_1150,timed_endpoints,38644
 mrn_tile_1150,wire_length_um,350861
+mrn_tile_1150-backpressure,bench_branch_writes_per_kcycle,4000
+mrn_tile_1150-backpressure,bench_cycles,4824
+mrn_tile_1150-backpressure,bench_input_flits_per_kcycle,4000
+mrn_tile_1150-backpressure,cell_area_um2,4774.98
+mrn_tile_1150-backpressure,core_area_um2,11326.4
+mrn_tile_1150-backpressure,die_area_um2,11558
+mrn_tile_1150-backpressure,excepted_endpoints,0
+mrn_tile_1150-backpressure,exceptions,2
+mrn_tile_1150-backpressure,hold_slack_ns,0.009595
+mrn_tile_1150-backpressure,period_ns,0.869
+mrn_tile_1150-backpressure,power_mw,50.1196
+mrn_tile_1150-backpressure,setup_slack_ns,0.002381
+mrn_tile_1150-backpressure,synth_cells,18060
+mrn_tile_1150-backpressure,timed_endpoints,38644
+mrn_tile_1150-backpressure,wire_length_um,350861
