@@ -1,5 +1,5 @@
 release-1.10: the grade's top with link 3's clock ECO, and every level through sign-off again
-============================================================================================
+=============================================================================================
 
 Run release-1.10 is ``make signoff SIGNOFF_FLAGS=--record -j3`` on a clean
 checkout of commit c686740, with an empty build folder, followed by
