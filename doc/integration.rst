@@ -604,8 +604,8 @@ release-1.9, the Rev B top's sign-off timing is the frozen top's: setup
 +33.3 ps at SS and hold +4.1 ps at FF before and after, on the same paths. Of
 the edited registers, ``resp_q[1]``'s path gains the new gate (setup slack
 314.2 to 273.9 ps, hold slack 33.3 to 48.3 ps, on the open extractor's
-parasitics in the ECO's own session) and ``resp_q[0]``'s setup slack moves from 391.5 to 386.3 ps (record
-eco-revb-id-1 for the first run of the edit).
+parasitics in the ECO's own session) and ``resp_q[0]``'s setup slack moves
+from 391.5 to 386.3 ps (record eco-revb-id-1 for the first run of the edit).
 
 The 1.15 GHz grade
 ------------------
