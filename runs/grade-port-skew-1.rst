@@ -184,6 +184,7 @@ The whole sign-off of the grade's top, and every other configuration, is in
 
 Not done: the padding of the group in the clock trunk's settings was left as
 it is, since a new layout of the top from its clock tree would move the other
-groups as well (record grade-budgets-1); the ECO has to be made again if the
-top is laid out again and its group lands elsewhere, and the stage then stops
-if the hub is no longer the cell it names.
+groups as well (record grade-budgets-1). The stage runs on every new layout of
+the grade's top and stops only if the hub is missing or is not the BUFx12f
+LVT that it names; whether the change still suits a new layout has to be read
+from that layout's sign-off.
