@@ -884,7 +884,8 @@ release-1.5's layouts and draws the same at the workload. At the
 back-pressure run, which writes and reads every FIFO, the node drew 225.7 mW
 (Rev A) and 225.6 mW (Rev B) in release-1.6, 160.4 and 160.3 mW with each SRAM
 at 2.0 mW, and on release-1.10's layouts 226.7 and 226.4 mW (161.4 and
-161.1 mW); the integration notes (Power at full FIFOs) give each level.
+161.1 mW, runs named in ``runs/release-1.10.rst``, Power at full FIFOs); the
+integration notes (Power at full FIFOs) give each level.
 
 Floorplan
 ---------
@@ -1429,7 +1430,8 @@ top's detailed routing and its fill (``flow/eco/node_1150_clock.tcl``); the
 variant has the same footprint and pins, so no cell or wire moves. It clocks
 the group about 5 ps later at SS, 39.8 ps ahead of the top's mean and inside
 the window, where the low-threshold hub leaves it 44.1 ps ahead; link 3's
-setup to tile 3 is then +23.6 ps at SS (record grade-port-skew-1).
+setup to tile 3 is then +23.6 ps at SS (sign-off in run release-1.10, commit
+c686740, against release-1.9, commit ce67ddc; record grade-port-skew-1).
 
 Long links
 ~~~~~~~~~~
