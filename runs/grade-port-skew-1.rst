@@ -71,7 +71,7 @@ Each candidate is the cell's regular-threshold variant, which has the same
 footprint and pins, so that neither placement nor routing changes. The timer
 was run on release-1.9's sign-off database and SS parasitics with the
 constraints that sign-off wrote (``effective.sdc``), derates off, once per
-candidate; its absolute arrivals lie about 10 ps above sign-off's (mean 397.7
+candidate, from a scratch script that is not kept in the repository; its absolute arrivals lie about 10 ps above sign-off's (mean 397.7
 against 386.8 ps, since it treats the clock source otherwise), so only the
 differences below were used.
 
